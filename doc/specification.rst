@@ -1,0 +1,369 @@
+..
+   ----------------------------------------------------------------------------
+   specification.rst : design specification of Treherne-BF
+   ----------------------------------------------------------------------------
+
+==================================
+Treherne-BF design specification
+==================================
+
+1 Design
+========
+
+Treherne-BF is the transmit hybrid delay beamformer of a mmWave 5G radio
+unit. The radio unit carries two of them, one per polarization. Eight beams of
+12-bit I/Q samples enter on the west edge at 983.04 Msps. Each of eight
+subarray partitions selects K beams, applies complex weights, sums the
+products, delays the sum by an integer and a fractional number of samples and
+drives 14-bit I/Q samples to the DAC interface on the east edge. The block is
+built in ASAP7 and closed at 1.0625 GHz (941 ps) at SS, 0.63 V and 100 C. A
+metal-only B stepping follows the base revision, and both ship.
+
+What is seen at the ports and registers, and the outcome wherever two
+requests meet on one resource, is specified in the Treherne-BF interface
+specification. This document gives the structure, the sizes and the margins
+behind it.
+
+The block has two levels. The top, ``treherne_bf``, holds ingress,
+configuration, scheduler, status, the broadcast pipeline and the output
+pipeline. The partition, ``bf_subarray``, is hardened once and placed eight
+times as ``u_subarray_0`` to ``u_subarray_7``.
+
+2 Units
+=======
+
+2.1 Top
+-------
+
+The top's units are listed in the following table, in the order of the data
+flow.
+
+=============== ==============================================================
+Unit            Function
+=============== ==============================================================
+Ingress         Registers ``in_valid`` and ``in_data`` at the west edge
+Configuration   Decodes packets, writes the top's registers and builds the
+                response of every packet
+Scheduler       Strobe synchronizer and edge detector, sample counter,
+                CP_OFFSET, commit-pending flag and commit tag
+Status          Registers, error flags, drop counter and the response FIFO
+                of 16 words on the status link
+Broadcast       Two stages that carry the beam bus, valid, commit tag and
+                per-partition configuration strobe to the eight partitions
+Output pipeline Three stages from each partition to the east edge
+Reset           Synchronizers of both resets and the reset pipe to the
+                partitions
+Strobe capture  Timing reference reset synchronizer, arming flag and the
+                capture register on ``tref_clk``
+=============== ==============================================================
+
+2.2 Partition
+-------------
+
+The partition's units follow the data flow from the spine edge to the far
+edge.
+
+=============== ==============================================================
+Unit            Function
+=============== ==============================================================
+Input           Registers the broadcast bus at the spine edge
+Codebook        One single-port 256x128 SRAM, the staged register and the
+                commit snapshot
+Matrix          Crossbar of K out of eight beams, K complex products and their
+                sum in one carry-save tree, rounded to 16 bits
+Integer delay   One 1R1W 128x64 SRAM with two samples a word, 0 to 255
+                samples, and the switch rule of the interface specification
+Fractional      First-order Thiran all-pass per rail in look-ahead form with
+delay           a two-cycle loop
+Output          Rounds and saturates to 14 bits and registers the sample at
+                the far edge
+Spares          Four spare inputs and four spare outputs, each on a spare
+                flip-flop
+=============== ==============================================================
+
+3 Clocks and modes
+==================
+
+The block has two clocks, given in the table below. They are asynchronous to
+each other.
+
+=========== =========== ============ =============== ==========================
+Clock       Port        ``func``     ``shift``       Domain
+=========== =========== ============ =============== ==========================
+``clk``     clk         0.941 ns     10 ns           Everything but the strobe
+                                                     capture
+``tref_clk`` tref_clk   8.138 ns     10 ns           Strobe capture only
+=========== =========== ============ =============== ==========================
+
+Setup uncertainty is 28 ps and hold uncertainty 8 ps in both modes. On-chip
+variation is modelled as a 5% derate, early and late, on cells and nets, and
+10% on the two SRAM macros, whose kit views are typical only.
+
+In ``shift`` mode ``scan_en`` is high and every clock runs at 100 MHz. Full
+scan uses the kit's scan flip-flops, which have no asynchronous reset, so every
+reset is synchronous after its synchronizer. Each partition has four chains.
+The top has four chains on ``clk``, each passing through chain *i* of all
+eight partitions, and one chain on ``tref_clk``. No chain mixes clocks. Every
+clock gate is the kit's integrated clock gate behind a wrapper, with
+``scan_en`` as its test enable, and every gate's enable includes the reset of
+its domain.
+
+The only signal that crosses from ``tref_clk`` to ``clk`` is the captured
+strobe level. It passes a three-stage synchronizer, and its timing is bounded
+by a maximum delay of one ``clk`` period instead of a false path, so that the
+crossing stays timed. The resets enter through their own synchronizers.
+
+4 Pipeline and latency
+======================
+
+The latency at every delay setting is 19 cycles from a sample on the ingress
+pins to the same sample on the output pins, the same in every subarray, against
+a limit of 22. The stages are given in the following table.
+
+========================================== ======= ==========================
+Section                                    Cycles  Level
+========================================== ======= ==========================
+Ingress register                           1       top
+Broadcast, one west copy and one copy per  2       top
+column
+Partition input register                   1       partition
+Crossbar select                            1       partition
+Products and carry-save sum                2       partition
+Final adder and rounding to 16 bits        1       partition
+Integer delay (SRAM read, output select)   2       partition
+Feed-forward terms of the all-pass         2       partition
+All-pass loop, carry-save register         1       partition
+All-pass final adder, output register      1       partition
+Round and saturate to 14 bits              1       partition
+Partition output register                  1       partition
+Output pipeline and east register          3       top
+Total                                      19
+========================================== ======= ==========================
+
+The integer delay counts samples, not cycles, so a delay of *d* adds exactly
+*d* sample beats to the path of a sample without adding cycles to the
+pipeline. Idle and packet beats do not stall the pipeline: every register
+advances every cycle, and the stages that hold state (the delay line, the
+all-pass taps and the loop) advance only on samples.
+
+5 Partition arithmetic
+======================
+
+5.1 Matrix
+----------
+
+A product of a 12-bit sample and a 10-bit weight has 21 bits and a sign. With
+K = 4 each rail sums 2K = 8 such products, so the exact sum fits in 25 bits
+and its magnitude is at most 8 x 2048 x 512 = 2^23. Rounding away the 9
+fraction bits of the weights leaves a magnitude of at most 2^14, which is held
+in 16 bits without saturation. The 2K products of a rail are reduced in one
+carry-save tree of 3:2 and 4:2 compressors ahead of one final adder, so only
+one carry-propagate addition is paid per rail.
+
+5.2 Integer delay
+-----------------
+
+The delay line stores two 32-bit samples (16-bit I and Q) in each 64-bit word,
+so 128 words hold 256 samples and any delay from 0 to 255 samples can be
+served. A word is written when its second sample arrives. The sample that is
+read is never in the word written in the same cycle, because delays of 0, and
+of 1 where the partner is still in the pair register, are served from the
+pair register and the input itself. The read for delay 255 reaches the
+oldest word just before it is overwritten.
+
+The switch rule of the interface specification (section 7.3) makes the new
+delay take effect at the commit sample's own output beat. A consequence is
+that the delay line never reads a word that has not been written since
+reset, because every read sample is at or after the commit sample of the
+delay in force.
+
+5.3 All-pass
+------------
+
+The first-order Thiran all-pass y(n) = a x(n) + x(n-1) - a y(n-1) is used in
+its look-ahead form y(n) = a x(n) + (1 - a^2) x(n-1) - a x(n-2) +
+a^2 y(n-2), so that the recursion spans two samples and its multiply-add can
+take two cycles. The loop holds two registers: one with Y resolved and one with
+the carry-save pair of a2 x Y plus the feed-forward term. Both advance only on
+samples. The final adder's output is also taken every cycle into the output
+register, so the latency does not depend on idle beats.
+
+The impulse response of the all-pass has an absolute sum of 1 + 2|a|, at most
+3. With inputs of at most 2^14 in magnitude the output stays below 3 x 2^14,
+and with four fraction bits Y stays below 2^20, inside the 22 bits that are
+kept. Coefficients that do not form a Thiran pair can make Y wrap, and the
+interface specification defines the wrap.
+
+6 Memories
+==========
+
+The block holds 16 SRAMs, two in each partition. Both are the kit's abstract
+macros, so their timing is typical only, and every figure that rests on them
+is an estimate.
+
+=========== ==================== ============== ============ ===========
+Use         Macro                Size (um)      Ports        Power
+=========== ==================== ============== ============ ===========
+Delay line  fakeregfile_128x64   8.36 x 33.6    1R1W         4 mW
+Codebook    fakeram_256x128      16.72 x 84.0   1RW          1 mW
+=========== ==================== ============== ============ ===========
+
+Each macro sits behind a wrapper with a simulation model of its own, because
+the kit's regfile model has other ports than its abstract and the kit's
+fakeram model ORs each write into the old word. Both clock pins of the regfile
+take ``clk``. The read data of both macros is registered at once, because the
+macro's clock-to-output of 218 ps, with its 10% derate, leaves about 650 ps
+for what follows in the cycle.
+
+7 Resets
+========
+
+Each domain has one active-low reset, synchronized on entry. The reset
+timelines at the pins are given in the interface specification (section 9).
+
+The core reset passes two synchronizer stages and one register, and then two
+pipe stages to the partitions, which register it once more. The pipe to a
+partition is therefore three stages behind the top's own reset register, the
+same as the ingress register and the two broadcast stages, so a beat taken in
+the first cycle after the reset meets a partition that is out of reset.
+
+Every register is cleared at the first edge at which its reset is asserted,
+because every clock gate's enable includes the reset and the gate's latch is
+open in the low phase before that edge. The longest chain from the pin is the
+partition's: two synchronizer stages, the core reset register, two pipe
+stages and the partition's own register. A reset that is sampled low at one
+edge is therefore seen by every register. The minimum length of 4 periods adds
+two periods to that, to cover a first synchronizer stage that resolves late
+and an edge lost at the start. The timing reference reset has the same
+minimum length of 4 ``tref_clk`` periods for the same reason.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The block outline is 2:1, about 450 um by 225 um. The partitions stand in two
+rows of four with a spine channel between the rows that carries the broadcast
+bus from west to east. The lower row is mirrored about the x axis, so that
+every partition's spine edge faces the spine and its far edge faces a die
+edge. The sizes are derived in the table below.
+
+================================ ============ ===================================
+Item                             Size (um)    Reason
+================================ ============ ===================================
+Partition                        96 x 100     Cells, taps and SRAMs at 52%
+Column channels                  3 x 12       Limit of 12 um
+Spine channel                    12           Limit of 12 um, 192-bit bus
+West strip                       20           Ingress, configuration,
+                                              scheduler, status, reset
+East strip                       10           Output registers
+Width                            450          4 x 96 + 3 x 12 + 20 + 10
+North and south output strips    6.5 each     116 output nets on M4 and M6
+Height                           225          2 x 100 + 12 + 2 x 6.5
+================================ ============ ===================================
+
+8.2 Partition
+-------------
+
+In the partition's own orientation (R0) the spine edge is the south edge and
+the far edge is the north edge, and the data flows from south to north. The
+codebook SRAM stands on the east edge, flush with the core's east and north
+edges. The delay-line SRAM stands at mid-height, between the matrix and the
+all-pass. Both keep R0 or MY so that their M4 pins stay horizontal, and both
+face the logic that uses them. Signal pins are on M5 along the spine and far
+edges, and supply pins are on M6.
+
+8.3 Routing layers
+------------------
+
+Partitions route M2 to M6. The top routes signals to M7 and carries power on
+M7 to M9. Above a partition only M7 is free for the top's signals, so the
+top's horizontal wires run in the spine, the column channels and the output
+strips. In the spine, M4 and M6 give 250 and 187 tracks, enough for the 196
+broadcast nets with half the tracks left for repeaters and clock.
+
+9 Clock tree
+============
+
+The clock enters at the middle of the south edge and climbs the central
+column channel to the spine, where a balanced tree feeds each partition's
+clock pin and the top's own sinks. Insertion delay is at most 595 ps from
+``clk`` to any flip-flop or SRAM clock pin, and at most 350 ps inside a
+partition. Skew is at most 100 ps across the block and 80 ps within a
+partition. No useful skew is planned.
+
+The channelizer and the DAC interface build their trees to 595 ps, and the
+chip balances the three trees without offsets. Port timing is signed off from
+the mean clock arrival at the port registers, so that arrival must itself be
+close to 595 ps, or a path that passes sign-off fails on the chip by the
+difference. Every sink of ``clk`` is therefore placed between 495 and 595 ps
+at SS, which the 100 ps skew limit allows only with the tree built to the
+ceiling. The ports are also timed flat against outside clocks with 595 ps of
+latency, by the project's own timing script.
+
+10 Power
+========
+
+The static IR drop limit of 3% of the supply per rail is shared out as 1%
+inside a partition and 2% in the top, because the drops of the two levels add.
+The partition's grid runs on M1, M2, M5 and M6, with supply pins on M6. The
+top's grid runs on M7 to M9 and joins the partitions' M6 pins. Power
+estimates assume 4 mW for each delay-line SRAM and 1 mW for each codebook SRAM.
+
+11 Port budgets
+===============
+
+The ports' budgets are given in the following table. They count from the mean
+clock arrival at the port registers.
+
+=============== ============= ============= ===================================
+Interface       Input delay   Output delay  Neighbour
+=============== ============= ============= ===================================
+Ingress         380 ps                      Channelizer, abutting
+Status link     420 ps        420 ps        Host interface
+Outputs                       470 ps        DAC interface, across the die
+=============== ============= ============= ===================================
+
+Every ingress and status input goes straight into a register, and every
+output comes straight from one, so each budget leaves the port path about
+500 ps after uncertainty and setup.
+
+12 Respin readiness
+===================
+
+Spare cells make up at least 2% of the cells of each partition and of the
+top. They stand in clusters with their inputs tied, beside the output stage of
+each partition and spread over the rest, and beside the scheduler and the
+status unit at the top. Top clusters of flip-flops and strong buffers also
+stand in the spine at every partition column, so that a late net crosses the
+die in hops of about 110 um. Spare flip-flops are clocked and on the scan
+chains.
+
+Every partition has four spare ports each way. Each is launched by a spare
+flip-flop with its input tied and captured by a spare flip-flop on the far
+side, so that every spare path is timed in the base revision. The flip-flop
+of each partition's ``spare_out[0]`` stands beside the output stage, and the
+partition's saturation event is a kept net beside it. The error word's bits
+15 to 8 read the eight ``spare_out[0]`` ports, which are 0 in this revision.
+
+The commit beat is formed in one place as the AND of the commit-pending flag
+and a sample in the ingress register. The net that clears the error word is
+one named signal, asserted by the core reset and by a read of the error word
+whose response is written.
+
+13 Verification
+===============
+
+A reference model of the whole block, cycle-exact at the ports, is written
+from the interface specification before the RTL. The self-checking testbench
+drives the design and the model with the same stimulus and compares every
+output in every cycle. It was written from the specification, not from the
+RTL. Its runs are listed in the design review table
+against the faults that they cover.
+
+The project's own scripts cover what the sign-off command does not measure:
+a scan shift simulation through every chain, a four-state simulation in which
+no control output is unknown after reset, flat timing across the hierarchy,
+clock insertion and skew, the SLVT share, utilization, channel widths, spare
+cells and ports, and the base-layer XOR of the respin.
