@@ -282,6 +282,13 @@ Bits                           Field
 127:114                        All-pass coefficient *a2*, same format
 ============================== ===============================================
 
+With K = 3 the same bit positions are used and the fields of weight 3 and
+select 3 are ignored.
+
+With *a* = *a2* = 0, as after a reset, the all-pass of section 7.4 is a delay
+of exactly one sample, so the output of sample *n* is *x(n - 1)*. This is a
+property of the filter, not of the pipeline, whose latency stays 19 cycles.
+
 The codebook contents are undefined after a core reset, so an entry must be
 written before it is scheduled. The staged register and the snapshot are
 cleared by a core reset, and the cleared entry gives zero output.
@@ -321,7 +328,8 @@ commit. For each sample *n*, in this order:
 4. If a switch is pending, *E* is incremented.
 
 As a result, a change from delay *d1* to *d2* at commit sample *c* takes
-effect at sample *c* + *d2*, which is the commit sample itself. On a decrease
+effect at sample *c* + *d2*, and the sample sent then is *m(c)*, the commit
+sample itself. On a decrease
 the *d1* - *d2* samples *m(c + d2 - d1)* to *m(c - 1)* are never sent. On an
 increase the *d2* - *d1* samples from *c* + *d1* to *c* + *d2* - 1 are zero,
 and are sent with ``out_valid`` high. The first commit after a reset works in
@@ -350,8 +358,8 @@ by a core reset. With *a2* equal to *a* squared, rounded, and *a* between
 7.5 Output
 ----------
 
-The output sample of each rail is (Y + 8) >> 4, saturated to the range -8192
-to 8191. A sample whose I or Q is saturated is a saturation event of that
+The output sample of each rail is (Y + 8) >> 4, formed without wrapping (in
+23 bits) and saturated to the range -8192 to 8191. A sample whose I or Q is saturated is a saturation event of that
 subarray. In this revision the event is not reported.
 
 8 Latency and throughput
