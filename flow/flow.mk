@@ -1,0 +1,178 @@
+# ============================================================================
+# flow.mk : stage targets for the partition and the top
+# ============================================================================
+
+FLOW_DIR     ?= flow
+BUILD_ROOT   ?= build
+THREADS      ?= 8
+CPUS         ?= 0-7
+FLOW_HOME    ?= /opt/orfs/flow
+KIT_COPY_DIR ?= $(BUILD_ROOT)/kit
+export FLOW_HOME
+
+LEVELS := bf_subarray treherne_bf
+
+# Yosys's ABC can hang with an unset terminal and a long TMPDIR.
+TOOL_ENV  = env TMPDIR=/tmp TERM=xterm FLOW_DIR=$(FLOW_DIR) BUILD_ROOT=$(BUILD_ROOT) THREADS=$(THREADS) \
+            KIT_COPY_DIR=$(KIT_COPY_DIR)
+YOSYS     = taskset -c $(CPUS) yosys -c
+OPENROAD  = taskset -c $(CPUS) openroad -no_init -no_splash -exit -threads $(THREADS)
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stage's .inputs file holds the hash of every input it reads and is
+# rewritten only when one of them changes, so that stages follow content
+# rather than dates.
+define write_stamp
+	@mkdir -p $(dir $(1))
+	@sha256sum $(sort $(2)) > $(1).new
+	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); fi
+endef
+
+# ----------------------------------------------------------------------------
+# Stage runner
+# ----------------------------------------------------------------------------
+# $(1) level, $(2) stage name, $(3) tool, $(4) script
+define run_stage
+	@mkdir -p $(BUILD_ROOT)/$(1)/logs
+	@echo "[$(1)] $(2)"
+	@start=$$(date +%s); \
+	 $(TOOL_ENV) LEVEL=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) STAGE=$(2) \
+	   DESIGN_JSON=$(DESIGN_JSON_$(1)) \
+	   $(3) $(4) > $(BUILD_ROOT)/$(1)/logs/$(2).log 2>&1 && status=0 || status=$$?; \
+	 echo "$(2) $$(( $$(date +%s) - start ))" > $(BUILD_ROOT)/$(1)/logs/$(2).seconds; \
+	 if [ $$status -ne 0 ]; then \
+	   tail -n 30 $(BUILD_ROOT)/$(1)/logs/$(2).log; \
+	   echo "[$(1)] $(2) failed, see $(BUILD_ROOT)/$(1)/logs/$(2).log"; \
+	   exit 1; \
+	 fi
+endef
+
+# ----------------------------------------------------------------------------
+# Inputs by level
+# ----------------------------------------------------------------------------
+DESIGN_JSON_bf_subarray ?= designs/bf_subarray.json
+DESIGN_JSON_treherne_bf ?= designs/treherne_bf.json
+
+rtl_files = $(sort $(wildcard $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))))
+
+SETTINGS_bf_subarray = $(FLOW_DIR)/settings/asap7.tcl $(FLOW_DIR)/settings/bf_subarray.tcl
+SETTINGS_treherne_bf = $(FLOW_DIR)/settings/asap7.tcl $(FLOW_DIR)/settings/treherne_bf.tcl
+
+OPENROAD_INPUTS_bf_subarray = $(SETTINGS_bf_subarray) $(FLOW_DIR)/load.tcl \
+  constraints/bf_subarray.func.sdc
+OPENROAD_INPUTS_treherne_bf = $(SETTINGS_treherne_bf) $(FLOW_DIR)/load.tcl \
+  constraints/treherne_bf.func.sdc
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+# One entry a stage: product, script, and the product it starts from. A new
+# stage (scan, clock tree, routing) goes in by adding its entry here.
+STAGES_bf_subarray = \
+  2_1_floorplan.odb:floorplan_bf_subarray.tcl:1_synth.v \
+  2_2_pdn.odb:pdn_bf_subarray.tcl:2_1_floorplan.odb \
+  3_1_place_global.odb:place_global.tcl:2_2_pdn.odb \
+  3_2_place_resized.odb:place_resize.tcl:3_1_place_global.odb \
+  3_place.odb:place_detail.tcl:3_2_place_resized.odb \
+  bf_subarray.lef:abstract.tcl:3_place.odb
+
+STAGES_treherne_bf = \
+  2_1_floorplan.odb:floorplan_treherne_bf.tcl:1_synth.v \
+  2_2_pdn.odb:pdn_treherne_bf.tcl:2_1_floorplan.odb
+
+# The top's floorplan reads the placed partition's abstract.
+EXTRA_2_1_floorplan.odb_treherne_bf = $(BUILD_ROOT)/bf_subarray/bf_subarray.lef
+
+# $(1) level
+define synth_rules
+$(BUILD_ROOT)/$(1)/1_synth.inputs: FORCE
+	$$(call write_stamp,$$@,$$(call rtl_files,$$(DESIGN_JSON_$(1))) $$(DESIGN_JSON_$(1)) \
+	  $(FLOW_DIR)/synth.tcl $$(SETTINGS_$(1)))
+
+$(BUILD_ROOT)/$(1)/1_synth.v: $(BUILD_ROOT)/$(1)/1_synth.inputs
+	$$(call run_stage,$(1),1_synth,$$(YOSYS),$(FLOW_DIR)/synth.tcl)
+
+synth-$(1): $(BUILD_ROOT)/$(1)/1_synth.v
+.PHONY: synth-$(1)
+endef
+
+# $(1) level, $(2) product, $(3) script, $(4) upstream product
+define stage_rules
+$(BUILD_ROOT)/$(1)/$(basename $(2)).inputs: $(BUILD_ROOT)/$(1)/$(4) $$(EXTRA_$(2)_$(1)) FORCE
+	$$(call write_stamp,$$@,$(FLOW_DIR)/$(3) $$(OPENROAD_INPUTS_$(1)) \
+	  $(BUILD_ROOT)/$(1)/$(4) $$(EXTRA_$(2)_$(1)))
+
+$(BUILD_ROOT)/$(1)/$(2): $(BUILD_ROOT)/$(1)/$(basename $(2)).inputs
+	$$(call run_stage,$(1),$(basename $(2)),env IN_DB=$(BUILD_ROOT)/$(1)/$(4) OUT_DB=$$@ $$(OPENROAD),$(FLOW_DIR)/$(3))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+$(foreach level,$(LEVELS),$(foreach entry,$(STAGES_$(level)),$(eval $(call stage_rules,$(level),$(word 1,$(subst :, ,$(entry))),$(word 2,$(subst :, ,$(entry))),$(word 3,$(subst :, ,$(entry)))))))
+
+# ----------------------------------------------------------------------------
+# Named targets
+# ----------------------------------------------------------------------------
+floorplan-bf_subarray: $(BUILD_ROOT)/bf_subarray/2_2_pdn.odb
+place-bf_subarray:     $(BUILD_ROOT)/bf_subarray/3_place.odb
+abstract-bf_subarray:  $(BUILD_ROOT)/bf_subarray/bf_subarray.lef
+floorplan-treherne_bf: $(BUILD_ROOT)/treherne_bf/2_2_pdn.odb
+.PHONY: floorplan-bf_subarray place-bf_subarray abstract-bf_subarray floorplan-treherne_bf
+
+# ----------------------------------------------------------------------------
+# Floorplan check
+# ----------------------------------------------------------------------------
+CHECK_FLOORPLAN = $(TOOL_ENV) taskset -c $(CPUS) openroad -no_init -no_splash -exit \
+  scripts/check_floorplan.tcl
+
+check-floorplan-bf_subarray: $(BUILD_ROOT)/bf_subarray/3_place.odb
+	@LEVEL=bf_subarray SETTINGS=$(FLOW_DIR)/settings/bf_subarray.tcl DB=$< $(CHECK_FLOORPLAN)
+
+check-floorplan-treherne_bf: $(BUILD_ROOT)/treherne_bf/2_2_pdn.odb
+	@LEVEL=treherne_bf SETTINGS=$(FLOW_DIR)/settings/treherne_bf.tcl DB=$< $(CHECK_FLOORPLAN)
+
+# ----------------------------------------------------------------------------
+# Fault cases
+# ----------------------------------------------------------------------------
+# Each case in tests/cases names the check that it must fail. A test target
+# passes only when every case fails where it says, and stops at the first
+# case that gets through.
+# $(1) case files, $(2) command that takes the case as $$case
+define run_fault_cases
+	@mkdir -p $(BUILD_ROOT)/bf_subarray/logs
+	@for case in $(1); do \
+	   log=$(BUILD_ROOT)/bf_subarray/logs/test_$$(basename $$case .tcl).log; \
+	   expected=$$(sed -n 's/^# Expected failure: //p' $$case); \
+	   $(2) > $$log 2>&1 || true; \
+	   if grep -q "FAIL $$expected" $$log; then \
+	     echo "caught $$(basename $$case): $$(grep -h -m1 "FAIL $$expected" $$log)"; \
+	   else \
+	     echo "NOT CAUGHT $$(basename $$case): no 'FAIL $$expected' in $$log"; exit 1; \
+	   fi; \
+	 done
+endef
+
+check-floorplan-test: $(BUILD_ROOT)/bf_subarray/3_place.odb
+	$(call run_fault_cases,$(wildcard tests/cases/floorplan_*.tcl),LEVEL=bf_subarray SETTINGS=$$case DB=$< $(CHECK_FLOORPLAN))
+
+# ----------------------------------------------------------------------------
+# CI gate
+# ----------------------------------------------------------------------------
+# Global placement of the partition, then check_setup, unmatched constraints,
+# macro legality and supply connections. Any of them fails the target.
+CI_PLACE = $(TOOL_ENV) LEVEL=bf_subarray BUILD_DIR=$(BUILD_ROOT)/bf_subarray \
+  IN_DB=$(BUILD_ROOT)/bf_subarray/3_1_place_global.odb $(OPENROAD) $(FLOW_DIR)/ci_place.tcl
+
+ci-place-bf_subarray: $(BUILD_ROOT)/bf_subarray/3_1_place_global.odb
+	@$(CI_PLACE) > $(BUILD_ROOT)/bf_subarray/logs/ci_place.log 2>&1 && status=0 || status=$$?; \
+	 grep -h "^ci:" $(BUILD_ROOT)/bf_subarray/logs/ci_place.log; \
+	 if [ $$status -ne 0 ]; then echo "ci-place-bf_subarray FAILED"; exit 1; fi
+
+ci-place-test: $(BUILD_ROOT)/bf_subarray/3_1_place_global.odb
+	$(call run_fault_cases,$(wildcard tests/cases/ci_*.tcl),FAULT=$$case $(CI_PLACE))
+
+.PHONY: check-floorplan-bf_subarray check-floorplan-treherne_bf check-floorplan-test ci-place-bf_subarray ci-place-test

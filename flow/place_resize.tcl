@@ -1,0 +1,26 @@
+# ============================================================================
+# place_resize.tcl : port buffers, electrical repair and setup repair
+# ============================================================================
+
+source $::env(FLOW_DIR)/load.tcl
+load_stage
+
+set_dont_use $dont_use
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Ports and electrical rules
+# ----------------------------------------------------------------------------
+# Every switching port gets its own buffer, so the port's load and drive are
+# the buffer's and not the logic's.
+buffer_ports -inputs -outputs
+repair_design -slew_margin 10 -cap_margin 10
+report_stage 3_2_place_repaired
+
+# ----------------------------------------------------------------------------
+# Setup
+# ----------------------------------------------------------------------------
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+report_stage 3_2_place_resized
+
+save_stage

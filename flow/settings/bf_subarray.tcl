@@ -1,0 +1,79 @@
+# ============================================================================
+# bf_subarray.tcl : subarray partition settings by stage
+# ============================================================================
+
+set top_module bf_subarray
+set extra_lefs {}
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# The all-pass rail (with its two-cycle loop) and the matrix keep their own
+# hierarchy, so that ABC maps each arithmetic block on its own.
+set keep_modules {bf_allpass_rail bf_matrix}
+set black_boxes  {}
+set synth_period_ps 941
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The core is sized from the synthesized area. Standard cells grow by scan
+# (an SDFH flop is 0.073 um2 larger than its DFFHQN, added per flop), then by
+# 15% for repair, clock tree and hold buffers, and taps take about 1% of the
+# core. Cells, taps and macros over the core then reach the utilization
+# target on the routed database.
+set utilization        0.52
+set scan_flop_growth   0.0729
+set repair_growth      1.15
+set tap_share          0.01
+set aspect_ratio       [expr {100.0 / 96.0}]
+set core_margin        1.08
+
+# Macro placement by master. Edge is the core edge the macro touches, along
+# is where it stands on that edge (high, middle) and orient keeps the M4 pins
+# facing the logic.
+set macro_plan {
+  fakeram_256x128    {edge east along high   orient R0}
+  fakeregfile_128x64 {edge west along middle orient MY}
+}
+set macro_orientations {R0 MY}
+set macro_halo         2.16
+# Free band in front of each SRAM's pins for the hold buffers of its inputs
+# (about five buffers an input)
+set pin_band_width     4.32
+
+# Pins by die edge. In R0 the spine edge is the bottom and the far edge the
+# top. No signal pin stands on a side edge, so the side layer is unused.
+set pin_layer        M5
+set side_pin_layer   M4
+set supply_pin_layer M6
+set centre_pins      {clk rst_n}
+set edge_pins {
+  bottom {bc_valid bc_commit bc_cfg bc_data* spare_in* spare_out* scan_en scan_in* scan_out*}
+  top    {sa_valid sa_data*}
+}
+
+set min_routing_layer M2
+set max_routing_layer M6
+set min_clock_layer   M4
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# Followpins on M1 and M2, upright M5 straps and M6 straps that are also the
+# supply pins.
+set strap_m5_width   0.12
+set strap_m5_spacing 0.072
+set strap_m5_pitch   5.4
+set strap_m6_width   0.288
+set strap_m6_spacing 0.096
+set strap_m6_pitch   5.4
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# The scan enable runs free in the flow, so shift paths get hold repair.
+set flow_free_ports    {scan_en}
+set place_density      0.62
+set setup_margin_ps    0
+set scan_chain_count   4

@@ -1,0 +1,52 @@
+# ----------------------------------------------------------------------------
+# bf_subarray.toml : sign-off configuration of the subarray partition
+# ----------------------------------------------------------------------------
+include = "signoff/bf_subarray.limits.toml"
+design  = "designs/bf_subarray.json"
+
+[files]
+synth = "build/bf_subarray/1_synth.v"
+odb   = "build/bf_subarray/6_final.odb"
+gds   = "build/bf_subarray/6_final.gds"
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/bf_subarray.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/bf_subarray.shift.sdc"]
+
+# ---------------------------------------------------------------- macros
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+# ---------------------------------------------------------------- port budgets
+# Each level takes 45% of the period at a partition port; the top keeps the
+# rest for its spine and strip registers.
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.423]
+output_ns = [0.0, 0.423]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+# ---------------------------------------------------------------- power
+[power]
+workload = "test=workload"

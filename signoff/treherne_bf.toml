@@ -1,0 +1,63 @@
+# ----------------------------------------------------------------------------
+# treherne_bf.toml : sign-off configuration of the top level
+# ----------------------------------------------------------------------------
+include = "signoff/treherne_bf.limits.toml"
+design  = "designs/treherne_bf.json"
+
+[files]
+synth = "build/treherne_bf/1_synth.v"
+odb   = "build/treherne_bf/6_final.odb"
+gds   = "build/treherne_bf/6_final.gds"
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/treherne_bf.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/treherne_bf.shift.sdc"]
+
+# ---------------------------------------------------------------- macros
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "bf_subarray"
+lef  = "build/bf_subarray/bf_subarray.lef"
+gds  = "build/bf_subarray/6_final.gds"
+lib  = { slow = "build/bf_subarray/bf_subarray_slow.lib", typical = "build/bf_subarray/bf_subarray_typical.lib", fast = "build/bf_subarray/bf_subarray_fast.lib" }
+
+# ---------------------------------------------------------------- port budgets
+# Budgets of the ports that the specification does not give. The timing unit
+# and the scan tester each take 45% of their clock's period.
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.423]
+output_ns = [0.0, 0.423]
+
+[[timing.port]]
+name     = "tref_strobe"
+modes    = ["func"]
+input_ns = [0.0, 3.662]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+# ---------------------------------------------------------------- power
+[power]
+workload = "test=workload"
