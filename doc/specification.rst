@@ -243,25 +243,33 @@ minimum length of 4 ``tref_clk`` periods for the same reason.
 8.1 Outline
 -----------
 
-The block outline is 2:1, about 450 um by 225 um. The partitions stand in two
-rows of four with a spine channel between the rows that carries the broadcast
-bus from west to east. The lower row is mirrored about the x axis, so that
-every partition's spine edge faces the spine and its far edge faces a die
-edge. The sizes are derived in the table below.
+The block outline is 2:1. The partitions stand in two rows of four with a
+spine channel between the rows that carries the broadcast bus from west to
+east. The lower row is mirrored about the x axis, so that every partition's
+spine edge faces the spine and its far edge faces a die edge. The partition
+is sized from its synthesized area so that cells, taps and SRAMs reach 52% of
+its core once routed (runs record ``bf_subarray_floorplan``), and the top is
+built around eight copies of it. The sizes of the current floorplan are
+derived in the table below, with positions snapped to the site, row and
+track grids.
 
-================================ ============ ===================================
-Item                             Size (um)    Reason
-================================ ============ ===================================
-Partition                        96 x 100     Cells, taps and SRAMs at 52%
-Column channels                  3 x 12       Limit of 12 um
-Spine channel                    12           Limit of 12 um, 192-bit bus
-West strip                       20           Ingress, configuration,
-                                              scheduler, status, reset
-East strip                       10           Output registers
-Width                            450          4 x 96 + 3 x 12 + 20 + 10
-North and south output strips    6.5 each     116 output nets on M4 and M6
-Height                           225          2 x 100 + 12 + 2 x 6.5
-================================ ============ ===================================
+================================ ============= ==================================
+Item                             Size (um)     Reason
+================================ ============= ==================================
+Partition                        99.7 x 104.8  Cells, taps and SRAMs at 52%
+                                               after growth
+Column channels                  3 x 11.8      Limit of 12 um
+Spine channel                    11.9          Limit of 12 um, broadcast bus
+South and north output strips    8.6 and 5.4   116 output nets each, on M4
+                                               and M6
+Height                           235.4         Two rows, spine and strips
+Width                            470.9         Twice the height
+East strip                       10.1          Output registers
+West strip                       26.8          Ingress, configuration,
+                                               scheduler, status, reset, and
+                                               the width left by the 2:1
+                                               outline
+================================ ============= ==================================
 
 8.2 Partition
 -------------
@@ -280,8 +288,8 @@ edges, and supply pins are on M6.
 Partitions route M2 to M6. The top routes signals to M7 and carries power on
 M7 to M9. Above a partition only M7 is free for the top's signals, so the
 top's horizontal wires run in the spine, the column channels and the output
-strips. In the spine, M4 and M6 give 250 and 187 tracks, enough for the 196
-broadcast nets with half the tracks left for repeaters and clock.
+strips. In the spine, M4 and M6 give about 245 and 185 tracks, enough for the
+about 200 broadcast nets with half the tracks left for repeaters and clock.
 
 9 Clock tree
 ============
@@ -352,8 +360,33 @@ and a sample in the ingress register. The net that clears the error word is
 one named signal, asserted by the core reset and by a read of the error word
 whose response is written.
 
-13 Verification
-===============
+13 Size
+=======
+
+K was set after the first synthesis of both levels, to the value that brings
+the block nearest the planned 214,000 cells as placed. The counts are given
+in the table below. They come from the flow's own synthesis and placement
+(runs record ``bf_subarray_floorplan``), with the partition's K = 3 count
+scaled from the ratio of a trial synthesis of both values.
+
+=============================== ============ ============
+Item                            K = 4        K = 3
+=============================== ============ ============
+Partition, synthesized          19,715       about 17,100
+Partition, placed               19,364       about 16,800
+Top's own logic, synthesized    5,582        5,582
+Block, placed (8 partitions     about 160,500 about 140,000
+and top, taps excluded)
+=============================== ============ ============
+
+K = 4 comes nearer, so it is used. The block is about a quarter below the
+planned size, because the partition's arithmetic maps to fewer cells than
+estimated (Booth recoding halves the partial products) and the top's own
+logic is mostly pipeline registers. No function was added or removed to move
+the count.
+
+14 Verification
+================
 
 A reference model of the whole block, cycle-exact at the ports, is written
 from the interface specification before the RTL. The self-checking testbench

@@ -46,13 +46,17 @@ set part_height [expr {[$master getHeight] / double($dbu)}]
 # ----------------------------------------------------------------------------
 # Column pitch and row positions are snapped to the partition grid with the
 # channels held at or under their limits.
+# The outline is held at exactly 2:1. When the rows set the height, the
+# width that this adds goes to the west strip.
 set column_pitch [snap_down [expr {$part_width + $column_channel}] $partition_x_grid]
-set first_x      [snap_up [expr {$west_strip}] $partition_x_grid]
-set last_right   [expr {$first_x + 3 * $column_pitch + $part_width}]
-set die_width    [snap_up [expr {$last_right + $east_strip}] $partition_x_grid]
-
+set columns_span [expr {3 * $column_pitch + $part_width}]
+set min_width    [expr {$west_strip + $columns_span + $east_strip}]
 set min_height   [expr {2 * ($output_strip_min + $part_height) + $spine_channel}]
-set die_height   [snap_up [expr {max($die_width / 2, $min_height)}] $partition_y_grid]
+set die_height   [snap_up [expr {max($min_width / 2.0, $min_height)}] $partition_y_grid]
+set die_width    [expr {2 * $die_height}]
+set first_x      [snap_down [expr {$die_width - $east_strip - $columns_span}] $partition_x_grid]
+set last_right   [expr {$first_x + $columns_span}]
+
 set lower_y      [snap_up [expr {($die_height - $min_height) / 2 + $output_strip_min}] $partition_y_grid]
 set upper_y      [snap_down [expr {$lower_y + $part_height + $spine_channel}] $partition_y_grid]
 set spine        [expr {$upper_y - $lower_y - $part_height}]
