@@ -1,25 +1,65 @@
 {
   "top": "bf_subarray",
-  "files": ["rtl/bf_*.sv"],
+  "files": [
+    "rtl/bf_*.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.941, "target_ns": 0.941}
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "treherne_bf_tb",
-    "files": ["rtl/treherne_bf.sv", "model/treherne_bf_model.sv", "tb/treherne_bf_tb.sv"],
+    "files": [
+      "rtl/treherne_bf.sv",
+      "model/treherne_bf_model.sv",
+      "tb/treherne_bf_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "instance": "dut.u_subarray_0",
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload",
+      "+test=idle_runs",
+      "+test=delays",
+      "+test=schedule",
+      "+test=status",
+      "+test=saturation",
+      "+test=core_reset",
+      "+test=tref_reset",
+      "+test=both_resets",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/treherne_bf_model.sv",
-  "macros": ["fakeram_256x128", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/bf_subarray.func.sdc"]},
-  "goal": {"figure": "bench_throughput_msps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/bf_subarray.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throughput_msps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -41,7 +41,7 @@ the test or run that covers them.
        sample enters the partition, and each stage takes its field from the
        snapshot. A SCHEDULE counts only if it entered three or more beats
        before the commit beat, and the interface specification says so.
-     - ``test=schedule_window``
+     - ``test=schedule``
    * - 2
      - A delay change from 10 to 12 at a commit leaves two output beats
        without a defined sample, 12 to 8 gives two candidates for each of
