@@ -75,8 +75,7 @@ module treherne_bf_model (
   logic [2:0]   reset_pipe;
   logic [2:0]   strobe_sync;
   logic         strobe_last;
-  wire          core_reset   = !reset_pipe[2];
-  wire          strobe_event = strobe_sync[2] && !strobe_last;
+  wire          core_reset = !reset_pipe[2];
 
   // ingress register and response stage
   logic         ingress_valid;
@@ -128,9 +127,7 @@ module treherne_bf_model (
   logic [7:0]   pipe_valid     [OUTPUT_STAGES];
   logic [223:0] pipe_data      [OUTPUT_STAGES];
 
-  // bench bookkeeping, never reset
-  int           commits_total;
-  int           strobe_events_total;
+  // set when a SCHEDULE names an entry not written since reset, never reset
   logic         unwritten_schedule;
 
   // --------------------------------------------------------------------------
@@ -326,11 +323,8 @@ module treherne_bf_model (
     out_data  <= '0;
   endtask
 
-  initial begin
-    commits_total       = 0;
-    strobe_events_total = 0;
-    unwritten_schedule  = 1'b0;
-  end
+  initial
+    unwritten_schedule = 1'b0;
 
   // --------------------------------------------------------------------------
   // Core clock edge
@@ -408,14 +402,11 @@ module treherne_bf_model (
         commit_at_offset = (sample_count <= cp_offset);
         commit_seen      = 1'b1;
         commit_count     = commit_count + 16'd1;
-        commits_total++;
       end
-      if (event_now) begin
+      if (event_now)
         commit_pending = 1'b1;
-        strobe_events_total++;
-      end else if (commit_now) begin
+      else if (commit_now)
         commit_pending = 1'b0;
-      end
 
       if (event_now)
         sample_count = '0;
