@@ -5,6 +5,7 @@ SHELL      := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 SIGNOFF    ?= signoff
 THREADS    ?= 8
+JOBS       ?= 14
 
 .PHONY: all test check-bench check-mutants check-early check-floorplan signoff
 
@@ -15,16 +16,16 @@ include flow/flow.mk
 
 # ---------------------------------------------------------------- checks
 check-bench:
-	$(SIGNOFF) run signoff/treherne_bf.toml --only lock,design,bench --out build/signoff/treherne_bf.bench
-	$(SIGNOFF) run signoff/bf_subarray.toml --only lock,design,bench --out build/signoff/bf_subarray.bench
+	$(SIGNOFF) run signoff/treherne_bf.toml -j $(JOBS) --only lock,design,bench,coverage --out build/signoff/treherne_bf.bench
+	$(SIGNOFF) run signoff/bf_subarray.toml -j $(JOBS) --only lock,design,bench,coverage --out build/signoff/bf_subarray.bench
 
 check-mutants:
-	$(SIGNOFF) run signoff/treherne_bf.toml --only mutants --out build/signoff/treherne_bf.mutants
-	$(SIGNOFF) run signoff/bf_subarray.toml --only mutants --out build/signoff/bf_subarray.mutants
+	$(SIGNOFF) run signoff/treherne_bf.toml -j $(JOBS) --only mutants --out build/signoff/treherne_bf.mutants
+	$(SIGNOFF) run signoff/bf_subarray.toml -j $(JOBS) --only mutants --out build/signoff/bf_subarray.mutants
 
 check-early: ci-place-bf_subarray synth-treherne_bf
-	$(SIGNOFF) run signoff/bf_subarray.toml --early build/bf_subarray/3_1_place_global.odb
-	$(SIGNOFF) run signoff/treherne_bf.toml --early build/treherne_bf/1_synth.v
+	$(SIGNOFF) run signoff/bf_subarray.toml -j $(JOBS) --early build/bf_subarray/3_1_place_global.odb
+	$(SIGNOFF) run signoff/treherne_bf.toml -j $(JOBS) --early build/treherne_bf/1_synth.v
 
 check-floorplan: check-floorplan-bf_subarray check-floorplan-treherne_bf check-floorplan-test ci-place-test
 

@@ -208,7 +208,8 @@ which is 0 in this revision.
 ----------------
 
 The top's registers are 16 bits wide. Bits that the table does not name read
-0 and ignore writes.
+0 and ignore writes. Only CP_OFFSET can be written, so a WRITE_REG to any
+other address, ERROR_FLAGS included, returns result 2.
 
 ======= ============== ===== ======== ===========================================
 Address Name           Kind  Reset    Contents
