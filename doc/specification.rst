@@ -400,3 +400,36 @@ a scan shift simulation through every chain, a four-state simulation in which
 no control output is unknown after reset, flat timing across the hierarchy,
 clock insertion and skew, the SLVT share, utilization, channel widths, spare
 cells and ports, and the base-layer XOR of the respin.
+
+14.1 Mutant survivors
+---------------------
+
+The mutant check passes its bars at both levels, but some mutants survive
+the bench. Each was given a directed test where the specification allowed
+one (coefficient switches with delay changes, a core reset swept over a
+pending switch, and a core reset with a full response FIFO), and none of
+them was caught. They are listed below with the reason why no port can see
+them, as far as it was established. Reasons marked as inferred rest on the
+specification and the cell models, not on a proof or a failing run.
+
+========== ================================================ =========================================
+Level      Mutant                                           Why it stays unseen
+========== ================================================ =========================================
+top        ``switch_due & ~reset`` stuck at 1               The reset term is redundant: the same
+           (bf_allpass.sv)                                  reset clears the registers that the
+                                                            switch would load
+top        ``switch_p7 | reset``, reset stuck at 1          After a reset the filter sees only zero
+           (coefficient gate enable)                        input until the first switch, so the
+                                                            reloaded coefficient never reaches a port
+top        ``rst_core`` stuck at 0 in a FIFO slot's gate    A slot is always written again before it
+           enable (bf_response_fifo.sv)                     is read, and the count is cleared by reset
+top        SE of a delay-line output gate inverted          Holds the gate open in function, so the
+                                                            register reloads the value it holds
+                                                            (inferred)
+top        CLK of the ``spare_out[0]`` flop inverted        The flop's input is tied, so the port
+                                                            reads 0 after either edge (inferred)
+partition  ``switch_p7`` stuck at 1, ``~write_index[0]``    Not analysed yet
+           stuck at 1 in the pair register's gate enable,
+           reset inverted in the matrix sum gate enable,
+           SE and CLK pin faults on kit cells
+========== ================================================ =========================================

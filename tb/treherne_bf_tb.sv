@@ -1055,6 +1055,67 @@ module treherne_bf_tb;
   // ==========================================================================
   // Integer delays
   // ==========================================================================
+
+  // Three beams, a2 the rounded square of a
+  function automatic logic [127:0] switch_entry(input int delay, input int a);
+    logic [127:0] entry;
+    entry = '0;
+    for (int k = 0; k < 3; k++)
+      entry = with_weight(entry, k, 200 - 90 * k, 70 * k - 110, (2 * k + delay) % 8);
+    return with_delay(entry, delay, a, (a * a + 4096) / 8192);
+  endfunction
+
+  task automatic coefficient_switches();
+    int delays       [5][SUBARRAYS];
+    int coefficients [5];
+    int first;
+    int a;
+
+    delays = '{'{0, 7, 0, 7, 2, 9, 0, 1},
+               '{5, 3, 5, 3, 9, 2, 5, 6},
+               '{7, 0, 1, 8, 9, 12, 7, 6},
+               '{3, 5, 4, 1, 0, 12, 3, 2},
+               '{3, 5, 4, 6, 6, 3, 3, 2}};
+    coefficients = '{-2900, 5200, 1700, -4600, 3900};
+
+    // new coefficients with each delay step
+    for (int k = 0; k < 5; k++)
+      for (int s = 0; s < SUBARRAYS; s++)
+        write_given(8'(1 << s), 8'(48 + k), switch_entry(delays[k][s], coefficients[k] + 150 * s));
+    drain();
+    data_mode = DATA_MODERATE;
+    stream(0.93);
+    for (int k = 0; k < 5; k++) begin
+      commit_entry(8'hFF, 8'(48 + k));
+      wait_cycles(40);
+    end
+
+    // core reset in each cycle around a due switch
+    for (int offset = -2; offset <= 18; offset++) begin
+      quiet();
+      for (int s = 0; s < SUBARRAYS; s++) begin
+        write_given(8'(1 << s), 8'd56, switch_entry(0, 2500 - 600 * s));
+        write_given(8'(1 << s), 8'd57, switch_entry(5, 600 * s - 3300));
+      end
+      commit_entry(8'hFF, 8'd56);
+      wait_pending();
+      script_samples(12);
+      schedule(8'hFF, 8'd57);
+      drain();
+      strobe_now();
+      wait_pending();
+
+      // commit beat on the pins in cycle first, internal reset in cycle a + 3
+      first = now_cycle() + 2;
+      script_at(sample_beat(DATA_MODERATE), first);
+      script_samples(40);
+      a = first + 5 + offset - 3;
+      core_reset_cycles(a, a + 4);
+      drain();
+    end
+    stream(0.93);
+  endtask
+
   task automatic test_delays();
     int delays [7][SUBARRAYS];
     int gaps   [7];
@@ -1078,6 +1139,7 @@ module treherne_bf_tb;
       commit_entry(8'hFF, 8'(16 + k));
       wait_cycles(gaps[k]);
     end
+    coefficient_switches();
 
     // first commit of 255 after a core reset
     core_reset_cycles(now_cycle() + 1, now_cycle() + 5);
@@ -1536,6 +1598,22 @@ module treherne_bf_tb;
       check_register(REG_COMMIT_COUNT, 16'(expected),
                      $sformatf("COMMIT_COUNT with the release %0d cycles from the capture", offset));
     end
+
+    // core reset in the middle of a response FIFO fill
+    quiet();
+    ready_mode = READY_LOW;
+    for (int n = 0; n < 24; n++)
+      packets.push_back(packet(OP_READ_REG, background_tag(), 8'h0, 8'(n % 6), 16'h0));
+    wait_cycles(17);
+    core_reset_cycles(now_cycle() + 1, now_cycle() + 5);
+    wait_cycles(6);
+    for (int n = 0; n < 18; n++)
+      packets.push_back(packet(OP_READ_REG, background_tag(), 8'h0, 8'(n % 6), 16'h0));
+    drain();
+    ready_mode    = READY_RANDOM;
+    ready_percent = 40;
+    wait_cycles(60);
+    ready_mode = READY_HIGH;
     quiet();
     check_empty("core reset");
   endtask
