@@ -79,6 +79,10 @@ STAGES_bf_subarray = \
   3_1_place_global.odb:place_global.tcl:2_2_pdn.odb \
   3_2_place_resized.odb:place_resize.tcl:3_1_place_global.odb \
   3_place.odb:place_detail.tcl:3_2_place_resized.odb \
+  4_1_scan.odb:scan_insert.tcl:3_place.odb \
+  4_2_cts.odb:cts.tcl:4_1_scan.odb \
+  5_1_grt.odb:route_global.tcl:4_2_cts.odb \
+  5_2_route.odb:route_detail.tcl:5_1_grt.odb \
   bf_subarray.lef:abstract.tcl:3_place.odb
 
 STAGES_treherne_bf = \
@@ -119,9 +123,14 @@ $(foreach level,$(LEVELS),$(foreach entry,$(STAGES_$(level)),$(eval $(call stage
 # ----------------------------------------------------------------------------
 floorplan-bf_subarray: $(BUILD_ROOT)/bf_subarray/2_2_pdn.odb
 place-bf_subarray:     $(BUILD_ROOT)/bf_subarray/3_place.odb
+scan-bf_subarray:      $(BUILD_ROOT)/bf_subarray/4_1_scan.odb
+cts-bf_subarray:       $(BUILD_ROOT)/bf_subarray/4_2_cts.odb
+grt-bf_subarray:       $(BUILD_ROOT)/bf_subarray/5_1_grt.odb
+route-bf_subarray:     $(BUILD_ROOT)/bf_subarray/5_2_route.odb
 abstract-bf_subarray:  $(BUILD_ROOT)/bf_subarray/bf_subarray.lef
 floorplan-treherne_bf: $(BUILD_ROOT)/treherne_bf/2_2_pdn.odb
-.PHONY: floorplan-bf_subarray place-bf_subarray abstract-bf_subarray floorplan-treherne_bf
+.PHONY: floorplan-bf_subarray place-bf_subarray scan-bf_subarray cts-bf_subarray grt-bf_subarray
+.PHONY: route-bf_subarray abstract-bf_subarray floorplan-treherne_bf
 
 # ----------------------------------------------------------------------------
 # Floorplan check
@@ -158,6 +167,25 @@ endef
 
 check-floorplan-test: $(BUILD_ROOT)/bf_subarray/3_place.odb
 	$(call run_fault_cases,$(wildcard tests/cases/floorplan_*.tcl),LEVEL=bf_subarray SETTINGS=$$case DB=$< $(CHECK_FLOORPLAN))
+
+# ----------------------------------------------------------------------------
+# Scan shift simulation
+# ----------------------------------------------------------------------------
+# Shifts a pattern through every chain of a database after scan insertion,
+# by default the scan stage's own. SCAN_DB can name a later stage.
+SCAN_DB    ?= $(BUILD_ROOT)/bf_subarray/4_1_scan.odb
+SCAN_SHIFT  = $(TOOL_ENV) BUILD_DIR=$(BUILD_ROOT)/bf_subarray taskset -c $(CPUS) \
+  openroad -no_init -no_splash -exit scripts/scan_shift.tcl
+
+scan-shift-bf_subarray: $(SCAN_DB)
+	@DB=$< $(SCAN_SHIFT) > $(BUILD_ROOT)/bf_subarray/logs/scan_shift.log 2>&1 && status=0 || status=$$?; \
+	 grep -hE "^(PASS|FAIL|RESULT|chain|     )" $(BUILD_ROOT)/bf_subarray/logs/scan_shift.log; \
+	 if [ $$status -ne 0 ]; then echo "scan-shift-bf_subarray FAILED"; exit 1; fi
+
+scan-shift-test: $(SCAN_DB)
+	$(call run_fault_cases,$(wildcard tests/cases/scan_*.tcl),FAULT=$$case DB=$< $(SCAN_SHIFT))
+
+.PHONY: scan-shift-bf_subarray scan-shift-test
 
 # ----------------------------------------------------------------------------
 # CI gate

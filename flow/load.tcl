@@ -55,9 +55,13 @@ proc read_constraints {} {
   set sdc_messages [utl::teeStringEnd]
 
   # The scan enable is left free in the flow, so that the resizer sees the
-  # shift paths as well as the functional ones.
+  # shift paths as well as the functional ones. The port itself changes only
+  # at the 10 ns shift period, so its paths get ten core periods here, where
+  # one would ask for a 941 ps tree to every scan flop.
   foreach port $flow_free_ports {
     unset_case_analysis [get_ports $port]
+    set_multicycle_path -setup 10 -from [get_ports $port]
+    set_multicycle_path -hold 9 -from [get_ports $port]
   }
 
   # The kit's layer RC, with clock wires on M5 in place of its averaged
@@ -146,4 +150,19 @@ proc report_stage {name} {
   report_checks -path_delay min -group_path_count 3 -digits 1
   sta::redirect_file_end
   puts [exec head -n 6 $file]
+}
+
+# Worst setup, setup TNS and worst hold at each loaded corner, in ps
+proc report_corners {name} {
+  global report_dir stage_corners
+  set handle [open $report_dir/${name}_corners.rpt w]
+  puts $handle [format "%-8s %12s %12s %12s" corner "setup (ps)" "TNS (ps)" "hold (ps)"]
+  foreach corner $stage_corners {
+    puts $handle [format "%-8s %12.1f %12.1f %12.1f" $corner \
+      [expr {1e12 * [sta::worst_slack_scene $corner max]}] \
+      [expr {1e12 * [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] max]}] \
+      [expr {1e12 * [sta::worst_slack_scene $corner min]}]]
+  }
+  close $handle
+  puts [exec cat $report_dir/${name}_corners.rpt]
 }

@@ -4,10 +4,12 @@ Run list
 
 Every run that decided something is listed below, oldest first. Timing is
 at SS with 5% derates, the SRAMs' 10%, and the 28 ps setup and 8 ps hold
-uncertainty, with ideal clocks. Hold is the worst hold slack before any hold
-repair. No run has been routed, so overflow and DRC counts are not yet
-available. The repository had no commit during these runs, so the state is
-that of the work tree.
+uncertainty. Up to the scan stage the clocks are ideal, and hold is the
+worst hold slack at SS before any hold repair. From the clock tree on, the
+clocks are propagated, both corners are loaded, setup is given at SS and
+hold at FF, after repair. Overflow is that of global routing, and DRC is
+the detailed router's count of violations. The repository had no commit
+during these runs, so the state is that of the work tree.
 
 ====================================== ============ ========= ======= ========= ======== ===== ============= ================
 Run                                    Stage        WNS (ps)  TNS     Hold (ps) Overflow DRC   Area (um2)    Git state
@@ -16,6 +18,18 @@ First partition RTL, 27,159 cells      3_place      +142.1    0       +6.3      
 Soft pin bands, RTL at 19,648 cells    3_place      +166.5    0       -0.7      n/a      n/a   4459          no commit, tree
 Supply fix and FIRM centre pins        3_place      +176.0    0       -0.7      n/a      n/a   4460          no commit, tree
 Centre pins on the M5 tracks           3_place      +181.3    0       -0.7      n/a      n/a   4459          no commit, tree
+Scan, first run                        4_1_scan     -370.1    -208424 +11.9     n/a      n/a   4641          no commit, tree
+Scan enable paths cut in the flow      3_place      +190.5    0       -0.7      n/a      n/a   4459          no commit, tree
+Scan, enable paths cut                 4_1_scan     +163.3    0       +11.9     n/a      n/a   4642          no commit, tree
+Clock tree, SRAMs on nearest leaf      4_2_cts      +1.2      0       +6.8      n/a      n/a   4929          no commit, tree
+Clock tree, SRAM clock buffers         4_2_cts      +8.3      0       +6.8      n/a      n/a   4858          no commit, tree
+Global route, before repair            5_1_grt      -29.1     -49.4   +4.6      0        n/a   4858          no commit, tree
+Global route, repaired                 5_1_grt      +16.2     0       +0.5      0        n/a   4861          no commit, tree
+Detailed route, no SPEF by corner      5_2_route    +201.9    0       -5.2      n/a      0     4861          no commit, tree
+Scan enable multicycle, rebuilt        3_place      +190.5    0       -0.7      n/a      n/a   4459          no commit, tree
+Scan enable multicycle, rebuilt        4_2_cts      +8.3      0       +6.8      n/a      n/a   4859          no commit, tree
+Scan enable multicycle, rebuilt        5_1_grt      +16.2     0       +0.5      0        n/a   4861          no commit, tree
+Scan enable multicycle, rebuilt        5_2_route    +62.9     0       +0.2      n/a      0     4861          no commit, tree
 ====================================== ============ ========= ======= ========= ======== ===== ============= ================
 
 Area is the design area reported at the stage (cells, taps and SRAMs). The
@@ -27,3 +41,6 @@ records below give cause, fix and figures:
 - Landing gate on the placed partition
 - Clock pin moved by the pin placer
 - Early sign-off of the top's synthesized netlist
+- Scan insertion on the partition
+- Clock tree of the partition
+- Routing of the partition

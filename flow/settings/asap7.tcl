@@ -32,7 +32,8 @@ set corner_supply {slow 0.63 fast 0.77}
 
 # Stages up to placement repair setup only and load the slow corner. Hold
 # repair after the clock tree loads both.
-set stage_corners {slow}
+set stage_corners      {slow}
+set stage_corners_late {slow fast}
 
 proc kit_cell_libs {suffix {flavours {}}} {
   global kit_lib vt_flavours
@@ -76,6 +77,19 @@ set dont_use {
   DHLx*         DLLx*
   SDF*          ICG*
 }
+
+# ----------------------------------------------------------------------------
+# Scan and clock tree cells
+# ----------------------------------------------------------------------------
+# Each plain flop has a scan twin of the same drive and flavour. The SDFH
+# cells have only QN, so every stage of a chain inverts.
+set scan_twins {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+}
+set clock_buffers     [list BUFx12_ASAP7_75t_$vt_primary]
+set clock_root_buffer BUFx12_ASAP7_75t_$vt_primary
 
 set tie_high   "TIEHIx1_ASAP7_75t_$vt_primary H"
 set tie_low    "TIELOx1_ASAP7_75t_$vt_primary L"

@@ -77,3 +77,25 @@ set flow_free_ports    {scan_en}
 set place_density      0.62
 set setup_margin_ps    0
 set scan_chain_count   4
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Sink clusters of about 20 flops within 30 um keep the leaf nets short over
+# the 100 um core. Hold is repaired to 10 ps above zero at FF, because flat
+# timing at the top reads hold inside a block a few ps worse than alone.
+set cts_cluster_size     20
+set cts_cluster_diameter 30
+set hold_margin_ps       10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Capacity held back on each layer for the router's own detours
+set route_adjustments {
+  M2 0.45
+  M3 0.30
+  M4 0.20
+  M5 0.20
+  M6 0.20
+}

@@ -1,0 +1,58 @@
+# ============================================================================
+# route_global.tcl : global routing, antenna repair and routed estimates
+# ============================================================================
+
+source $::env(FLOW_DIR)/load.tcl
+set stage_corners $stage_corners_late
+set ::clock_tree_built 1
+load_stage
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_clock_layer-$max_routing_layer
+dict for {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $report_dir/5_1_grt_congestion.rpt
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+# The kit's technology LEF carries no antenna rule, so both commands are
+# expected to find nothing. They stay, so that a rule added later is seen.
+repair_antennas -iterations 5
+check_antennas -report_file $report_dir/5_1_grt_antenna.rpt
+
+# ----------------------------------------------------------------------------
+# Repair on routed estimates
+# ----------------------------------------------------------------------------
+# The reset flop feeds every clock gate's enable, and those gates sit high in
+# the tree, so their gating checks are the first to miss once wires are
+# routed. The resizer keeps the global routes up to date as it changes them,
+# and only the nets that legalization moves are routed again.
+estimate_parasitics -global_routing
+report_stage 5_1_grt_routed
+report_corners 5_1_grt_routed
+
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin_ps
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_stage 5_1_grt
+report_corners 5_1_grt
+
+save_stage
