@@ -15,12 +15,12 @@ estimate_parasitics -placement
 # the buffer's and not the logic's.
 buffer_ports -inputs -outputs
 repair_design -slew_margin 10 -cap_margin 10
-report_stage 3_2_place_repaired
+report_stage 3_3_place_repaired
 
 # ----------------------------------------------------------------------------
 # Setup
 # ----------------------------------------------------------------------------
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
-report_stage 3_2_place_resized
+report_stage 3_3_place_resized
 
 save_stage
