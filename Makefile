@@ -7,7 +7,7 @@ SIGNOFF    ?= signoff
 THREADS    ?= 8
 JOBS       ?= 14
 
-.PHONY: all test check-bench check-mutants check-early check-floorplan signoff
+.PHONY: all test check-bench check-mutants check-early check-floorplan check-four-state check-four-state-test signoff
 
 all: test
 
@@ -29,8 +29,106 @@ check-early: ci-place-bf_subarray synth-treherne_bf
 
 check-floorplan: check-floorplan-bf_subarray check-floorplan-treherne_bf check-floorplan-test ci-place-test
 
+# Four-state simulation in Icarus: no control output unknown after reset, at
+# delays 0 and 255. The test target applies each tests/cases/four_state_*.patch
+# to a copy of rtl/ and succeeds only if the check fails on it as expected.
+check-four-state:
+	taskset -c $(CPUS) scripts/four_state.sh build/four_state
+
+check-four-state-test:
+	@for case in tests/cases/four_state_*.patch; do \
+	   name=$$(basename $$case .patch); \
+	   mkdir -p build/four_state_case/$$name; \
+	   log=build/four_state_case/$$name/check.log; \
+	   expected=$$(sed -n 's/^# Expected failure: //p' $$case); \
+	   taskset -c $(CPUS) scripts/four_state.sh build/four_state_case/$$name $$case > $$log 2>&1 && status=0 || status=$$?; \
+	   if [ $$status -eq 1 ] && tail -n 1 $$log | grep -q "^FOUR-STATE FAIL: $$expected"; then \
+	     echo "caught $$name: $$(tail -n 1 $$log)"; \
+	   else \
+	     echo "NOT CAUGHT $$name: exit status $$status, no 'FOUR-STATE FAIL: $$expected' on the last line of $$log"; exit 1; \
+	   fi; \
+	 done
+
+# ---------------------------------------------------------------- spare cells
+# SPARES_DB can name another stage of the partition.
+SPARES_DB    ?= $(BUILD_ROOT)/bf_subarray/4_1_scan.odb
+CHECK_SPARES  = $(TOOL_ENV) taskset -c $(CPUS) openroad -no_init -no_splash -exit scripts/check_spares.tcl
+
+check-spares-bf_subarray: $(SPARES_DB)
+	@LEVEL=bf_subarray DB=$< $(CHECK_SPARES)
+
+check-spares-test: $(SPARES_DB)
+	$(call run_fault_cases,$(wildcard tests/cases/spares_*.tcl),LEVEL=bf_subarray FAULT=$$case DB=$< $(CHECK_SPARES))
+
+.PHONY: check-spares-bf_subarray check-spares-test
+
+# ---------------------------------------------------------------- flat timing and clock tree
+# Both levels at both corners in sta, each corner in a session of its own.
+# The top reads every partition copy from the partition's netlist and SPEF.
+FLAT_TIMING = $(TOOL_ENV) taskset -c $(CPUS) sta -no_init -no_splash -exit scripts/flat_timing.tcl
+
+flat-timing-%: $(BUILD_ROOT)/%/6_final.odb
+	@mkdir -p $(BUILD_ROOT)/flat
+	@for corner in slow fast; do \
+	   LEVEL=$* CORNER=$$corner $(FLAT_TIMING) > $(BUILD_ROOT)/flat/$*_$$corner.log 2>&1 && status=0 || status=$$?; \
+	   grep -hE "^(PASS|FAIL|FLAT|clock)" $(BUILD_ROOT)/flat/$*_$$corner.log; \
+	   if [ $$status -ne 0 ]; then echo "flat-timing-$* failed at $$corner"; exit 1; fi; \
+	 done
+
+flat-timing-test: $(BUILD_ROOT)/bf_subarray/6_final.odb
+	$(call run_fault_cases,$(wildcard tests/cases/flat_*.tcl),LEVEL=bf_subarray CORNER=slow FAULT=$$case $(FLAT_TIMING))
+
+.PHONY: flat-timing-test
+
 # ---------------------------------------------------------------- continuous integration
-test: check-bench check-mutants check-early check-floorplan
+test: check-bench check-mutants check-early check-floorplan check-four-state check-four-state-test
+
+# ---------------------------------------------------------------- sign-off
+# Rebuilds both levels to GDS with their views, runs the sign-off command on
+# each level and then the project's own checks. A failing step does not stop
+# the rest, and the target fails at the end if any did.
+SIGNOFF_STEPS = \
+  signoff-bf_subarray signoff-treherne_bf check-four-state check-four-state-test \
+  scan-shift-bf_subarray scan-shift-treherne_bf scan-shift-test \
+  flat-timing-bf_subarray flat-timing-treherne_bf flat-timing-test \
+  check-routed-bf_subarray check-floorplan-treherne_bf-routed check-spares-bf_subarray check-spares-treherne_bf check-spares-test
+
+signoff-bf_subarray: final-bf_subarray gds-bf_subarray views-bf_subarray abstract-bf_subarray
+	$(SIGNOFF) run signoff/bf_subarray.toml -j $(JOBS)
+
+signoff-treherne_bf: final-treherne_bf gds-treherne_bf
+	$(SIGNOFF) run signoff/treherne_bf.toml -j $(JOBS)
+
+signoff:
+	@failed=""; \
+	 for step in $(SIGNOFF_STEPS); do \
+	   echo "== $$step"; \
+	   $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	 done; \
+	 if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	 echo "make signoff: every step passed"
+
+.PHONY: signoff-bf_subarray signoff-treherne_bf
+
+# ---------------------------------------------------------------- hand-off views
+# GDS, LEF, Liberty by corner, netlist, SPEF and SDC of each level in one folder
+HANDOFF = $(BUILD_ROOT)/handoff
+
+handoff: signoff-bf_subarray final-treherne_bf gds-treherne_bf
+	mkdir -p $(HANDOFF)
+	cp $(BUILD_ROOT)/bf_subarray/6_final.gds $(HANDOFF)/bf_subarray.gds
+	cp $(BUILD_ROOT)/bf_subarray/bf_subarray.lef $(HANDOFF)/bf_subarray.lef
+	cp $(BUILD_ROOT)/bf_subarray/bf_subarray_slow.lib $(BUILD_ROOT)/bf_subarray/bf_subarray_typical.lib \
+	   $(BUILD_ROOT)/bf_subarray/bf_subarray_fast.lib $(HANDOFF)/
+	cp $(BUILD_ROOT)/bf_subarray/6_final.v $(HANDOFF)/bf_subarray.v
+	cp $(BUILD_ROOT)/bf_subarray/6_final.spef $(HANDOFF)/bf_subarray.spef
+	cp $(BUILD_ROOT)/treherne_bf/6_final.gds $(HANDOFF)/treherne_bf.gds
+	cp $(BUILD_ROOT)/treherne_bf/6_final.v $(HANDOFF)/treherne_bf.v
+	cp $(BUILD_ROOT)/treherne_bf/6_final.spef $(HANDOFF)/treherne_bf.spef
+	cp constraints/*.sdc $(HANDOFF)/
+	ls -l $(HANDOFF)
+
+.PHONY: handoff
 
 # ---------------------------------------------------------------- layout picture
 # runs/bf_subarray_place.png is generated by this target and committed.

@@ -29,8 +29,15 @@ set_timing_derate -late  1.10 -cell_delay $sram_masters
 # ----------------------------------------------------------------------------
 # A BUFx4 stands for the top's repeater in front of every input, the clock
 # too, and 10 fF for the top's wire of about 50 um and one repeater input
-# behind every output.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# behind every output. The timing views leave the clock port ideal, because
+# the model would count the clock driver's delay into every arc, while the
+# top drives the pin from its own tree.
+if {[info exists ::timing_views]} {
+  set driven_inputs [all_inputs -no_clocks]
+} else {
+  set driven_inputs [all_inputs]
+}
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $driven_inputs
 set_load 10 [all_outputs]
 
 # ----------------------------------------------------------------------------

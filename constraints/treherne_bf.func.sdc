@@ -36,8 +36,20 @@ set_load 10 [all_outputs]
 # gates' test inputs stay static.
 set_case_analysis 0 [get_ports scan_en]
 
+# Port budgets count from the mean clock arrival at the port registers. The
+# project's flat timing script sets outside_latency instead, and times the
+# ports against a clock that reaches the neighbours' registers that late, as
+# their trees are built to 595 ps.
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
+if {[info exists ::outside_latency]} {
+  create_clock -name clk_outside -period $period
+  set_clock_latency $::outside_latency [get_clocks clk_outside]
+  set_clock_uncertainty -setup 28 [get_clocks clk_outside]
+  set_clock_uncertainty -hold  8  [get_clocks clk_outside]
+  set core {-clock clk_outside}
+} else {
+  set core [at_mean_arrival clk]
+}
 set tref [at_mean_arrival tref_clk]
 
 # ----------------------------------------------------------------------------

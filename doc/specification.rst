@@ -301,6 +301,33 @@ clock pin and the top's own sinks. Insertion delay is at most 595 ps from
 partition. Skew is at most 100 ps across the block and 80 ps within a
 partition. No useful skew is planned.
 
+Inside the partition the tree is built from the clock pin by the tree
+builder, with sink clusters of about 20 flip-flops within 20 um. The two SRAM
+clock pins are taken off the net before the tree is built and each is hung,
+through a buffer beside its pin, on the ungated tree net that brings it
+nearest the flip-flops' median latency. A flip-flop that the builder leaves
+more than 30 ps ahead of the median is moved the same way.
+
+At the top the builder makes the tree of the top's own registers only. Each
+group of registers on one driver that ends more than 50 ps ahead of the
+latest group gets delay buffers in front of its clock pins, until every group
+lies within 50 ps of the latest. The eight partition clock pins, which stand
+in pairs across the spine at the centre of each column, are driven by an
+H-tree of seven buffers: one at the middle of the spine, one for each half
+and one for each column. The partitions' registers see the clock at the pin
+arrival plus their own tree's latency, taken from the partition's slow
+timing view as the middle of its shortest and longest clock tree paths.
+Delay buffers in front of the register tree or the H-tree bring the two
+medians within half a buffer of each other, and common buffers at the root
+then bring the median to 545 ps, the middle of the 495 to 595 ps band.
+
+Insertion delay and skew are measured on nominal arrival times at SS, from
+extracted parasitics, without the on-chip variation derates, because the
+limits bound the tree itself while the derates are a timing margin. Skew is
+the latest minus the earliest arrival over every flip-flop and SRAM clock
+pin of the level (at the top, of the whole block, with every partition copy
+read flat). The spread with the derates is reported beside it.
+
 The channelizer and the DAC interface build their trees to 595 ps, and the
 chip balances the three trees without offsets. Port timing is signed off from
 the mean clock arrival at the port registers, so that arrival must itself be

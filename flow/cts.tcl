@@ -129,14 +129,9 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $candidates] ungated tree nets to feed the SRAM buffers from"
 
-dict for {name buffer} $sram_buffers {
-  set input [$buffer findITerm A]
-  set clock_pin ""
-  foreach iterm [[$block findInst $name] getITerms] {
-    if {[$iterm getNet] eq [[$buffer findITerm Y] getNet]} {
-      set clock_pin $name/[[$iterm getMTerm] getName]
-    }
-  }
+# Hangs a clock input on the candidate net that brings the pin nearest the
+# target latency at SS.
+proc hang_on_best_net {input clock_pin candidates target} {
   set best ""
   set best_error 0
   foreach net $candidates {
@@ -153,6 +148,38 @@ dict for {name buffer} $sram_buffers {
   estimate_parasitics -placement
   puts [format "cts: %s fed from %s, %.1f ps at SS against the median %.1f ps" $clock_pin \
     [$best getName] [latency_at $clock_pin slow] $target]
+}
+
+dict for {name buffer} $sram_buffers {
+  set clock_pin ""
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[$iterm getNet] eq [[$buffer findITerm Y] getNet]} {
+      set clock_pin $name/[[$iterm getMTerm] getName]
+    }
+  }
+  hang_on_best_net [$buffer findITerm A] $clock_pin $candidates $target
+}
+
+# ----------------------------------------------------------------------------
+# Early flops
+# ----------------------------------------------------------------------------
+# The builder leaves a few flops on a trunk buffer of the ungated tree, up to
+# 60 ps ahead of the median. Each is moved to the one of its eight nearest
+# ungated nets that brings it closest to the median, as the SRAMs are.
+dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+  set latency [expr {1e12 * [dict get $corners slow]}]
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$latency > $target - $early_limit_ps || ![ungated [$iterm getNet]]} {
+    continue
+  }
+  set clock_pin [get_full_name $pin]
+  lassign [centre [$iterm getBBox]] x y
+  set nearest [lsort -real -index 0 [lmap net $candidates {
+    lassign [centre [[[$net getFirstOutput] getInst] getBBox]] net_x net_y
+    list [expr {abs($net_x - $x) + abs($net_y - $y)}] $net
+  }]]
+  $iterm disconnect
+  hang_on_best_net $iterm $clock_pin [lmap entry [lrange $nearest 0 7] {lindex $entry 1}] $target
 }
 
 # ----------------------------------------------------------------------------

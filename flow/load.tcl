@@ -16,7 +16,7 @@ file mkdir $report_dir
 # Cell libraries go first, so that the session's units are Liberty's ps and
 # fF, as the SDC is written.
 proc read_libraries {} {
-  global corners macro_libs stage_corners
+  global corners macro_libs stage_corners partition_views
 
   # Arcs that differ between the kit's corners, and the SRAMs' single view
   # read once for each corner
@@ -29,6 +29,9 @@ proc read_libraries {} {
     set suffix [dict get $corners $corner]
     foreach lib [concat [kit_cell_libs $suffix] $macro_libs] {
       read_liberty -corner $corner $lib
+    }
+    if {[info exists partition_views]} {
+      read_liberty -corner $corner [dict get $partition_views $corner]
     }
   }
 }

@@ -5,11 +5,13 @@
 source $::env(FLOW_DIR)/load.tcl
 load_stage
 
-# A first pass without the pins finds where the logic wants to sit. The pins
-# are then ordered along their edges by it, and the final pass follows them.
-global_placement -skip_io -density $place_density
-
-place_edge_pins
+# At the partition, a first pass without the pins finds where the logic
+# wants to sit. The pins are then ordered along their edges by it, and the
+# final pass follows them. The top's pins keep the floorplan's order.
+if {$pins_follow_placement} {
+  global_placement -skip_io -density $place_density
+  place_edge_pins
+}
 
 global_placement -timing_driven -routability_driven -density $place_density
 

@@ -44,7 +44,7 @@ report_stage 5_1_grt_routed
 report_corners 5_1_grt_routed
 
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin_ps
+repair_timing -hold -hold_margin $hold_margin_routed_ps
 
 global_route -start_incremental
 detailed_placement

@@ -1,8 +1,9 @@
 # ============================================================================
-# scan_shift.tcl : scan shift simulation of a partition database
+# scan_shift.tcl : scan shift simulation of a partition or the top
 # ============================================================================
 # Run in openroad with DB (a database after scan insertion) and BUILD_DIR.
-# FAULT may name a case from tests/cases, applied to the database first.
+# FAULT may name a case from tests/cases, applied to the database first. For
+# the top, PARTITION_DB names the partition's database after scan insertion.
 
 set db_file   $::env(DB)
 set build_dir $::env(BUILD_DIR)
@@ -43,6 +44,8 @@ if {[info exists ::env(FAULT)] && $::env(FAULT) ne ""} {
   source $::env(FAULT)
 }
 set block [ord::get_db_block]
+set level [$block getName]
+set chain_count [dict get {bf_subarray 4 treherne_bf 5} $level]
 
 set scan_flops 0
 foreach inst [$block getInsts] {
@@ -52,46 +55,112 @@ foreach inst [$block getInsts] {
 }
 
 # The kit has behavioural models for RVT only. The flavours share their
-# logic, so every cell is simulated by its RVT twin.
-set netlist $sim_dir/bf_subarray_scan.v
-write_verilog -remove_cells {TAPCELL*} $netlist.raw
-set handle [open $netlist.raw]
-set text [read $handle]
-close $handle
-regsub -all {_ASAP7_75t_(L|SL)\M} $text {_ASAP7_75t_R} text
-set handle [open $netlist w]
-puts -nonewline $handle $text
-close $handle
-file delete $netlist.raw
+# logic, so every cell is simulated by its RVT twin. Returns the number of
+# scan flops in the netlist.
+proc rvt_netlist {raw netlist} {
+  set handle [open $raw]
+  set text [read $handle]
+  close $handle
+  regsub -all {_ASAP7_75t_(L|SL)\M} $text {_ASAP7_75t_R} text
+  set handle [open $netlist w]
+  puts -nonewline $handle $text
+  close $handle
+  file delete $raw
+  return [regexp -all -line {^\s*SDF\w+\s} $text]
+}
+
+set netlists [list $sim_dir/${level}_scan.v]
+write_verilog -remove_cells {TAPCELL* FILLER*} $sim_dir/${level}_scan.v.raw
+rvt_netlist $sim_dir/${level}_scan.v.raw $sim_dir/${level}_scan.v
+
+# The partition's netlist comes from its own database in a second session,
+# because a session holds one database.
+if {$level eq "treherne_bf"} {
+  set partition_db build/bf_subarray/4_1_scan.odb
+  if {[info exists ::env(PARTITION_DB)]} {
+    set partition_db $::env(PARTITION_DB)
+  }
+  set partition_netlist $sim_dir/bf_subarray_scan.v
+  file delete $partition_netlist.raw
+  set problems {}
+  if {![file exists $partition_db]} {
+    lappend problems "$partition_db is missing"
+  } else {
+    set commands "read_db $partition_db\nwrite_verilog -remove_cells {TAPCELL* FILLER*} $partition_netlist.raw\n"
+    catch {exec openroad -no_init -no_splash -exit << $commands 2>@1} message
+    if {![file exists $partition_netlist.raw]} {
+      lappend problems "no netlist from $partition_db: [lindex [split $message \n] end]"
+    }
+  }
+  if {![llength $problems]} {
+    set partition_flops [rvt_netlist $partition_netlist.raw $partition_netlist]
+    lappend netlists $partition_netlist
+  }
+  result "partition netlist written" $problems
+  if {$failures} {
+    finish
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Chain lengths
 # ----------------------------------------------------------------------------
-set chain_report $build_dir/reports/4_1_scan_chains.rpt
-set lengths {}
-set problems {}
-if {![file exists $chain_report]} {
-  lappend problems "$chain_report is missing"
-} else {
-  set handle [open $chain_report]
+# Flops and partitions passed by chain, as the scan stage reported them. The
+# partition's report has no partition column.
+proc read_chains {report wanted flops} {
+  upvar problems problems
+  if {![file exists $report]} {
+    lappend problems "$report is missing"
+    return {}
+  }
+  set chains {}
+  set handle [open $report]
   foreach line [split [read $handle] "\n"] {
-    if {[regexp {^(\d+)\s+(\d+)\s} $line -> chain length]} {
-      dict set lengths $chain $length
+    if {[regexp {^(\d+)\s+(\d+)\s+(?:\w+\s+(\d+)\s)?} $line -> chain length passes]} {
+      dict set chains $chain [list $length [expr {$passes eq "" ? 0 : $passes}]]
     }
   }
   close $handle
+  if {[dict size $chains] != $wanted} {
+    lappend problems "[dict size $chains] chains in $report, $wanted wanted"
+  }
+  set total 0
+  dict for {chain entry} $chains {
+    incr total [lindex $entry 0]
+  }
+  if {$total != $flops} {
+    lappend problems "chains hold $total flops, the database $flops scan flops"
+  }
+  return $chains
 }
-if {[dict size $lengths] != 4} {
-  lappend problems "[dict size $lengths] chains in $chain_report, 4 wanted"
-}
-set total 0
-dict for {chain length} $lengths {
-  incr total $length
-}
-if {$total != $scan_flops} {
-  lappend problems "chains hold $total flops, the database $scan_flops scan flops"
-}
+
+set problems {}
+set chains [read_chains $build_dir/reports/4_1_scan_chains.rpt $chain_count $scan_flops]
 result "chain report covers every scan flop" $problems
+
+# A top chain is its own segment and then the same chain of each partition
+# that it passes.
+set lengths {}
+dict for {chain entry} $chains {
+  dict set lengths $chain [lindex $entry 0]
+}
+if {$level eq "treherne_bf"} {
+  set problems {}
+  set partition_report [file dirname $partition_db]/reports/4_1_scan_chains.rpt
+  set partition_chains [read_chains $partition_report 4 $partition_flops]
+  dict for {chain entry} $chains {
+    set passes [lindex $entry 1]
+    if {!$passes} {
+      continue
+    }
+    if {![dict exists $partition_chains $chain]} {
+      lappend problems "chain $chain passes $passes partitions, which have no chain $chain"
+      continue
+    }
+    dict incr lengths $chain [expr {$passes * [lindex [dict get $partition_chains $chain] 0]}]
+  }
+  result "partition chain report covers every partition scan flop" $problems
+}
 if {$failures} {
   finish
 }
@@ -133,8 +202,9 @@ lappend models $kit_dir/verilog/stdcell/empty.v
 # ----------------------------------------------------------------------------
 set simulation $sim_dir/scan_shift.vvp
 set problems {}
-if {[catch {exec iverilog -g2012 -o $simulation -I $sim_dir -s scan_shift_tb \
-              scripts/scan_shift_tb.sv $netlist {*}$models \
+set defines [expr {$level eq "treherne_bf" ? "-DSCAN_TOP" : ""}]
+if {[catch {exec iverilog -g2012 {*}$defines -o $simulation -I $sim_dir -s scan_shift_tb \
+              scripts/scan_shift_tb.sv {*}$netlists {*}$models \
               sim/fakeram_256x128.sv sim/fakeregfile_128x64.sv 2>@1} message]} {
   lappend problems "iverilog: [lindex [split $message \n] 0]"
 }
@@ -162,8 +232,8 @@ foreach line [split $output "\n"] {
     }
   }
 }
-if {$seen != 4} {
-  lappend problems "$seen chains reported by the simulation, 4 wanted"
+if {$seen != $chain_count} {
+  lappend problems "$seen chains reported by the simulation, $chain_count wanted"
 }
 result "scan shift through every chain" $problems
 

@@ -25,10 +25,11 @@ set vt_slvt_cap 0.32
 # serves every corner under the SDC's 10% derate.
 set corners {
   slow    SS
+  typical TT
   fast    FF
 }
 
-set corner_supply {slow 0.63 fast 0.77}
+set corner_supply {slow 0.63 typical 0.70 fast 0.77}
 
 # Stages up to placement repair setup only and load the slow corner. Hold
 # repair after the clock tree loads both.
@@ -97,3 +98,7 @@ set tap_master TAPCELL_ASAP7_75t_$vt_primary
 set hold_buffer   BUFx2_ASAP7_75t_$vt_primary
 set port_driver   BUFx4_ASAP7_75t_R
 set tap_distance  25.0
+
+# Fillers and the cells that a netlist leaves out
+set filler_masters        [list FILLER_ASAP7_75t_$vt_primary FILLERxp5_ASAP7_75t_$vt_primary]
+set physical_only_masters [list FILLER_ASAP7_75t_$vt_primary FILLERxp5_ASAP7_75t_$vt_primary $tap_master]

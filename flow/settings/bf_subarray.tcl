@@ -74,6 +74,8 @@ set strap_m6_pitch   5.4
 # ----------------------------------------------------------------------------
 # The scan enable runs free in the flow, so shift paths get hold repair.
 set flow_free_ports    {scan_en}
+set pins_follow_placement 1
+set supply_layer_resistance {}
 set place_density      0.62
 set setup_margin_ps    0
 set scan_chain_count   4
@@ -81,16 +83,23 @@ set scan_chain_count   4
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# Sink clusters of about 20 flops within 30 um keep the leaf nets short over
-# the 100 um core. Hold is repaired to 10 ps above zero at FF, because flat
-# timing at the top reads hold inside a block a few ps worse than alone.
+# Sink clusters of about 20 flops within 20 um keep the leaf nets short over
+# the 100 um core. At 30 um one cluster stretched 36 um along the spine edge
+# and its flops came 30 ps after the median. Hold is repaired to 10 ps above
+# zero at FF, because flat timing at the top reads hold inside a block a few
+# ps worse than alone.
 set cts_cluster_size     20
-set cts_cluster_diameter 30
+set cts_cluster_diameter 20
+set early_limit_ps       30
 set hold_margin_ps       10
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
+# Routed hold at FF came out 9.8 ps below the global route's estimate, so
+# the repair on global routes aims 10 ps higher than the tree's.
+set hold_margin_routed_ps 20
+
 # Capacity held back on each layer for the router's own detours
 set route_adjustments {
   M2 0.45
@@ -98,4 +107,48 @@ set route_adjustments {
   M4 0.20
   M5 0.20
   M6 0.20
+}
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# The routed partition holds about 21,700 cells, so 2% is 434 spares. The
+# output cluster and the 17 grid points clear of the SRAMs and their pin
+# bands make 18 clusters, and 28 cells each give 504 (2.3%). Tie cells and
+# the spare-port flops are not counted. Gates are RVT to keep their leakage
+# down, and the flops take the primary flavour.
+set spare_minimum       450
+set spare_clock         clk
+set spare_vt            R
+set spare_tie_fanout    16
+set spare_cluster_width 4.32
+
+set spare_mixes {
+  logic {
+    DFFHQNx1 2
+    INVx1    2
+    INVx2    1
+    BUFx2    2
+    NAND2x1  4
+    NOR2x1   4
+    NAND3x1  1
+    NOR3x1   1
+    AND2x2   2
+    OR2x2    2
+    XOR2x1   1
+    XNOR2x1  1
+    AO21x1   1
+    OA21x2   1
+    AOI21x1  1
+    OAI21x1  1
+    AOI22x1  1
+  }
+}
+
+# Cluster anchors, instance groups first. A grid point is dropped where a
+# cluster would reach a macro, its halo or a pin band, or lie beside the
+# output cluster.
+set spare_anchors {
+  output {mix logic at {instances u_output*}}
+  grid   {mix logic at {grid 5 5}}
 }

@@ -5,8 +5,13 @@
 set top_module treherne_bf
 set partition  bf_subarray
 
-# The partition enters as the abstract of its placed database.
+# The partition enters as the abstract and the timing views of its final
+# database, one view a corner.
 set extra_lefs [list $::env(BUILD_ROOT)/$partition/$partition.lef]
+set partition_views {}
+foreach corner {slow typical fast} {
+  dict set partition_views $corner $::env(BUILD_ROOT)/$partition/${partition}_$corner.lib
+}
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -80,7 +85,115 @@ set strap_m9_pitch   21.6
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-set flow_free_ports  {scan_en}
+# The scan enable stays at 0 in the top's flow. Its ten-cycle allowance
+# would reach the tref_clk flops as a hold requirement of eight tref_clk
+# periods, and the scan inputs' hold is repaired in functional mode anyway.
+set flow_free_ports  {}
+set pins_follow_placement 0
+# The kit gives M8 and M9 no resistance, which stops the drop analysis. The
+# values are those of the kit's extraction rules.
+set supply_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 set place_density    0.60
 set setup_margin_ps  0
-set scan_chain_count 5
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# The top's own logic comes to about 7,000 cells once routed, so 2% is 140
+# spares. The compare cluster (52) holds the 12-bit equality and its AND
+# into the commit condition, the status cluster (40) the eight status flops
+# with their gates, and each of the four spine clusters (22) flops and strong
+# buffers for a hop of one column pitch. Together they give 180 (2.6%). Gates are
+# LVT, because a spine hop of one column pitch is a long wire.
+set spare_minimum       150
+set spare_clock         clk
+set spare_vt            L
+set spare_tie_fanout    16
+set spare_cluster_width 4.32
+
+set spare_mixes {
+  compare {
+    XNOR2x1  8
+    XOR2x1   6
+    NAND2x1  6
+    NOR2x1   6
+    NAND3x1  4
+    NOR3x1   2
+    AND4x1   4
+    AND2x2   4
+    AO21x1   2
+    OA21x2   2
+    INVx1    4
+    BUFx2    4
+  }
+  status {
+    DFFHQNx1 12
+    AND2x2   5
+    OR2x2    5
+    AO21x1   5
+    OA21x2   5
+    NAND2x1  3
+    NOR2x1   3
+    INVx1    2
+  }
+  spine {
+    DFFHQNx1 8
+    BUFx8    6
+    BUFx12   6
+    INVx2    2
+  }
+}
+
+set spare_anchors {
+  scheduler {mix compare at {instances u_scheduler*}}
+  status    {mix status  at {instances u_status*}}
+  spine     {mix spine   at {gaps u_subarray_*}}
+}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# Clock of each chain by number. A clk chain runs through the same chain of
+# every partition, from the first partition's scan_in on, and then through
+# the top's own segment to its scan_out. No chain may end on the first stage of a
+# synchronizer, so the synchronizers are listed.
+set scan_chain_count     5
+set scan_chain_clocks    {clk clk clk clk tref_clk}
+set scan_first_partition u_subarray_0
+set scan_synchronizers {
+  u_reset_sync.u_rst_sync
+  u_scheduler.u_strobe_sync
+  u_strobe_capture.u_tref_rst_sync
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The top's registers are grouped as in the partition. The partition trunk
+# uses the tree's buffer, and balance steps use a BUFx4 of about 15 ps at SS.
+# The median latency aims at the middle of the 495 to 595 ps band.
+set cts_cluster_size        20
+set cts_cluster_diameter    20
+set trunk_buffer            BUFx12_ASAP7_75t_$vt_primary
+set delay_buffer            BUFx4_ASAP7_75t_$vt_primary
+set max_clock_delay_buffers 24
+set target_latency_ps       545
+# Early register groups are delayed to within 50 ps of the latest one, in
+# steps of about 20 ps a buffer at their own load.
+set leaf_window_ps          50
+set leaf_step_ps            20
+set leaf_rounds             4
+set hold_margin_ps          10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set hold_margin_routed_ps 20
+set route_adjustments {
+  M2 0.45
+  M3 0.30
+  M4 0.20
+  M5 0.20
+  M6 0.20
+  M7 0.20
+}
