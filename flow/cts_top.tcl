@@ -125,54 +125,115 @@ set_propagated_clock [all_clocks]
 # Early leaves
 # ----------------------------------------------------------------------------
 # The top's registers spread over the whole die, and the builder left them
-# about 200 ps apart. Each group of registers on one driver that is early by
-# more than the window gets delay buffers of its own in front of its clock
-# pins, in rounds, until every group ends within the window of the latest.
-proc leaf_groups {} {
+# about 200 ps apart. Registers behind a clock gate form one group with the
+# gate, and the others one group for each net that clocks them. A group that
+# ends early by more than the window gets delay buffers in front of it, in
+# rounds: at the gate's clock pin, so that the gating check keeps its time,
+# or at the registers' own pins. The first pass holds every register within
+# 50 ps of the latest, the second the registers on port paths within 20 ps
+# of the latest of them, because the port budgets count from their mean.
+
+# The clock gate above a net, through buffers and inverters, or none
+proc gate_above {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $inst
+    }
+    if {![string match BUF* $master] && ![string match INV* $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc leaf_groups {selected} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
   set groups {}
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $::clock_name] {
+    set name [get_full_name $pin]
+    if {[llength $selected] && ![dict exists $selected $name]} {
+      continue
+    }
     set latency [expr {1e12 * [dict get $corners slow]}]
     set net [[sta::sta_to_db_pin $pin] getNet]
-    dict lappend groups [$net getName] [list $latency [get_full_name $pin]]
+    set gate [gate_above $net]
+    set key [expr {$gate eq "" ? "net [$net getName]" : "gate [$gate getName]"}]
+    dict lappend groups $key [list $latency $name]
   }
   return $groups
 }
 
+proc delay_groups {selected window} {
+  global block dbu delay_buffer leaf_rounds leaf_step_ps
+  set total 0
+  for {set round 0} {$round < $leaf_rounds} {incr round} {
+    set groups [leaf_groups $selected]
+    set latest 0.0
+    dict for {key members} $groups {
+      foreach member $members {
+        set latest [expr {max($latest, [lindex $member 0])}]
+      }
+    }
+    set added 0
+    dict for {key members} $groups {
+      set group_latest [tcl::mathfunc::max {*}[lmap member $members {lindex $member 0}]]
+      if {$group_latest >= $latest - $window} {
+        continue
+      }
+      set count [expr {max(1, round(($latest - $window / 2.0 - $group_latest) / $leaf_step_ps))}]
+      lassign $key kind name
+      if {$kind eq "gate"} {
+        set inst [$block findInst $name]
+        set pins [list [get_pins $name/CLK]]
+      } else {
+        set pins [lmap member $members {get_pins [lindex $member 1]}]
+        set inst [[[$block findNet $name] getFirstOutput] getInst]
+      }
+      set location [list [expr {[[$inst getBBox] xMin] / double($dbu)}] [expr {[[$inst getBBox] yMin] / double($dbu)}]]
+      for {set i 0} {$i < $count} {incr i} {
+        set current [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getName]
+        insert_buffer -buffer_cell $delay_buffer -net $current -load_pins $pins -location $location \
+          -buffer_name clock_leaf_buffer_$::leaf_buffers -net_name clock_leaf_$::leaf_buffers
+        [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+        incr ::leaf_buffers
+        incr added
+      }
+    }
+    puts [format "cts: round %d, latest register %.1f ps, %d delay buffers added" $round $latest $added]
+    incr total $added
+    if {$added == 0} {
+      break
+    }
+  }
+  return $total
+}
+
 set leaf_buffers 0
-for {set round 0} {$round < $leaf_rounds} {incr round} {
-  set groups [leaf_groups]
-  set latest 0.0
-  dict for {net members} $groups {
-    foreach member $members {
-      set latest [expr {max($latest, [lindex $member 0])}]
-    }
+delay_groups {} $leaf_window_ps
+
+# Registers on port paths, by their clock pins
+set port_registers {}
+set inputs  [get_ports $port_register_inputs]
+set outputs [get_ports $port_register_outputs]
+foreach pin [concat [all_fanout -from $inputs -endpoints_only -flat] [all_fanin -to $outputs -startpoints_only -flat]] {
+  if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL"} {
+    continue
   }
-  set added 0
-  dict for {net members} $groups {
-    set group_latest [tcl::mathfunc::max {*}[lmap member $members {lindex $member 0}]]
-    if {$group_latest >= $latest - $leaf_window_ps} {
-      continue
-    }
-    set count [expr {max(1, round(($latest - $leaf_window_ps / 2 - $group_latest) / $leaf_step_ps))}]
-    set pins [lmap member $members {get_pins [lindex $member 1]}]
-    set driver [[[$block findNet $net] getFirstOutput] getInst]
-    for {set i 0} {$i < $count} {incr i} {
-      set current [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getName]
-      insert_buffer -buffer_cell $delay_buffer -net $current -load_pins $pins \
-        -location [list [expr {[[$driver getBBox] xMin] / double($dbu)}] [expr {[[$driver getBBox] yMin] / double($dbu)}]] \
-        -buffer_name clock_leaf_buffer_$leaf_buffers -net_name clock_leaf_$leaf_buffers
-      [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
-      incr leaf_buffers
-      incr added
-    }
-  }
-  puts [format "cts: round %d, latest register %.1f ps, %d leaf delay buffers added" $round $latest $added]
-  if {$added == 0} {
-    break
+  if {[[$iterm getInst] findITerm CLK] ne "NULL"} {
+    dict set port_registers [[$iterm getInst] getName]/CLK 1
   }
 }
+puts "cts: [dict size $port_registers] registers on port paths"
+delay_groups $port_registers $port_window_ps
+puts "cts: $leaf_buffers delay buffers at gates and leaves"
 
 proc latency_at {pin} {
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]

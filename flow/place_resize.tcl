@@ -9,6 +9,19 @@ set_dont_use $dont_use
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Constant inputs
+# ----------------------------------------------------------------------------
+# Synthesis gives each constant one tie cell for the whole level. Its weak
+# drive then saw slews up to 3.7 ns on a net of 101 loads (the delay-line
+# write mask among them), so every load gets a tie cell of its own beside
+# it. The spare clusters' own tie cells are dont_touch and stay.
+foreach tie [list $tie_high $tie_low] {
+  lassign $tie master pin
+  repair_tie_fanout -separation 0.5 $master/$pin
+}
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Ports and electrical rules
 # ----------------------------------------------------------------------------
 # Every switching port gets its own buffer, so the port's load and drive are

@@ -2,7 +2,8 @@
 # layout_picture.py : small PNG of a placed or routed level
 # ----------------------------------------------------------------------------
 # Usage: klayout -zz -r scripts/layout_picture.py -rd def=D -rd lefs=L1,L2 -rd out=P
-#        [-rd width=W -rd height=H -rd hide=M7,M8]
+#        [-rd width=W -rd height=H -rd hide=M7,M8,*.OBS]
+import fnmatch
 import pya
 
 layout_options = pya.LoadLayoutOptions()
@@ -21,7 +22,8 @@ layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
     name = properties.source.split("@")[0].split(" ")[0]
-    if any(name == item or name.startswith(item + ".") or name.startswith(item + "/") for item in hidden):
+    base = name.split(".")[0]
+    if any(fnmatch.fnmatch(name, item) or base == item for item in hidden):
         properties.visible = False
     layer.next()
 

@@ -18,6 +18,16 @@ sdc  = ["constraints/bf_subarray.func.sdc"]
 name = "shift"
 sdc  = ["constraints/bf_subarray.shift.sdc"]
 
+# ---------------------------------------------------------------- scan
+# Scan flops and chains are stitched by the flow after placement. The RTL
+# has the scan ports, with scan_out tied low, and functional mode holds the
+# enable low.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted by the flow after placement"
+
 # ---------------------------------------------------------------- macros
 [[macro]]
 name  = "fakeram_256x128"
