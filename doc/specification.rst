@@ -375,6 +375,24 @@ stand in the spine at every partition column, so that a late net crosses the
 die in hops of about 110 um. Spare flip-flops are clocked and on the scan
 chains.
 
+The clusters are placed by the flow after global placement, so that they
+stand where the logic that a change touches has been placed. Their mix is
+given in the following table.
+
+============= ============ ======= =============================================
+Level         Cluster      Cells   Contents
+============= ============ ======= =============================================
+Partition     Each of 18   28      Gates of the common kinds, two flip-flops
+Top           Compare      52      XNOR2 and XOR2 for a 12-bit equality, its
+                                   reduction and AND into the commit condition
+Top           Status       40      12 flip-flops, AND2, OR2, AO21 and OA21
+Top           Spine, 4     22      Flip-flops and strong buffers
+============= ============ ======= =============================================
+
+Each gate input is tied through a tie cell of its cluster, on a wire of M2
+or above. Spare gates and their tie cells are kept from repair, while spare
+flip-flops stay free so that the clock tree reaches them.
+
 Every partition has four spare ports each way. Each is launched by a spare
 flip-flop with its input tied and captured by a spare flip-flop on the far
 side, so that every spare path is timed in the base revision. The flip-flop

@@ -35,6 +35,21 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -apply_ndr none
 
+# The builder delays its ungated registers by a chain of buffers at the
+# root, about 125 ps, to meet its gated branches. The groups are balanced
+# below by delaying the early ones instead, so the chain would only take
+# latency that the 595 ps ceiling cannot spare. It is taken out.
+set builder_delays {}
+foreach inst [$block getInsts] {
+  if {[string match delaybuf_* [$inst getName]]} {
+    lappend builder_delays [$inst getName]
+  }
+}
+if {[llength $builder_delays]} {
+  remove_buffers {*}$builder_delays
+}
+puts "cts: [llength $builder_delays] delay buffers of the builder taken out"
+
 set tree_roots {}
 foreach iterm [$clock_net getITerms] {
   if {[$iterm isInputSignal]} {
@@ -130,8 +145,8 @@ set_propagated_clock [all_clocks]
 # ends early by more than the window gets delay buffers in front of it, in
 # rounds: at the gate's clock pin, so that the gating check keeps its time,
 # or at the registers' own pins. The first pass holds every register within
-# 50 ps of the latest, the second the registers on port paths within 20 ps
-# of the latest of them, because the port budgets count from their mean.
+# a window of the latest, and the second holds the registers on port paths
+# closer still, because the port budgets count from the registers' mean.
 
 # The clock gate above a net, through buffers and inverters, or none
 proc gate_above {net} {
@@ -159,13 +174,13 @@ proc leaf_groups {selected} {
   set groups {}
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $::clock_name] {
     set name [get_full_name $pin]
-    if {[llength $selected] && ![dict exists $selected $name]} {
+    if {[llength $selected] && ![dict exists $selected [string map {\\ {}} $name]]} {
       continue
     }
     set latency [expr {1e12 * [dict get $corners slow]}]
     set net [[sta::sta_to_db_pin $pin] getNet]
     set gate [gate_above $net]
-    set key [expr {$gate eq "" ? "net [$net getName]" : "gate [$gate getName]"}]
+    set key [expr {$gate eq "" ? [list net [$net getName]] : [list gate [$gate getName]]}]
     dict lappend groups $key [list $latency $name]
   }
   return $groups
@@ -219,18 +234,48 @@ proc delay_groups {selected window} {
 set leaf_buffers 0
 delay_groups {} $leaf_window_ps
 
-# Registers on port paths, by their clock pins
-set port_registers {}
-set inputs  [get_ports $port_register_inputs]
-set outputs [get_ports $port_register_outputs]
-foreach pin [concat [all_fanout -from $inputs -endpoints_only -flat] [all_fanin -to $outputs -startpoints_only -flat]] {
-  if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL"} {
-    continue
-  }
-  if {[[$iterm getInst] findITerm CLK] ne "NULL"} {
-    dict set port_registers [[$iterm getInst] getName]/CLK 1
-  }
+# Registers on port paths, by their clock pins, found by a walk through the
+# logic from each input port forwards and from each output port backwards
+proc is_register {inst} {
+  return [string match SDF* [[$inst getMaster] getName]]
 }
+
+proc port_walk {ports direction} {
+  set found {}
+  set seen {}
+  set nets [lmap port $ports {[sta::sta_to_db_port $port] getNet}]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL" || [dict exists $seen [$net getId]]} {
+        continue
+      }
+      dict set seen [$net getId] 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set output [$iterm isOutputSignal]
+        if {($direction eq "forward") == $output} {
+          continue
+        }
+        if {[is_register $inst]} {
+          dict set found [string map {\\ {}} [$inst getName]]/CLK 1
+        } elseif {![[$inst getMaster] isBlock]} {
+          foreach other [$inst getITerms] {
+            if {[$other isOutputSignal] != $output && [$other getSigType] ni {POWER GROUND}} {
+              lappend next [$other getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+set port_registers [dict merge \
+  [port_walk [get_ports $port_register_inputs] forward] \
+  [port_walk [get_ports $port_register_outputs] backward]]
 puts "cts: [dict size $port_registers] registers on port paths"
 delay_groups $port_registers $port_window_ps
 puts "cts: $leaf_buffers delay buffers at gates and leaves"
@@ -328,7 +373,7 @@ report_corners 4_2_cts_built
 # Setup and hold repair
 # ----------------------------------------------------------------------------
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin_ps
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -8,8 +8,9 @@ uncertainty. Up to the scan stage the clocks are ideal, and hold is the
 worst hold slack at SS before any hold repair. From the clock tree on, the
 clocks are propagated, both corners are loaded, setup is given at SS and
 hold at FF, after repair. Overflow is that of global routing, and DRC is
-the detailed router's count of violations. The repository had no commit
-during these runs, so the state is that of the work tree.
+the detailed router's count of violations. The git state names the commit
+of the scripts, with "tree" where the run used uncommitted changes on top
+of it. Top area includes the eight partitions.
 
 ====================================== ============ ========= ======= ========= ======== ===== ============= ================
 Run                                    Stage        WNS (ps)  TNS     Hold (ps) Overflow DRC   Area (um2)    Git state
@@ -30,6 +31,12 @@ Scan enable multicycle, rebuilt        3_place      +190.5    0       -0.7      
 Scan enable multicycle, rebuilt        4_2_cts      +8.3      0       +6.8      n/a      n/a   4859          no commit, tree
 Scan enable multicycle, rebuilt        5_1_grt      +16.2     0       +0.5      0        n/a   4861          no commit, tree
 Scan enable multicycle, rebuilt        5_2_route    +62.9     0       +0.2      n/a      0     4861          no commit, tree
+Spares, 20 um clusters, final stage    6_final      +50.5     0       +14.6     0        0     5030          fe61ac0
+One tie cell a constant load           4_2_cts      +57.8     0       +8.7      n/a      n/a   4923          ed9d9a6
+One tie cell a constant load           5_1_grt      +22.5     0       +12.6     0        n/a   5036          ed9d9a6
+One tie cell a constant load           6_final      +50.1     0       +15.3     n/a      0     5036          ed9d9a6
+Top tree, builder alone (trial)        4_2_cts      -121.2    -412.5  +8.8      n/a      n/a   85142         fe61ac0, tree
+Top tree, gates and ports (trial)      4_2_cts      -24.2     -130.2  +8.1      n/a      n/a   85616         ed9d9a6, tree
 ====================================== ============ ========= ======= ========= ======== ===== ============= ================
 
 Area is the design area reported at the stage (cells, taps and SRAMs). The
@@ -44,3 +51,5 @@ records below give cause, fix and figures:
 - Scan insertion on the partition
 - Clock tree of the partition
 - Routing of the partition
+- Partition with spares, to GDS and views
+- Clock tree of the top

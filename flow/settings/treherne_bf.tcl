@@ -178,16 +178,21 @@ set trunk_buffer            BUFx12_ASAP7_75t_$vt_primary
 set delay_buffer            BUFx4_ASAP7_75t_$vt_primary
 set max_clock_delay_buffers 24
 set target_latency_ps       545
-# Early register groups are delayed to within 50 ps of the latest one, in
+# Early register groups are delayed to within 25 ps of the latest one, in
 # steps of about 20 ps a buffer at their own load, and the registers on the
-# budgeted port paths to within 20 ps of the latest of them.
-set leaf_window_ps          50
-set port_window_ps          20
+# budgeted port paths to within 15 ps of the latest of them. With 50 ps, the
+# scan hops between groups missed hold by up to 93 ps at FF and the ingress
+# registers stood 35 ps after the mean that the port budgets count from.
+set leaf_window_ps          25
+set port_window_ps          15
 set leaf_step_ps            20
 set leaf_rounds             4
 set port_register_inputs    {in_valid in_data[*] status_ready}
 set port_register_outputs   {status_valid status_data[*] out_valid[*] out_data[*]}
 set hold_margin_ps          10
+# Scan hops between register groups of different latency need hold buffers
+# beyond the resizer's default cap of 20% of the cells.
+set hold_buffer_percent     60
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -8,60 +8,75 @@ all-pass, and drives 14-bit I/Q to the DAC interface. It is built in ASAP7 at
 1.0625 GHz (941 ps) at SS, as a top level `treherne_bf` around eight copies
 of the hardened partition `bf_subarray`, with a metal-only B stepping to follow.
 
-![Placed bf_subarray](runs/bf_subarray_place.png)
+![Routed bf_subarray](runs/bf_subarray_final.png)
 
-The placed partition (99.7 x 104.8 um, codebook SRAM on the east edge,
-delay-line SRAM at mid-height on the west edge), from `make picture-bf_subarray`
-on commit f7c304d.
+The routed partition (99.7 x 104.8 um, codebook SRAM on the east edge,
+delay-line SRAM at mid-height on the west edge, spare clusters as small
+islands), from `make picture-bf_subarray` on the run of commit ed9d9a6.
 
-**Status: not signed off.** The partition is scanned, clock-tree built and
-routed; the top is floorplanned with its eight partitions. The top's own
-placement, clock tree and routing, the GDS of both levels and the full
-sign-off run are not done yet, and every known miss stands in
-`signoff/pending`.
+**Status: not signed off.** The partition is routed to GDS with its views
+and passes every own check; its sign-off run and the top's are recorded in
+`runs/` with every miss in `signoff/pending`. RTL freeze is declared below.
 
 ## Targets and results
 
-The figures below come from the runs named in `runs/runs.rst`, made on the
-tree of commit d73d5bd, and from `signoff run --only bench,coverage,mutants`
-on commit 21ab5d7.
+The partition figures come from the run "Partition with spares, to GDS and
+views" in `runs/runs.rst` (commit ed9d9a6), the bench figures from
+`signoff run --only bench,coverage,mutants` on commit 21ab5d7.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, partition routed (OCV, uncertainty, SPEF) | WNS at least 0 at 941 ps | +62.9 ps, TNS 0 | Scan enable multicycle, rebuilt (5_2_route) |
-| Hold at FF, partition routed | at least 0 | +0.2 ps | same |
-| Partition clock insertion | at most 350 ps | 315.3 ps at SS, 188.7 ps at FF | same (4_2_cts) |
-| Partition clock skew | at most 80 ps | **95.0 ps at SS with OCV (miss)**, 61.3 ps at FF | same (4_2_cts) |
-| Partition routing | M2 to M6, no overflow, no violation | overflow 0, 0 router violations | same (5_1_grt, 5_2_route) |
-| Scan | four chains per partition | 567, 568, 568, 568 flops, shift simulation passes | Scan insertion record |
+| Setup at SS, partition routed (OCV, uncertainty, SPEF) | WNS at least 0 at 941 ps | +50.1 ps, TNS 0 | runs/bf_subarray_final.rst |
+| Hold at SS and FF, partition routed | at least 0 | +33.3 ps SS, +15.3 ps FF | same |
+| Partition clock insertion (nominal, SS) | at most 350 ps | 271.1 ps | same, `make flat-timing-bf_subarray` |
+| Partition clock skew (nominal, SS) | at most 80 ps | 50.5 ps (35.4 ps at FF) | same |
+| Partition routing | M2 to M6, no overflow, no violation | overflow 0, 0 router violations | same |
+| Partition utilization (routed) | 52% | 50.4% | `make check-routed-bf_subarray` |
+| SLVT share, partition | at most 32% | 0.4% | same |
+| Spare cells, partition | at least 2% | 504 of 23,821 cells (2.12%), 18 clusters, 8 spare ports | `make check-spares-bf_subarray` |
+| Scan, partition | four chains, clocked spare flops on them | 576, 577, 577, 577 flops; shift simulation passes | `make scan-shift-bf_subarray` |
+| Four-state simulation | no control output unknown after reset, delays 0 and 255 | passes | `make check-four-state` |
 | Latency at zero delay | at most 22 cycles, equal in all subarrays | 19 cycles, spread 0 | bench, test=workload |
 | Throughput | at least 983.04 Msps | 983.12 Msps | bench, test=workload |
 | Coverage (top) | 90% lines and branches | 100% lines, 99.0% branches | `--only coverage` |
 | Mutants (top) | 85% all, 70% control | 90%, 90% | `--only mutants` |
-| Partition cells | ceiling 50,000 | 19,715 synthesized, 21,680 routed | runs/bf_subarray_floorplan.rst |
+| Partition cells | ceiling 50,000 | 23,821 routed | runs/bf_subarray_final.rst |
 | Top's own cells | ceiling 28,000 | 5,582 synthesized | runs/treherne_bf_early.rst |
-| SLVT share | at most 32% | 0% at placement, not yet counted after routing | runs/bf_subarray_vt_plan.rst |
-| Partition utilization | 52% routed | 44.6% placed; routed figure not yet taken | runs/bf_subarray_floorplan.rst |
 | Channels | at most 12 um | 11.8 um columns, 11.9 um spine | `make floorplan-treherne_bf` |
 | Outline | 2:1 | 470.9 x 235.4 um, 2.000 | `make floorplan-treherne_bf` |
-| Block insertion and skew, IR drop, DRC, LVS, sign-off timing | specification | not measured yet | |
+| Block insertion, skew and the 495 to 595 ps band | specification | see `runs/treherne_bf_clock.rst`; not yet measured flat on a routed top | |
+| Sign-off of both levels, IR drop, DRC, LVS | SIGNOFF PASS | see `runs/runs.rst` and `signoff/pending` | |
+
+Clock insertion and skew are judged on nominal arrivals at every flip-flop
+and SRAM clock pin, without the OCV derates, as the specification's
+section 9 defines them.
+
+## RTL freeze
+
+The RTL is frozen at commit 5c4fab4, the last commit that changed `rtl/`.
+Every later change to `rtl/` needs its reason from a report, a review row
+or a failing test.
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off:
 only SIGNOFF PASS from it counts as signed off. It also needs Yosys (with
-read_slang), OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3,
-Tcl with tcllib (the synthesis script reads JSON with it), and the ASAP7
-platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
+read_slang), OpenROAD and OpenSTA, Verilator, Icarus Verilog 13, KLayout,
+Python 3, Tcl with tcllib (the synthesis script reads JSON with it), and the
+ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, whose KLayout
+technology generator and DEF-to-GDS merge script the GDS rule calls where
+they lie.
 
 ## Use
 
     make test                     # the CI checks, as .ci/run calls them
-    make place-bf_subarray        # partition through detailed placement
-    make route-bf_subarray        # scan, clock tree, global and detailed routing
+    make final-bf_subarray        # partition to its final database
+    make views-bf_subarray gds-bf_subarray abstract-bf_subarray
+    make final-treherne_bf gds-treherne_bf
+    make signoff                  # both levels, signoff and every own check
+    make handoff                  # GDS, LEF, Liberty, netlist, SPEF, SDC
+    make flat-timing-bf_subarray  # flat timing and clock limits in sta
     make scan-shift-bf_subarray   # shift a pattern through every chain
-    make floorplan-treherne_bf    # top floorplan with eight partitions
-    signoff run signoff/treherne_bf.toml --only lock,design,bench
 
 `build/` holds every generated file and is never committed.
 
@@ -78,5 +93,5 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | scripts/ | Own checks and the layout picture |
 | signoff/ | Sign-off configurations, locked limits, pending items |
 | doc/ | Specification, interface specification, design review |
-| runs/ | Run table, run records, layout picture |
+| runs/ | Run table, run records, layout pictures |
 | tests/cases/ | Bad inputs that the own checks must catch |
