@@ -71,7 +71,7 @@ OPENROAD_INPUTS_bf_subarray = $(SETTINGS_bf_subarray) $(FLOW_DIR)/load.tcl \
 PARTITION_VIEWS = $(BUILD_ROOT)/bf_subarray/bf_subarray.lef \
   $(foreach corner,slow typical fast,$(BUILD_ROOT)/bf_subarray/bf_subarray_$(corner).lib)
 OPENROAD_INPUTS_treherne_bf = $(SETTINGS_treherne_bf) $(FLOW_DIR)/load.tcl \
-  constraints/treherne_bf.func.sdc $(PARTITION_VIEWS)
+  constraints/treherne_bf.func.sdc
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -90,6 +90,7 @@ STAGES_bf_subarray = \
   5_1_grt.odb:route_global.tcl:4_2_cts.odb \
   5_2_route.odb:route_detail.tcl:5_1_grt.odb \
   6_final.odb:final.tcl:5_2_route.odb \
+  bf_subarray_placed.lef:abstract.tcl:3_place.odb \
   bf_subarray.lef:abstract.tcl:6_final.odb
 
 STAGES_treherne_bf = \
@@ -108,8 +109,14 @@ STAGES_treherne_bf = \
 # The scan stage reads the shared flop swap.
 EXTRA_4_1_scan.odb_treherne_bf = $(FLOW_DIR)/scan_swap.tcl
 
-# The top reads the final partition's abstract and timing views.
-EXTRA_2_1_floorplan.odb_treherne_bf = $(PARTITION_VIEWS)
+# The top's floorplan and grid read the placed partition's abstract, whose
+# outline and pins are those of the final one, so that the landing gate
+# needs no routed partition. Every later stage reads the final abstract and
+# timing views.
+EXTRA_2_1_floorplan.odb_treherne_bf = $(BUILD_ROOT)/bf_subarray/bf_subarray_placed.lef
+$(foreach product,3_1_place_global.odb 3_2_spares.odb 3_3_place_resized.odb 3_place.odb 4_2_cts.odb \
+  5_1_grt.odb 5_2_route.odb 6_final.odb,$(eval EXTRA_$(product)_treherne_bf = $(PARTITION_VIEWS)))
+EXTRA_4_1_scan.odb_treherne_bf += $(PARTITION_VIEWS)
 
 # $(1) level
 define synth_rules

@@ -37,6 +37,8 @@ One tie cell a constant load           5_1_grt      +22.5     0       +12.6     
 One tie cell a constant load           6_final      +50.1     0       +15.3     n/a      0     5036          ed9d9a6
 Top tree, builder alone (trial)        4_2_cts      -121.2    -412.5  +8.8      n/a      n/a   85142         fe61ac0, tree
 Top tree, gates and ports (trial)      4_2_cts      -24.2     -130.2  +8.1      n/a      n/a   85616         ed9d9a6, tree
+Top by make                            4_2_cts      -34.0     -102.4  +6.5      n/a      n/a   85634         d8e2ae8
+Top by make, stopped in repair         5_1_grt      -1281.9   -64242  -668.8    0        n/a   85634         d8e2ae8
 ====================================== ============ ========= ======= ========= ======== ===== ============= ================
 
 Area is the design area reported at the stage (cells, taps and SRAMs). The
@@ -53,3 +55,4 @@ records below give cause, fix and figures:
 - Routing of the partition
 - Partition with spares, to GDS and views
 - Clock tree of the top
+- Top built by make, stopped at global route

@@ -6,11 +6,16 @@ set top_module treherne_bf
 set partition  bf_subarray
 
 # The partition enters as the abstract and the timing views of its final
-# database, one view a corner.
-set extra_lefs [list $::env(BUILD_ROOT)/$partition/$partition.lef]
-set partition_views {}
-foreach corner {slow typical fast} {
-  dict set partition_views $corner $::env(BUILD_ROOT)/$partition/${partition}_$corner.lib
+# database, one view a corner. Floorplan and grid need only its outline and
+# pins, which the placed partition's abstract already has.
+if {[info exists ::env(STAGE)] && $::env(STAGE) in {2_1_floorplan 2_2_pdn}} {
+  set extra_lefs [list $::env(BUILD_ROOT)/$partition/${partition}_placed.lef]
+} else {
+  set extra_lefs [list $::env(BUILD_ROOT)/$partition/$partition.lef]
+  set partition_views {}
+  foreach corner {slow typical fast} {
+    dict set partition_views $corner $::env(BUILD_ROOT)/$partition/${partition}_$corner.lib
+  }
 }
 
 # ----------------------------------------------------------------------------
