@@ -473,8 +473,19 @@ top        SE of a delay-line output gate inverted          Holds the gate open 
                                                             (inferred)
 top        CLK of the ``spare_out[0]`` flop inverted        The flop's input is tied, so the port
                                                             reads 0 after either edge (inferred)
-partition  ``switch_p7`` stuck at 1, ``~write_index[0]``    Not analysed yet
-           stuck at 1 in the pair register's gate enable,
-           reset inverted in the matrix sum gate enable,
-           SE and CLK pin faults on kit cells
+partition  ``switch_p7`` stuck at 1 (bf_allpass.sv)           As the top's coefficient gate mutant:
+                                                            the reload reaches no port (inferred)
+partition  ``~write_index[0]`` stuck at 1 in the pair       Holds the gate open, so the pair register
+           register's gate enable (bf_delay_line.sv)        reloads what it holds (inferred)
+partition  reset inverted in the matrix sum gate enable     Holds the gate open on valid samples and
+           (bf_matrix.sv)                                   in reset, where the sums are unused
+                                                            (inferred)
+partition  clock of the ``spare_out[0]`` flop stuck at 0    The flop never loads, and its output
+                                                            starts at the value that its tied input
+                                                            gives in the bench's two-state
+                                                            simulation (inferred)
 ========== ================================================ =========================================
+
+The partition's survivors are those of its sign-off run of the routed
+database (96.7% of all and 85% of control mutants caught, against bars of
+26 in 30 and 14 in 20).

@@ -106,7 +106,8 @@ STAGES_treherne_bf = \
   5_2_route.odb:route_detail.tcl:5_1_grt.odb \
   6_final.odb:final.tcl:5_2_route.odb
 
-# The scan stage reads the shared flop swap.
+# Both scan stages read the shared flop swap.
+EXTRA_4_1_scan.odb_bf_subarray = $(FLOW_DIR)/scan_swap.tcl
 EXTRA_4_1_scan.odb_treherne_bf = $(FLOW_DIR)/scan_swap.tcl
 
 # The top's floorplan and grid read the placed partition's abstract, whose

@@ -99,6 +99,3 @@ set hold_buffer   BUFx2_ASAP7_75t_$vt_primary
 set port_driver   BUFx4_ASAP7_75t_R
 set tap_distance  25.0
 
-# Fillers and the cells that a netlist leaves out
-set filler_masters        [list FILLER_ASAP7_75t_$vt_primary FILLERxp5_ASAP7_75t_$vt_primary]
-set physical_only_masters [list FILLER_ASAP7_75t_$vt_primary FILLERxp5_ASAP7_75t_$vt_primary $tap_master]

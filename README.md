@@ -14,9 +14,14 @@ The routed partition (99.7 x 104.8 um, codebook SRAM on the east edge,
 delay-line SRAM at mid-height on the west edge, spare clusters as small
 islands), from `make picture-bf_subarray` on the run of commit ed9d9a6.
 
-**Status: not signed off.** The partition is routed to GDS with its views
-and passes every own check; its sign-off run and the top's are recorded in
-`runs/` with every miss in `signoff/pending`. RTL freeze is declared below.
+**Status: not signed off.** The partition is routed to GDS with its
+abstract, timing views by corner, netlist and SPEF, and passes its own
+checks and its sign-off run, SIGNOFF PASS. The top is placed, scanned and
+clock-tree built, but stopped at global route: its own logic is packed where
+the spine meets the west strip (`runs/treherne_bf_cts.png`), and on routed
+estimates it misses setup by 1.28 ns. The top has no routed database, GDS or
+sign-off run yet. Every miss stands in `signoff/pending`. RTL freeze is
+declared below.
 
 ## Targets and results
 
@@ -27,7 +32,7 @@ views" in `runs/runs.rst` (commit ed9d9a6), the bench figures from
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Setup at SS, partition routed (OCV, uncertainty, SPEF) | WNS at least 0 at 941 ps | +50.1 ps, TNS 0 | runs/bf_subarray_final.rst |
-| Hold at SS and FF, partition routed | at least 0 | +33.3 ps SS, +15.3 ps FF | same |
+| Hold at SS and FF, partition routed | at least 0 | +33.3 ps SS, +12.6 ps FF in the sign-off run (+15.3 ps FF in the flow) | same, runs/bf_subarray_signoff.rst |
 | Partition clock insertion (nominal, SS) | at most 350 ps | 271.1 ps | same, `make flat-timing-bf_subarray` |
 | Partition clock skew (nominal, SS) | at most 80 ps | 50.5 ps (35.4 ps at FF) | same |
 | Partition routing | M2 to M6, no overflow, no violation | overflow 0, 0 router violations | same |
@@ -44,8 +49,10 @@ views" in `runs/runs.rst` (commit ed9d9a6), the bench figures from
 | Top's own cells | ceiling 28,000 | 5,582 synthesized | runs/treherne_bf_early.rst |
 | Channels | at most 12 um | 11.8 um columns, 11.9 um spine | `make floorplan-treherne_bf` |
 | Outline | 2:1 | 470.9 x 235.4 um, 2.000 | `make floorplan-treherne_bf` |
-| Block insertion, skew and the 495 to 595 ps band | specification | see `runs/treherne_bf_clock.rst`; not yet measured flat on a routed top | |
-| Sign-off of both levels, IR drop, DRC, LVS | SIGNOFF PASS | see `runs/runs.rst` and `signoff/pending` | |
+| Block insertion, skew and the 495 to 595 ps band | specification | **not met yet**: top registers' median 596.4 ps (placement estimate); not measured flat, the top is not routed | runs/treherne_bf_route.rst (d8e2ae8) |
+| Top setup and hold | at least 0 | **miss**: -1281.9 ps setup at SS, -748.3 ps hold on global-route estimates | same |
+| Sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS** (27 checks; IR drop 0.84% against 1%, DRC 0, power 25.6 mW estimate) | runs/bf_subarray_signoff.rst (ed9d9a6) |
+| Sign-off, top | SIGNOFF PASS | not run, the top is not routed | |
 
 Clock insertion and skew are judged on nominal arrivals at every flip-flop
 and SRAM clock pin, without the OCV derates, as the specification's
