@@ -92,6 +92,8 @@ proc result {check problems {key ""}} {
 # ----------------------------------------------------------------------------
 # Settings
 # ----------------------------------------------------------------------------
+# The level's settings use the kit's cell names, so the kit's come first.
+source flow/settings/asap7.tcl
 source $settings
 
 set problems {}
