@@ -12,7 +12,8 @@ of the hardened partition `bf_subarray`, with a metal-only B stepping to follow.
 
 The routed partition (99.7 x 104.8 um, codebook SRAM on the east edge,
 delay-line SRAM at mid-height on the west edge, spare clusters as small
-islands), from `make picture-bf_subarray` on the run of commit ed9d9a6.
+islands), drawn by the commands of `make picture-bf_subarray` from the
+final database of the run of commit ed9d9a6.
 
 **Status: not signed off.** The partition is routed to GDS with its
 abstract, timing views by corner, netlist and SPEF, and passes its own
