@@ -105,6 +105,22 @@ dict for {index inst} $copies {
 }
 
 # ----------------------------------------------------------------------------
+# Routing over the partitions
+# ----------------------------------------------------------------------------
+# The top routes over a partition on M7 only. Its own layers are blocked
+# over each copy, short of the edges by a clearance, so that the pins along
+# them stay open to the router.
+dict for {index inst} $copies {
+  set box [$inst getBBox]
+  set inset [expr {round($partition_pin_clearance * $dbu)}]
+  foreach layer $partition_blocked_layers {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] \
+      [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Taps and keep-outs
 # ----------------------------------------------------------------------------
 tapcell -distance $tap_distance \
@@ -112,25 +128,138 @@ tapcell -distance $tap_distance \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # ----------------------------------------------------------------------------
+# Core reset register
+# ----------------------------------------------------------------------------
+# The register after the core reset synchronizer resets every register of
+# the top and enables every clock gate, from the west strip to the east
+# strip. It stands in the middle of the die, in the central column channel
+# just below the spine, and stays there, so that its buffer tree reaches
+# every corner in about the same time. Left to the placer, it stood in the
+# south strip, 470 um from the farthest gates, whose gating checks then
+# missed by 250 ps on routed estimates.
+# It is found as the register that many stages from the reset port,
+# through inverters and buffers.
+proc next_register {net} {
+  foreach load [$net getITerms] {
+    set inst [$load getInst]
+    if {[[$load getMTerm] getName] eq "D"} {
+      return $inst
+    }
+    if {[regexp {^(INV|BUF)} [[$inst getMaster] getName]] && [$load isInputSignal]} {
+      set found [next_register [[$inst findITerm Y] getNet]]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  return ""
+}
+
+set net [[$block findBTerm $core_reset_port] getNet]
+for {set stage 0} {$stage < $core_reset_stages} {incr stage} {
+  set reset_register [next_register $net]
+  if {$reset_register eq ""} {
+    error "no register at stage [expr {$stage + 1}] from $core_reset_port"
+  }
+  foreach iterm [$reset_register getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set net [$iterm getNet]
+    }
+  }
+}
+set centre_channel [expr {$first_x + 1.5 * $column_pitch + $part_width / 2.0}]
+set reset_y [expr {round(($lower_y + $part_height - 3.0) * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] <= $reset_y && [$box yMax] > $reset_y} {
+    set reset_row $row
+  }
+}
+set site    [[$reset_row getSite] getWidth]
+set row_x   [[$reset_row getBBox] xMin]
+set reset_x [expr {$row_x + round(($centre_channel * $dbu - $row_x) / $site) * $site}]
+set reset_y [[$reset_row getBBox] yMin]
+$reset_register setOrient [$reset_row getOrient]
+# Taps are already in the rows, so the register steps east past any that
+# it would cover.
+set width [[$reset_register getMaster] getWidth]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tap_master} {
+    set box [$inst getBBox]
+    if {[$box yMin] == $reset_y && [$box xMax] > $reset_x && [$box xMin] < $reset_x + $width} {
+      set reset_x [$box xMax]
+    }
+  }
+}
+$reset_register setOrigin $reset_x $reset_y
+$reset_register setPlacementStatus FIRM
+puts [format "core reset register %s at %.3f %.3f" [$reset_register getName] \
+  [expr {$reset_x / double($dbu)}] [expr {$reset_y / double($dbu)}]]
+
+# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 place_centre_pins
 
-dict for {name group} $pin_groups {
+# Each group's pins are spread evenly over its stretch of the edge, on the
+# pin layer's tracks and in the order that the settings list them from the
+# edge's low end. The pin placer packed them into 20 um where the spine
+# meets the edge, and the top's logic then packed itself around them.
+proc group_ports {patterns} {
   set names {}
-  foreach pattern [dict get $group ports] {
-    foreach port [get_ports $pattern] {
-      lappend names [get_full_name $port]
+  foreach pattern $patterns {
+    foreach name [lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]] {
+      if {$name ni $names} {
+        lappend names $name
+      }
     }
   }
+  return $names
+}
+
+proc spread_pins {names edge from to} {
+  global block dbu die_width die_height pin_layer side_pin_layer
+  set vertical [expr {$edge in {left right}}]
+  set layer    [expr {$vertical ? $side_pin_layer : $pin_layer}]
+  set grid     [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  set tracks   [expr {$vertical ? [$grid getGridY] : [$grid getGridX]}]
+  set usable   {}
+  foreach track $tracks {
+    set position [expr {$track / double($dbu)}]
+    if {$position >= $from && $position <= $to} {
+      lappend usable $position
+    }
+  }
+  set count [llength $names]
+  if {$count > [llength $usable] / 2} {
+    error "[llength $usable] tracks from $from to $to um on the $edge edge for $count pins"
+  }
+  set step [expr {$count > 1 ? ([llength $usable] - 1) / double($count - 1) : 0}]
+  set size [expr {$vertical ? {0.24 0.024} : {0.024 0.24}}]
+  set index 0
+  foreach name $names {
+    set position [lindex $usable [expr {round($index * $step)}]]
+    switch $edge {
+      left   { set location [list 0 $position] }
+      right  { set location [list $die_width $position] }
+      bottom { set location [list $position 0] }
+      top    { set location [list $position $die_height] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size
+    incr index
+  }
+}
+
+dict for {name group} $pin_groups {
   set edge [dict get $group edge]
   set to   [dict get $group to]
   if {$to < 0} {
     set to [expr {($edge in {bottom top} ? $die_width : $die_height) + $to}]
   }
-  set_io_pin_constraint -pin_names $names -region "$edge:[dict get $group from]-$to"
+  set names [group_ports [dict get $group ports]]
+  spread_pins $names $edge [dict get $group from] $to
+  puts [format "pins %-8s %4d on the %-6s edge from %6.1f to %6.1f um" $name [llength $names] $edge \
+    [dict get $group from] $to]
 }
-place_pins -hor_layers $side_pin_layer -ver_layers $pin_layer \
-  -min_distance 2 -min_distance_in_tracks -corner_avoidance 2
 
 save_stage

@@ -170,7 +170,9 @@ final-treherne_bf:     $(BUILD_ROOT)/treherne_bf/6_final.odb
 # GDS
 # ----------------------------------------------------------------------------
 # KLayout reads the final DEF with the LEFs listed in a run-time copy of the
-# kit's technology file, whose paths count from the DEF's folder. Cells take
+# kit's technology file, whose paths count from the DEF's folder. It would
+# also read every LEF in that folder, and the partition's folder holds both
+# of its abstracts (duplicate MACRO), so that is turned off. Cells take
 # their layout from the kit's GDS and the partition from its own. The SRAMs
 # are abstracts with no layout, so their cells may stay empty.
 KIT_GDS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -189,6 +191,7 @@ $(BUILD_ROOT)/$(1)/6_final.gds: $(BUILD_ROOT)/$(1)/6_final.odb $$(filter $(BUILD
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(BUILD_ROOT)/$(1)/klayout.lyt \
 	  --lef-files $$(GDS_LEFS_$(1)) --reference-dir $(BUILD_ROOT)/$(1)
+	sed -i 's|<lefdef>|<lefdef><read-lef-with-def>false</read-lef-with-def>|' $(BUILD_ROOT)/$(1)/klayout.lyt
 	GDS_ALLOW_EMPTY='fake.*' taskset -c $(CPUS) klayout -zz -r $(FLOW_HOME)/util/def2stream.py \
 	  -rd tech_file=$(BUILD_ROOT)/$(1)/klayout.lyt -rd layer_map= -rd in_def=$(BUILD_ROOT)/$(1)/6_final.def \
 	  -rd design_name=$(1) -rd "in_files=$$(GDS_IN_$(1))" -rd seal_file= -rd out_file=$$@ \

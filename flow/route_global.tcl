@@ -43,6 +43,13 @@ estimate_parasitics -global_routing
 report_stage 5_1_grt_routed
 report_corners 5_1_grt_routed
 
+# At the top, long nets such as the core reset, which reaches every clock
+# gate's enable across the die, keep their placement buffering but see
+# routed wires of 100 um and more. Their slews (up to 440 ps) are repaired
+# before timing.
+if {[info exists repair_design_routed] && $repair_design_routed} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_routed_ps
 

@@ -354,6 +354,27 @@ close $report
 puts [exec cat $report_dir/4_1_scan_chains.rpt]
 
 # ----------------------------------------------------------------------------
+# Scan enable buffer
+# ----------------------------------------------------------------------------
+# The scan enable reaches every scan flop and clock gate of the top. The
+# functional constraints hold its port at 0, and both buffer_ports and
+# repair_design skip a port under case analysis, so the port gets its
+# buffer here and the case is lifted for the electrical repair below.
+set enable_port_net [[$block findBTerm scan_en] getNet]
+set enable_loads [$enable_port_net getITerms]
+if {[llength $enable_loads] != 1 || ![is_buffer [[lindex $enable_loads 0] getInst]]} {
+  set enable_buffer [port_buffer scan_en_buffer scan_en]
+  set buffered [odb::dbNet_create $block scan_en_buffered]
+  foreach iterm $enable_loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$enable_buffer findITerm A] connect $enable_port_net
+  [$enable_buffer findITerm Y] connect $buffered
+  puts "scan: scan_en buffered at its pin for [llength $enable_loads] loads"
+}
+
+# ----------------------------------------------------------------------------
 # Legalization and repair
 # ----------------------------------------------------------------------------
 # Scan flops are a quarter wider than the flops they replace, and the scan
@@ -361,7 +382,9 @@ puts [exec cat $report_dir/4_1_scan_chains.rpt]
 set_dont_use $dont_use
 detailed_placement
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 optimize_mirroring
 check_placement -verbose

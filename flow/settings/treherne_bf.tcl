@@ -47,21 +47,41 @@ set partition_x_grid 0.432
 set partition_y_grid 2.160
 set macro_orientations {R0 MX}
 
+# The top's routing stays off the partitions' layers, short of their edges
+# by this clearance in um.
+set partition_blocked_layers {M1 M2 M3 M4 M5 M6}
+set partition_pin_clearance  1.0
+
+# The core reset register follows the two stages of the reset synchronizer
+# and stands in the middle of the die.
+set core_reset_port   rst_n
+set core_reset_stages 3
+
 # Pins by die edge, as regions in um along the edge from its low end.
 set pin_layer        M5
 set side_pin_layer   M4
 set supply_pin_layer M9
 set centre_pins      {clk rst_n}
 # Pin groups by die edge, with their stretch of the edge in um from its low
-# end (a negative end counts from the high end). The timing reference pins
-# stand at the west end of the south edge and the test pins on the west
-# edge below the ingress.
+# end (a negative end counts from the high end), listed from that end. The
+# timing reference pins stand at the west end of the south edge and the test
+# pins on the west edge below the status link and the ingress. Each
+# subarray's outputs stay together, the upper row's on the upper half of
+# the east edge and the lower row's on the lower half.
 set pin_groups {
   tref    {edge bottom from 2  to 18 ports {tref_clk tref_rst_n tref_strobe}}
   test    {edge left   from 8  to 28 ports {scan_en scan_in* scan_out*}}
-  ingress {edge left   from 32 to -8 ports {in_valid in_data* status_valid status_data* status_ready}}
-  output  {edge right  from 8  to -8 ports {out_valid* out_data*}}
+  status  {edge left   from 32 to 50 ports {status_ready status_valid status_data*}}
+  ingress {edge left   from 54 to -8 ports {in_valid in_data*}}
 }
+set output_ports {}
+foreach subarray {4 5 6 7 3 2 1 0} {
+  lappend output_ports "out_valid\[$subarray\]"
+  for {set bit 0} {$bit < 28} {incr bit} {
+    lappend output_ports "out_data\[[expr {28 * $subarray + $bit}]\]"
+  }
+}
+dict set pin_groups output [list edge right from 8 to -8 ports $output_ports]
 set edge_pins {}
 dict for {name group} $pin_groups {
   dict lappend edge_pins [dict get $group edge] {*}[dict get $group ports]
@@ -98,7 +118,7 @@ set pins_follow_placement 0
 # The kit gives M8 and M9 no resistance, which stops the drop analysis. The
 # values are those of the kit's extraction rules.
 set supply_layer_resistance {M8 8.4e-3 M9 8.9e-3}
-set place_density    0.60
+set place_density    0.40
 set setup_margin_ps  0
 
 # ----------------------------------------------------------------------------
@@ -174,27 +194,26 @@ set scan_synchronizers {
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# The top's registers are grouped as in the partition. The partition trunk
-# uses the tree's buffer, and balance steps use a BUFx4 of about 15 ps at SS.
-# The median latency aims at the middle of the 495 to 595 ps band.
+# The top's registers are grouped as in the partition. The trunk and the
+# zone heads use the tree's buffer, and balance steps use a BUFx4. The
+# median latency aims at the middle of the 495 to 595 ps band.
 set cts_cluster_size        20
 set cts_cluster_diameter    20
 set trunk_buffer            BUFx12_ASAP7_75t_$vt_primary
 set delay_buffer            BUFx4_ASAP7_75t_$vt_primary
 set max_clock_delay_buffers 24
 set target_latency_ps       545
-# Early register groups are delayed to within 25 ps of the latest one, in
-# steps of about 20 ps a buffer at their own load, and the registers on the
-# budgeted port paths to within 15 ps of the latest of them. With 50 ps, the
-# scan hops between groups missed hold by up to 93 ps at FF and the ingress
-# registers stood 35 ps after the mean that the port budgets count from.
+# A clock gate with more registers than this gets its own branch in its
+# zone, since its deeper tree puts its registers about 60 ps after the
+# other gates' at SS.
+set wide_gate_fanout        64
+# A register group whose median is early against the partitions' registers
+# by more than the window is delayed, in steps of about 20 ps a buffer at
+# its own load. Zone and branch heads step by about 15 ps.
 set leaf_window_ps          25
-set port_window_ps          15
 set leaf_step_ps            20
 set leaf_rounds             4
-set port_register_inputs    {in_valid in_data[*] status_ready}
-set port_register_outputs   {status_valid status_data[*] out_valid[*] out_data[*]}
-set hold_margin_ps          10
+set hold_margin_ps          30
 # Scan hops between register groups of different latency need hold buffers
 # beyond the resizer's default cap of 20% of the cells.
 set hold_buffer_percent     60
@@ -202,7 +221,8 @@ set hold_buffer_percent     60
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-set hold_margin_routed_ps 20
+set hold_margin_routed_ps 5
+set repair_design_routed  1
 set route_adjustments {
   M2 0.45
   M3 0.30
