@@ -27,7 +27,7 @@ check-early: ci-place-bf_subarray synth-treherne_bf
 	$(SIGNOFF) run signoff/bf_subarray.toml -j $(JOBS) --early build/bf_subarray/3_1_place_global.odb
 	$(SIGNOFF) run signoff/treherne_bf.toml -j $(JOBS) --early build/treherne_bf/1_synth.v
 
-check-floorplan: check-floorplan-bf_subarray check-floorplan-treherne_bf check-floorplan-test ci-place-test
+check-floorplan: check-floorplan-bf_subarray check-floorplan-test ci-place-test
 
 # Four-state simulation in Icarus: no control output unknown after reset, at
 # delays 0 and 255. The test target applies each tests/cases/four_state_*.patch

@@ -49,8 +49,11 @@ set instances_before [instance_state]
 # Repair
 # ----------------------------------------------------------------------------
 # The resizer works on the extracted parasitics, and the global routes are
-# kept up to date for the nets it changes.
+# kept up to date for the nets it changes. Routed wires left 11 pins over
+# the slew limit (bc_commit[3] at 523 ps against 320), so slew is repaired
+# first.
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_routed_ps
 

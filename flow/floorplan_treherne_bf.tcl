@@ -132,11 +132,13 @@ tapcell -distance $tap_distance \
 # ----------------------------------------------------------------------------
 # The register after the core reset synchronizer resets every register of
 # the top and enables every clock gate, from the west strip to the east
-# strip. It stands in the middle of the die, in the central column channel
-# just below the spine, and stays there, so that its buffer tree reaches
-# every corner in about the same time. Left to the placer, it stood in the
-# south strip, 470 um from the farthest gates, whose gating checks then
-# missed by 250 ps on routed estimates.
+# strip. It stands in the middle of the die, in the spine where it meets
+# the central column channel, and stays there, so that its buffer tree
+# reaches every corner in about the same time. Left to the placer, it stood
+# in the south strip, 470 um from the farthest gates, whose gating checks
+# then missed by 250 ps on routed estimates. Just below the spine, it was a
+# lone sink of the south strip's tree and its clock pin saw 111 ps of slew
+# at TT against 60.
 # It is found as the register that many stages from the reset port,
 # through inverters and buffers.
 proc next_register {net} {
@@ -168,7 +170,7 @@ for {set stage 0} {$stage < $core_reset_stages} {incr stage} {
   }
 }
 set centre_channel [expr {$first_x + 1.5 * $column_pitch + $part_width / 2.0}]
-set reset_y [expr {round(($lower_y + $part_height - 3.0) * $dbu)}]
+set reset_y [expr {round(($lower_y + $part_height + 2.0) * $dbu)}]
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMin] <= $reset_y && [$box yMax] > $reset_y} {
@@ -191,7 +193,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-$reset_register setOrigin $reset_x $reset_y
+$reset_register setLocation $reset_x $reset_y
 $reset_register setPlacementStatus FIRM
 puts [format "core reset register %s at %.3f %.3f" [$reset_register getName] \
   [expr {$reset_x / double($dbu)}] [expr {$reset_y / double($dbu)}]]

@@ -90,7 +90,6 @@ STAGES_bf_subarray = \
   5_1_grt.odb:route_global.tcl:4_2_cts.odb \
   5_2_route.odb:route_detail.tcl:5_1_grt.odb \
   6_final.odb:final.tcl:5_2_route.odb \
-  bf_subarray_placed.lef:abstract.tcl:3_place.odb \
   bf_subarray.lef:abstract.tcl:6_final.odb
 
 STAGES_treherne_bf = \
@@ -111,11 +110,9 @@ STAGES_treherne_bf = \
 EXTRA_4_1_scan.odb_bf_subarray = $(FLOW_DIR)/scan_swap.tcl
 EXTRA_4_1_scan.odb_treherne_bf = $(FLOW_DIR)/scan_swap.tcl
 
-# The top's floorplan and grid read the placed partition's abstract, whose
-# outline and pins are those of the final one, so that the landing gate
-# needs no routed partition. Every later stage reads the final abstract and
-# timing views.
-EXTRA_2_1_floorplan.odb_treherne_bf = $(BUILD_ROOT)/bf_subarray/bf_subarray_placed.lef
+# Every stage of the top from the floorplan on reads the final abstract and
+# timing views of the partition.
+EXTRA_2_1_floorplan.odb_treherne_bf = $(PARTITION_VIEWS)
 $(foreach product,3_1_place_global.odb 3_2_spares.odb 3_3_place_resized.odb 3_place.odb 4_2_cts.odb \
   5_1_grt.odb 5_2_route.odb 5_3_eco.odb 6_final.odb,$(eval EXTRA_$(product)_treherne_bf = $(PARTITION_VIEWS)))
 EXTRA_4_1_scan.odb_treherne_bf += $(PARTITION_VIEWS)

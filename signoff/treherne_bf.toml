@@ -28,6 +28,35 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted by the flow after placement"
 
+# ---------------------------------------------------------------- crossings
+# The strobe level captured on tref_clk enters the scheduler's three-stage
+# synchronizer, and each reset port its own two-stage synchronizer.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["capture"]
+stages = 3
+reason = "slot strobe level from tref_clk into the scheduler's synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_sync.u_rst_sync.stage"]
+reason = "core reset port into its synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["tref_rst_n"]
+to     = ["u_strobe_capture.u_tref_rst_sync.stage"]
+reason = "timing reference reset port into its synchronizer on tref_clk"
+
+# ---------------------------------------------------------------- structure
+# Bits 15:14 of every response word are the reserved top bits of its result
+# field, which the specification defines as 0.
+[[allow]]
+what   = "constant_output"
+names  = ["status_data[14]", "status_data[15]"]
+reason = "reserved bits of the response result field, 0 by definition"
+
 # ---------------------------------------------------------------- macros
 [[macro]]
 name  = "fakeram_256x128"

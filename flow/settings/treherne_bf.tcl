@@ -6,16 +6,13 @@ set top_module treherne_bf
 set partition  bf_subarray
 
 # The partition enters as the abstract and the timing views of its final
-# database, one view a corner. Floorplan and grid need only its outline and
-# pins, which the placed partition's abstract already has.
-if {[info exists ::env(STAGE)] && $::env(STAGE) in {2_1_floorplan 2_2_pdn}} {
-  set extra_lefs [list $::env(BUILD_ROOT)/$partition/${partition}_placed.lef]
-} else {
-  set extra_lefs [list $::env(BUILD_ROOT)/$partition/$partition.lef]
-  set partition_views {}
-  foreach corner {slow typical fast} {
-    dict set partition_views $corner $::env(BUILD_ROOT)/$partition/${partition}_$corner.lib
-  }
+# database, one view a corner. The floorplan takes the final abstract too,
+# because the database keeps the abstract that it was made with, and sign-off
+# compares that with the final one.
+set extra_lefs [list $::env(BUILD_ROOT)/$partition/$partition.lef]
+set partition_views {}
+foreach corner {slow typical fast} {
+  dict set partition_views $corner $::env(BUILD_ROOT)/$partition/${partition}_$corner.lib
 }
 
 # ----------------------------------------------------------------------------
@@ -94,16 +91,20 @@ set min_clock_layer   M4
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
+# The first routed top dropped 2.2% on VDD and 3.5% on VSS in the spine at
+# straps of 10.8 um on M5 to M7, where only one M6 pair ran along the spine
+# and the rails carried the column stages' current for up to 11 um. M5 to
+# M7 now stand at 5.4 um and M8 at 10.8 um.
 set strap_m5_width   0.12
 set strap_m5_spacing 0.072
-set strap_m5_pitch   10.8
+set strap_m5_pitch   5.4
 set strap_m6_width   0.288
 set strap_m6_spacing 0.096
-set strap_m6_pitch   10.8
+set strap_m6_pitch   5.4
 set strap_m7_width   0.544
-set strap_m7_pitch   10.8
+set strap_m7_pitch   5.4
 set strap_m8_width   1.6
-set strap_m8_pitch   21.6
+set strap_m8_pitch   10.8
 set strap_m9_width   1.6
 set strap_m9_pitch   21.6
 
@@ -124,13 +125,15 @@ set setup_margin_ps  0
 # ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
-# The top's own logic comes to about 7,000 cells once routed, so 2% is 140
-# spares. The compare cluster (52) holds the 12-bit equality and its AND
-# into the commit condition, the status cluster (40) the eight status flops
-# with their gates, and each of the four spine clusters (22) flops and strong
-# buffers for a hop of one column pitch. Together they give 180 (2.6%). Gates are
-# LVT, because a spine hop of one column pitch is a long wire.
-set spare_minimum       150
+# The top's own logic comes to about 14,500 cells once routed, most of them
+# hold and clock buffers, so 2% is 290 spares. The compare cluster (64)
+# holds the 12-bit equality and its AND into the commit condition, the
+# status cluster (48) the eight status flops with their gates, and each of
+# the four spine clusters (54) flops and strong buffers for a hop of one
+# column pitch. Together they give 328 (2.2%). A first layout with 180
+# spares came to 1.24% once its hold buffers were in. Gates are LVT,
+# because a spine hop of one column pitch is a long wire.
+set spare_minimum       300
 set spare_clock         clk
 set spare_vt            L
 set spare_tie_fanout    16
@@ -138,9 +141,9 @@ set spare_cluster_width 4.32
 
 set spare_mixes {
   compare {
-    XNOR2x1  8
+    XNOR2x1  12
     XOR2x1   6
-    NAND2x1  6
+    NAND2x1  10
     NOR2x1   6
     NAND3x1  4
     NOR3x1   2
@@ -148,24 +151,28 @@ set spare_mixes {
     AND2x2   4
     AO21x1   2
     OA21x2   2
-    INVx1    4
+    INVx1    8
     BUFx2    4
   }
   status {
-    DFFHQNx1 12
-    AND2x2   5
-    OR2x2    5
+    DFFHQNx1 14
+    AND2x2   7
+    OR2x2    7
     AO21x1   5
     OA21x2   5
-    NAND2x1  3
-    NOR2x1   3
+    NAND2x1  4
+    NOR2x1   4
     INVx1    2
   }
   spine {
-    DFFHQNx1 8
-    BUFx8    6
-    BUFx12   6
-    INVx2    2
+    DFFHQNx1 12
+    BUFx4    6
+    BUFx8    10
+    BUFx12   10
+    INVx2    4
+    NAND2x1  4
+    NOR2x1   4
+    AO21x1   4
   }
 }
 
@@ -196,13 +203,17 @@ set scan_synchronizers {
 # ----------------------------------------------------------------------------
 # The top's registers are grouped as in the partition. The trunk and the
 # zone heads use the tree's buffer, and balance steps use a BUFx4. The
-# median latency aims at the middle of the 495 to 595 ps band.
+# median latency aims at the middle of the 495 to 595 ps band once routed.
 set cts_cluster_size        20
 set cts_cluster_diameter    20
 set trunk_buffer            BUFx12_ASAP7_75t_$vt_primary
 set delay_buffer            BUFx4_ASAP7_75t_$vt_primary
 set max_clock_delay_buffers 24
-set target_latency_ps       545
+# Latencies at this stage read about 50 ps above the routed extraction
+# (599.6 against 546.5 ps for the latest register in the run of commit
+# 7b21f13), so the median aims at 585 here for about 540 routed, which
+# brings the port registers toward the 595 ps of the neighbours' trees.
+set target_latency_ps       585
 # A clock gate with more registers than this gets its own branch in its
 # zone, since its deeper tree puts its registers about 60 ps after the
 # other gates' at SS.
