@@ -87,13 +87,13 @@ Spares          Four spare inputs and four spare outputs, each on a spare
 The block has two clocks, given in the table below. They are asynchronous to
 each other.
 
-=========== =========== ============ =============== ==========================
-Clock       Port        ``func``     ``shift``       Domain
-=========== =========== ============ =============== ==========================
-``clk``     clk         0.941 ns     10 ns           Everything but the strobe
-                                                     capture
-``tref_clk`` tref_clk   8.138 ns     10 ns           Strobe capture only
-=========== =========== ============ =============== ==========================
+============ =========== ============ =============== ==========================
+Clock        Port        ``func``     ``shift``       Domain
+============ =========== ============ =============== ==========================
+``clk``      clk         0.941 ns     10 ns           Everything but the strobe
+                                                      capture
+``tref_clk`` tref_clk    8.138 ns     10 ns           Strobe capture only
+============ =========== ============ =============== ==========================
 
 Setup uncertainty is 28 ps and hold uncertainty 8 ps in both modes. On-chip
 variation is modelled as a 5% derate, early and late, on cells and nets, and
@@ -308,18 +308,29 @@ through a buffer beside its pin, on the ungated tree net that brings it
 nearest the flip-flops' median latency. A flip-flop that the builder leaves
 more than 30 ps ahead of the median is moved the same way.
 
-At the top the builder makes the tree of the top's own registers only. Each
-group of registers on one driver that ends more than 50 ps ahead of the
-latest group gets delay buffers in front of its clock pins, until every group
-lies within 50 ps of the latest. The eight partition clock pins, which stand
-in pairs across the spine at the centre of each column, are driven by an
-H-tree of seven buffers: one at the middle of the spine, one for each half
-and one for each column. The partitions' registers see the clock at the pin
-arrival plus their own tree's latency, taken from the partition's slow
-timing view as the middle of its shortest and longest clock tree paths.
-Delay buffers in front of the register tree or the H-tree bring the two
-medians within half a buffer of each other, and common buffers at the root
-then bring the median to 545 ps, the middle of the 495 to 595 ps band.
+At the top the eight partition clock pins, which stand in pairs across the
+spine at the centre of each column, are driven by an H-tree of seven
+buffers: one at the middle of the spine, one for each half and one for each
+column. The top's own registers and clock gates are grouped into zones by
+column (the west and east strips count with the first and last column) and
+by band (north strip, spine, south strip). Each zone hangs on its column
+buffer through a strong head buffer, and splits at the middle of its sinks
+into a branch for its clock gates, one for its wide clock gates (a
+broadcast stage of 192 registers behind one gate) and one for its ungated
+registers. The tree builder completes each branch and each gated net. Delay
+buffers at the heads of the branches equalize the branches of a zone, then
+the zones and the partitions' registers, whose latency is the pin arrival
+plus the middle of the shortest and longest clock tree paths of the
+partition's slow timing view. A last pass delays register groups that stay
+more than 25 ps early, and common buffers beside the root set the level of
+the whole tree.
+
+The latency that the clock tree stage estimates reads about 50 ps above the
+routed extraction, so the stage aims its median at 585 ps for a routed
+median near 550 ps. The chip's neighbours build their trees to 595 ps, so
+the port registers should sit close to 595 ps for the port budgets, while
+no sink may exceed it. With the tree's spread of about 80 ps these two aims
+leave a window of about 50 ps at the output ports.
 
 Insertion delay and skew are measured on nominal arrival times at SS, from
 extracted parasitics, without the on-chip variation derates, because the
@@ -414,15 +425,15 @@ in the table below. They come from the flow's own synthesis and placement
 (runs record ``bf_subarray_floorplan``), with the partition's K = 3 count
 scaled from the ratio of a trial synthesis of both values.
 
-=============================== ============ ============
-Item                            K = 4        K = 3
-=============================== ============ ============
-Partition, synthesized          19,715       about 17,100
-Partition, placed               19,364       about 16,800
-Top's own logic, synthesized    5,582        5,582
+=============================== ============= =============
+Item                            K = 4         K = 3
+=============================== ============= =============
+Partition, synthesized          19,715        about 17,100
+Partition, placed               19,364        about 16,800
+Top's own logic, synthesized    5,582         5,582
 Block, placed (8 partitions     about 160,500 about 140,000
 and top, taps excluded)
-=============================== ============ ============
+=============================== ============= =============
 
 K = 4 comes nearer, so it is used. The block is about a quarter below the
 planned size, because the partition's arithmetic maps to fewer cells than
@@ -473,7 +484,7 @@ top        SE of a delay-line output gate inverted          Holds the gate open 
                                                             (inferred)
 top        CLK of the ``spare_out[0]`` flop inverted        The flop's input is tied, so the port
                                                             reads 0 after either edge (inferred)
-partition  ``switch_p7`` stuck at 1 (bf_allpass.sv)           As the top's coefficient gate mutant:
+partition  ``switch_p7`` stuck at 1 (bf_allpass.sv)         As the top's coefficient gate mutant:
                                                             the reload reaches no port (inferred)
 partition  ``~write_index[0]`` stuck at 1 in the pair       Holds the gate open, so the pair register
            register's gate enable (bf_delay_line.sv)        reloads what it holds (inferred)

@@ -39,6 +39,17 @@ Top tree, builder alone (trial)        4_2_cts      -121.2    -412.5  +8.8      
 Top tree, gates and ports (trial)      4_2_cts      -24.2     -130.2  +8.1      n/a      n/a   85616         ed9d9a6, tree
 Top by make                            4_2_cts      -34.0     -102.4  +6.5      n/a      n/a   85634         d8e2ae8
 Top by make, stopped in repair         5_1_grt      -1281.9   -64242  -668.8    0        n/a   85634         d8e2ae8
+Top zones by column and band (trial)   4_2_cts      +8.6      0       +26.4     n/a      n/a   85679         e0288fb, tree
+Top zones by column and band (trial)   5_1_grt      -34.6     -115.5  -3.6      0        n/a   85710         e0288fb, tree
+Top reset register centred (trial)     5_1_grt      -5.5      -7.3    +4.3      0        n/a   85733         e0288fb, tree
+Top by make, zones                     4_2_cts      +0.5      0       +26.6     n/a      n/a   85681         e9a1cd6
+Top by make, zones                     5_1_grt      -40.9     -586.7  -13.6     0        n/a   85730         e9a1cd6
+Top by make, zones                     5_2_route    +28.4     0       -7.9      n/a      0     85730         e9a1cd6
+Top by make, routed ECO                5_3_eco      +28.4     0       +3.2      n/a      0     85730         7b21f13
+Top, denser grid, final abstract       4_2_cts      +10.0     0       +28.6     n/a      n/a   85739         1e7b8a9
+Top, denser grid, final abstract       5_1_grt      -19.8     -412.5  -6.3      0        n/a   85769         1e7b8a9
+Top, denser grid, final abstract       5_2_route    +28.0     0       +2.3      n/a      0     85769         1e7b8a9
+Top, denser grid, final abstract       6_final      +28.1     0       +5.1      n/a      0     85771         1e7b8a9
 ====================================== ============ ========= ======= ========= ======== ===== ============= ================
 
 Area is the design area reported at the stage (cells, taps and SRAMs). The
@@ -56,3 +67,4 @@ records below give cause, fix and figures:
 - Partition with spares, to GDS and views
 - Clock tree of the top
 - Top built by make, stopped at global route
+- Top placement, zone clock tree and core reset

@@ -153,10 +153,86 @@ partition's own shapes instead of blocking its layers whole. The top now
 blocks M1 to M6 over each copy, 1 um short of its edges, so that it still
 routes over a partition on M7 only.
 
-6. Not checked
+6. Routed top and the first sign-off runs
+=========================================
+
+Built by make at commit e9a1cd6, the top routed with no violation, setup
+at +28.4 ps at SS and hold at -7.9 ps at FF. The routed ECO stage
+(``5_3_eco``) added one hold buffer and closed hold at +3.2 ps. Its first
+version extracted parasitics in its own session, which drops the router's
+patches, and the incremental detailed route then stopped with nets broken
+at their pins (``DRT-0206``); it now reads the routed stage's SPEF.
+
+The first ``signoff run`` of that layout failed on six checks:
+
+.. code-block:: text
+
+   FAIL  structure    2 constant outputs: status_data[14], status_data[15]
+   FAIL  crossings    3 crossings with no [[crossing]] entry
+   FAIL  electrical   slew/func/SS: 11 pins over; worst bc_commit[3]$_DFF_P_/D 0.5234 ns
+   FAIL  clocks       slew/func/TT: 110.88 ps (at most 60), g_output[0].u_output_pipe.rst_core$_DFF_P_/CLK
+   FAIL  macros       lef/bf_subarray: 11 differences from the LEF that the layout was made with
+   FAIL  lvs          shorts: 55 shorts: VDD to VSS to bc_cfg[2] to bc_cfg[5], ...
+   FAIL  ir           drop/VDD: 2.237 %, drop/VSS: 3.5457 % (at most 2)
+
+and the spare check found 180 spares in 14,528 cells (1.24%). The layout
+had been made with the placed partition's abstract, which holds none of
+the partition's routing, so top wires in the 1 um band at its edges met
+partition wires in the GDS. The fixes of commit 1e7b8a9: the final
+abstract from the floorplan on, the reset register inside the spine,
+slew repair in the ECO stage, the crossings and the two reserved response
+bits listed, 328 spares, and straps at 5.4 um on M5 to M7 and 10.8 um on
+M8. Flat timing of that first layout also showed the port paths missing
+against the neighbours' 595 ps at SS (setup -13.8 ps at ``status_ready``,
+hold -33.4 ps at ``out_data``), since the top's registers sat about 90 ps
+below 595 ps once routed (median 507.4 ps); the tree's median now aims at 585 ps at the
+clock tree stage.
+
+The second layout (commit 1e7b8a9) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First layout
+     - Second layout
+   * - Setup at SS, flow (ps)
+     - +28.4
+     - +28.1
+   * - Hold at FF, flow (ps)
+     - +3.2
+     - +5.1
+   * - Spare share
+     - 1.24%
+     - 2.20% (328 of 14,910)
+   * - IR drop VDD, VSS
+     - 2.24%, 3.55%
+     - 0.64%, 2.15%
+   * - LVS shorts
+     - 55
+     - 0
+   * - Slew misses at SS
+     - 11 pins, 523 ps
+     - 2 pins, 328 ps
+   * - Flat clock, SS (ps)
+     - 467 to 547, skew 79.4
+     - 523.9 to 605.0, skew 81.1
+   * - Flat setup and hold at SS (ps)
+     - -13.8, -33.4
+     - +33.3, +15.1
+   * - Scan shift, five chains
+     - passes
+     - passes
+
+7. Not checked
 ==============
 
-The cause of the access fault inside the bloated abstract was not found.
-Flat timing, the clock band and IR drop of these trial runs were not
-measured; the figures of the top built by make are in the run list and
-the README.
+The cause of the access fault inside the bloated abstract was not found,
+nor why VSS drops three times as much as VDD on equal straps. The clock
+band of the second layout misses at its top (58 sinks above 595 ps), and
+at FF flat timing misses hold by 10.1 ps on three paths out of
+``u_subarray_0``, which the partition's timing view shows at +5.1 ps. The
+flat script times the ports at FF against the same 595 ps as at SS, which
+is not a latency that the neighbours' trees have at FF, so its port hold
+misses at FF (up to 240.7 ps) say nothing about the chip. Every open item
+stands in ``signoff/pending``.

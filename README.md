@@ -8,26 +8,30 @@ all-pass, and drives 14-bit I/Q to the DAC interface. It is built in ASAP7 at
 1.0625 GHz (941 ps) at SS, as a top level `treherne_bf` around eight copies
 of the hardened partition `bf_subarray`, with a metal-only B stepping to follow.
 
-![Routed bf_subarray](runs/bf_subarray_final.png)
+![Routed treherne_bf](runs/treherne_bf_final.png)
 
-The routed partition (99.7 x 104.8 um, codebook SRAM on the east edge,
-delay-line SRAM at mid-height on the west edge, spare clusters as small
-islands), drawn by the commands of `make picture-bf_subarray` from the
-final database of the run of commit ed9d9a6.
+The routed top (470.9 x 235.4 um): eight partitions drawn as their
+outlines, the broadcast stages in the spine at each column, ingress,
+status and the response FIFO in the west strip, the output pipes in the
+north and south strips and the east strip. Drawn by the commands of
+`make picture-treherne_bf` from the final database of the run of commit
+1e7b8a9; `runs/bf_subarray_final.png` shows the partition.
 
 **Status: not signed off.** The partition is routed to GDS with its
 abstract, timing views by corner, netlist and SPEF, and passes its own
-checks and its sign-off run, SIGNOFF PASS. The top is placed, scanned and
-clock-tree built, but stopped at global route: its own logic is packed where
-the spine meets the west strip (`runs/treherne_bf_cts.png`), and on routed
-estimates it misses setup by 1.28 ns. The top has no routed database, GDS or
-sign-off run yet. Every miss stands in `signoff/pending`. RTL freeze is
-declared below.
+checks and its sign-off run, SIGNOFF PASS. The top is routed to GDS with
+setup and hold met in the flow and in flat timing at SS, and its sign-off
+run passes every check but static IR drop on VSS (2.15% against 2%) and
+slew on two pins (328 ps against 320 ps). Flat timing puts the latest clock
+sinks at 605 ps against 595 ps and misses hold at FF by 10.1 ps on three
+partition output paths. Every miss stands in `signoff/pending`. RTL freeze
+is declared below.
 
 ## Targets and results
 
 The partition figures come from the run "Partition with spares, to GDS and
-views" in `runs/runs.rst` (commit ed9d9a6), the bench figures from
+views" in `runs/runs.rst` (commit ed9d9a6), the top's from the run "Top,
+denser grid, final abstract" (commit 1e7b8a9), the bench figures from
 `signoff run --only bench,coverage,mutants` on commit 21ab5d7.
 
 | Target | Limit | Measured | Run |
@@ -47,14 +51,19 @@ views" in `runs/runs.rst` (commit ed9d9a6), the bench figures from
 | Coverage (top) | 90% lines and branches | 100% lines, 99.0% branches | `--only coverage` |
 | Mutants (top) | 85% all, 70% control | 90%, 90% | `--only mutants` |
 | Partition cells | ceiling 50,000 | 23,821 routed | runs/bf_subarray_final.rst |
-| Top's own cells | ceiling 28,000 | 5,582 synthesized | runs/treherne_bf_early.rst |
+| Top's own cells | ceiling 28,000 | 5,582 synthesized, 14,910 routed (hold and clock buffers, spares, taps) | runs/treherne_bf_early.rst, `make check-spares-treherne_bf` |
 | Channels | at most 12 um | 11.8 um columns, 11.9 um spine | `make floorplan-treherne_bf` |
 | Outline | 2:1 | 470.9 x 235.4 um, 2.000 | `make floorplan-treherne_bf` |
-| Block insertion, skew and the 495 to 595 ps band | specification | **not met yet**: top registers' median 596.4 ps (placement estimate); not measured flat, the top is not routed | runs/treherne_bf_route.rst (d8e2ae8) |
-| Top setup and hold | at least 0 | **miss**: -1281.9 ps setup at SS, -748.3 ps hold on global-route estimates | same |
+| Top setup and hold, routed (flow, SPEF) | at least 0 | +28.1 ps at SS, +5.1 ps at FF | runs/treherne_bf_zones.rst (1e7b8a9) |
+| Flat timing of the whole block | at least 0 | setup +33.3 ps, hold +15.1 ps at SS; **miss** at FF: hold -10.1 ps on three paths out of `u_subarray_0` | `make flat-timing-treherne_bf` (1e7b8a9) |
+| Block insertion (nominal, SS) | at most 595 ps | **605.0 ps, miss**: 58 of 21,107 sinks above 595 ps | same |
+| Block skew (nominal, SS) | at most 100 ps | 81.1 ps (523.9 to 605.0 ps, median 554.5) | same |
+| Top routing | M2 to M7, no overflow, no violation | overflow 0, 0 router violations, 248 mm | runs/runs.rst (1e7b8a9) |
+| Spare cells, top | at least 2% | 328 of 14,910 cells (2.20%), 6 clusters, 64 spare ports | `make check-spares-treherne_bf` |
+| Scan, top | chains through every partition, own chain on tref_clk | 5 chains (5,262 to 5,271 flops on clk, 4 on tref_clk); shift simulation passes | `make scan-shift-treherne_bf` |
+| Static IR drop, top | 2% per rail | VDD 0.64%, **VSS 2.15%, miss** (estimate: partition power from its views) | `signoff run` (1e7b8a9) |
 | Sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS** (27 checks; IR drop 0.84% against 1%, DRC 0, power 25.6 mW estimate) | runs/bf_subarray_signoff.rst (ed9d9a6) |
-| Sign-off, top | SIGNOFF PASS | not run, the top is not routed | |
-
+| Sign-off, top | SIGNOFF PASS | **not passed**: ir (VSS) and electrical (2 pins) fail, every other check run passes; DRC see below | `signoff run signoff/treherne_bf.toml` (1e7b8a9) |
 Clock insertion and skew are judged on nominal arrivals at every flip-flop
 and SRAM clock pin, without the OCV derates, as the specification's
 section 9 defines them.
