@@ -69,11 +69,13 @@ FLAT_TIMING = $(TOOL_ENV) taskset -c $(CPUS) sta -no_init -no_splash -exit scrip
 
 flat-timing-%: $(BUILD_ROOT)/%/6_final.odb
 	@mkdir -p $(BUILD_ROOT)/flat
-	@for corner in slow fast; do \
+	@failed=""; \
+	 for corner in slow fast; do \
 	   LEVEL=$* CORNER=$$corner $(FLAT_TIMING) > $(BUILD_ROOT)/flat/$*_$$corner.log 2>&1 && status=0 || status=$$?; \
 	   grep -hE "^(PASS|FAIL|FLAT|clock)" $(BUILD_ROOT)/flat/$*_$$corner.log; \
-	   if [ $$status -ne 0 ]; then echo "flat-timing-$* failed at $$corner"; exit 1; fi; \
-	 done
+	   if [ $$status -ne 0 ]; then failed="$$failed $$corner"; fi; \
+	 done; \
+	 if [ -n "$$failed" ]; then echo "flat-timing-$* failed at$$failed"; exit 1; fi
 
 flat-timing-test: $(BUILD_ROOT)/bf_subarray/6_final.odb
 	$(call run_fault_cases,$(wildcard tests/cases/flat_*.tcl),LEVEL=bf_subarray CORNER=slow FAULT=$$case $(FLAT_TIMING))
