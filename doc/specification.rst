@@ -291,6 +291,24 @@ top's horizontal wires run in the spine, the column channels and the output
 strips. In the spine, M4 and M6 give about 245 and 185 tracks, enough for the
 about 200 broadcast nets with half the tracks left for repeaters and clock.
 
+The partition's abstract keeps its own shapes, and the top blocks M1 to M6
+over each copy up to 1 um from its edges, so that the pins along the edges
+stay open to the top's router while the rest of the partition is closed to
+it.
+
+8.4 Pins
+--------
+
+The top's pins of each group are spread evenly over their stretch of the
+edge: the test pins from 8 to 28 um and the status link from 32 to 50 um
+up the west edge, the ingress bus from 54 um to 8 um short of the north-west
+corner, and the outputs along the whole east edge, each subarray's 29 pins
+together, the upper row's on the upper half. Clock and core reset stand at
+the middle of the south edge and the timing reference pins at its west end.
+The core reset register, which resets every register of the top and enables
+every clock gate, is fixed in the spine where it meets the central column
+channel.
+
 9 Clock tree
 ============
 
@@ -354,7 +372,9 @@ latency, by the project's own timing script.
 The static IR drop limit of 3% of the supply per rail is shared out as 1%
 inside a partition and 2% in the top, because the drops of the two levels add.
 The partition's grid runs on M1, M2, M5 and M6, with supply pins on M6. The
-top's grid runs on M7 to M9 and joins the partitions' M6 pins. Power
+top's grid keeps the rails and M5 and M6 straps in its strips and channels,
+with straps every 5.4 um on M5 to M7, every 10.8 um on M8 and every 21.6 um
+on M9, and joins the partitions' M6 pins from M7. Power
 estimates assume 4 mW for each delay-line SRAM and 1 mW for each codebook SRAM.
 
 11 Port budgets
