@@ -68,3 +68,4 @@ records below give cause, fix and figures:
 - Clock tree of the top
 - Top built by make, stopped at global route
 - Top placement, zone clock tree and core reset
+- Sign-off runs of the top

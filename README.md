@@ -21,8 +21,10 @@ north and south strips and the east strip. Drawn by the commands of
 abstract, timing views by corner, netlist and SPEF, and passes its own
 checks and its sign-off run, SIGNOFF PASS. The top is routed to GDS with
 setup and hold met in the flow and in flat timing at SS, and its sign-off
-run passes every check but static IR drop on VSS (2.15% against 2%) and
-slew on two pins (328 ps against 320 ps). Flat timing puts the latest clock
+run passes 26 checks, DRC and LVS among them, but not static IR drop on
+VSS (2.15% against 2%, without the partitions' own power), slew on two pins
+(328 ps against 320 ps), and the level check, since the partition's GDS was
+written again after its passing run. Flat timing puts the latest clock
 sinks at 605 ps against 595 ps and misses hold at FF by 10.1 ps on three
 partition output paths. Every miss stands in `signoff/pending`. RTL freeze
 is declared below.
@@ -61,9 +63,9 @@ denser grid, final abstract" (commit 1e7b8a9), the bench figures from
 | Top routing | M2 to M7, no overflow, no violation | overflow 0, 0 router violations, 248 mm | runs/runs.rst (1e7b8a9) |
 | Spare cells, top | at least 2% | 328 of 14,910 cells (2.20%), 6 clusters, 64 spare ports | `make check-spares-treherne_bf` |
 | Scan, top | chains through every partition, own chain on tref_clk | 5 chains (5,262 to 5,271 flops on clk, 4 on tref_clk); shift simulation passes | `make scan-shift-treherne_bf` |
-| Static IR drop, top | 2% per rail | VDD 0.64%, **VSS 2.15%, miss** (estimate: partition power from its views) | `signoff run` (1e7b8a9) |
+| Static IR drop, top | 2% per rail | VDD 0.64%, **VSS 2.15%, miss**; low, since the partitions' own power was left out (macro power 0) | `signoff run` (1e7b8a9) |
 | Sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS** (27 checks; IR drop 0.84% against 1%, DRC 0, power 25.6 mW estimate) | runs/bf_subarray_signoff.rst (ed9d9a6) |
-| Sign-off, top | SIGNOFF PASS | **not passed**: ir (VSS) and electrical (2 pins) fail, every other check run passes; DRC see below | `signoff run signoff/treherne_bf.toml` (1e7b8a9) |
+| Sign-off, top | SIGNOFF PASS | **SIGNOFF FAIL**: 26 checks pass (slack, clocks, lvs, drc on 231 of 1,152 windows, bench, mutants 93.3%); ir (VSS 2.15%) and electrical (2 pins) open; levels failed, the partition GDS being newer than its passing run | runs/treherne_bf_signoff.rst (1e7b8a9) |
 Clock insertion and skew are judged on nominal arrivals at every flip-flop
 and SRAM clock pin, without the OCV derates, as the specification's
 section 9 defines them.
