@@ -16,6 +16,17 @@ on the final database of the run "Partition with spares, to GDS and views"
 The figures were written to ``runs/signoff.csv`` for the ``record`` check
 of later runs.
 
+The partition was later rebuilt by make with identical timing (+50.1 ps
+setup at SS, +15.3 ps hold at FF in the flow), and its GDS written again
+once the GDS rule stopped reading every LEF in the DEF's folder. A full run
+on that GDS (commit 7c3e285, 14 jobs) gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS bf_subarray: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+with the ``record`` check comparing all 18 figures.
+
 2. Earlier run
 ==============
 

@@ -64,7 +64,7 @@ denser grid, final abstract" (commit 1e7b8a9), the bench figures from
 | Spare cells, top | at least 2% | 328 of 14,910 cells (2.20%), 6 clusters, 64 spare ports | `make check-spares-treherne_bf` |
 | Scan, top | chains through every partition, own chain on tref_clk | 5 chains (5,262 to 5,271 flops on clk, 4 on tref_clk); shift simulation passes | `make scan-shift-treherne_bf` |
 | Static IR drop, top | 2% per rail | VDD 0.64%, **VSS 2.15%, miss**; low, since the partitions' own power was left out (macro power 0) | `signoff run` (1e7b8a9) |
-| Sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS** (27 checks; IR drop 0.84% against 1%, DRC 0, power 25.6 mW estimate) | runs/bf_subarray_signoff.rst (ed9d9a6) |
+| Sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS** (27 checks; IR drop 0.84% against 1%, DRC 0, power 25.6 mW estimate), again (28 checks) on the rewritten GDS | runs/bf_subarray_signoff.rst (ed9d9a6, 7c3e285) |
 | Sign-off, top | SIGNOFF PASS | **SIGNOFF FAIL**: 26 checks pass (slack, clocks, lvs, drc on 231 of 1,152 windows, bench, mutants 93.3%); ir (VSS 2.15%) and electrical (2 pins) open; levels failed, the partition GDS being newer than its passing run | runs/treherne_bf_signoff.rst (1e7b8a9) |
 Clock insertion and skew are judged on nominal arrivals at every flip-flop
 and SRAM clock pin, without the OCV derates, as the specification's
