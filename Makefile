@@ -72,7 +72,7 @@ flat-timing-%: $(BUILD_ROOT)/%/6_final.odb
 	@failed=""; \
 	 for corner in slow fast; do \
 	   LEVEL=$* CORNER=$$corner $(FLAT_TIMING) > $(BUILD_ROOT)/flat/$*_$$corner.log 2>&1 && status=0 || status=$$?; \
-	   grep -hE "^(PASS|FAIL|FLAT|clock)" $(BUILD_ROOT)/flat/$*_$$corner.log; \
+	   grep -hE "^(PASS|FAIL|FLAT|clock|ports)" $(BUILD_ROOT)/flat/$*_$$corner.log; \
 	   if [ $$status -ne 0 ]; then failed="$$failed $$corner"; fi; \
 	 done; \
 	 if [ -n "$$failed" ]; then echo "flat-timing-$* failed at$$failed"; exit 1; fi

@@ -53,7 +53,97 @@ set instances_before [instance_state]
 # the slew limit (bc_commit[3] at 523 ps against 320), so slew is repaired
 # first.
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+
+# ----------------------------------------------------------------------------
+# Zone heads against the clock limit
+# ----------------------------------------------------------------------------
+# The zone heads were balanced on placement estimates. Routed, the long
+# wires from the spine out to the north and south strips came out up to
+# 45 ps later than estimated (the first output stage of subarray 0 at
+# 602 ps against 595). A zone whose latest register lies above the limit
+# less the margin loses delay buffers at its head, the latest first, as
+# long as its earliest register stays inside the band.
+set clock_nets_changed {}
+set zone_heads {}
+foreach net [$block getNets] {
+  if {[regexp {^clock_zone_(column_[0-9]+|west|east)_(north|south|spine)$} [$net getName]]} {
+    lappend zone_heads [$net getName]
+  }
+}
+
+proc zone_of_register {net} {
+  global zone_heads
+  while {$net ne "NULL"} {
+    if {[$net getName] in $zone_heads} {
+      return [$net getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set iterm [$inst findITerm $input]
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+    set net [$iterm getNet]
+  }
+  return ""
+}
+
+proc slow_latency {pin} {
+  set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
+  return [expr {1e12 * [dict get $times clk slow]}]
+}
+
+sta::worst_slack_cmd max
+set zone_latencies {}
+dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+  set zone [zone_of_register [[sta::sta_to_db_pin $pin] getNet]]
+  if {$zone ne ""} {
+    dict lappend zone_latencies $zone [expr {1e12 * [dict get $corners slow]}]
+  }
+}
+
+set late_limit  [expr {$clock_limit_ps - $clock_margin_routed_ps}]
+set early_limit [expr {$clock_limit_ps - 100 + $clock_margin_routed_ps}]
+set removed_heads 0
+dict for {zone latencies} $zone_latencies {
+  set latest   [tcl::mathfunc::max {*}$latencies]
+  set earliest [tcl::mathfunc::min {*}$latencies]
+  set head [[[$block findNet $zone] getFirstOutput] getInst]
+  set taken 0.0
+  while {$latest - $taken > $late_limit} {
+    set input [[$head findITerm A] getNet]
+    set driver [$input getFirstOutput]
+    if {$driver eq "NULL" || ![string match clock_head_buffer_* [[$driver getInst] getName]]
+        || [llength [$input getITerms]] != 2} {
+      break
+    }
+    set buffer [$driver getInst]
+    set step [expr {[slow_latency [$head getName]/A] - [slow_latency [$buffer getName]/A]}]
+    if {$earliest - $taken - $step < $early_limit} {
+      break
+    }
+    set upstream [[$buffer findITerm A] getNet]
+    [$head findITerm A] disconnect
+    [$buffer findITerm A] disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $input
+    [$head findITerm A] connect $upstream
+    dict set clock_nets_changed [$upstream getName] $upstream
+    set taken [expr {$taken + $step}]
+    incr removed_heads
+  }
+  if {$taken > 0} {
+    puts [format "eco: zone %-28s %.1f to %.1f ps, %.1f ps of head delay taken out" \
+      $zone $earliest $latest $taken]
+  }
+}
+puts "eco: $removed_heads zone head delay buffers taken out"
+
+repair_design -slew_margin $slew_margin_routed -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_routed_ps
 
@@ -85,6 +175,11 @@ dict for {name state} [instance_state] {
         dict set changed [$net getName] $net
       }
     }
+  }
+}
+dict for {name net} $clock_nets_changed {
+  if {[$block findNet $name] ne "NULL"} {
+    dict set changed $name $net
   }
 }
 set rerouted 0

@@ -81,6 +81,48 @@ if {[info exists ::env(FAULT)] && $::env(FAULT) ne ""} {
 report_parasitic_annotation
 
 # ----------------------------------------------------------------------------
+# Neighbours' latency at the fast corner
+# ----------------------------------------------------------------------------
+# The specification gives the neighbours' 595 ps at SS only. Their trees
+# are built to the same figure, so at FF they are taken to scale as this
+# tree does: 595 ps times the mean arrival at FF over the mean at SS. The
+# slow run leaves its mean for the fast one.
+proc mean_arrival {} {
+  sta::worst_slack_cmd max
+  set total 0.0
+  set count 0
+  foreach pin [sta::all_registers -clock_pins] {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {[dict exists $times clk]} {
+      set total [expr {$total + 1e12 * [lindex [dict values [dict get $times clk]] 0]}]
+      incr count
+    }
+  }
+  return [expr {$total / $count}]
+}
+
+if {$level eq "treherne_bf"} {
+  set mean_file $build_root/flat/${level}_slow.mean
+  set mean [mean_arrival]
+  if {$corner eq "slow"} {
+    set handle [open $mean_file w]
+    puts $handle $mean
+    close $handle
+  } else {
+    if {![file exists $mean_file]} {
+      error "no $mean_file: run the slow corner first"
+    }
+    set handle [open $mean_file]
+    set slow_mean [string trim [read $handle]]
+    close $handle
+    set ::outside_latency [expr {595.0 * $mean / $slow_mean}]
+    set_clock_latency $::outside_latency [get_clocks clk_outside]
+  }
+  puts [format "ports %s: neighbours' latency %.1f ps, mean arrival here %.1f ps" \
+    $corner $::outside_latency $mean]
+}
+
+# ----------------------------------------------------------------------------
 # Setup and hold
 # ----------------------------------------------------------------------------
 report_checks -path_delay max -group_path_count 3 -digits 1

@@ -232,7 +232,17 @@ set hold_buffer_percent     60
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-set hold_margin_routed_ps 5
+# Flat timing read hold 15 ps worse than the partition's view on the paths
+# from its output registers to the top's first output stage (-10.1 against
+# +5.1 ps at FF, run of commit 1e7b8a9), so the routed repair keeps 12 ps.
+set hold_margin_routed_ps 12
+# Rerouting after the repair slowed two pins from under 320 ps to 328 ps at
+# a 10% slew margin, so the routed repair keeps 20%.
+set slew_margin_routed    20
+# A zone whose latest register lies above the clock limit less the margin,
+# on the routed extraction, loses delay buffers at its head.
+set clock_limit_ps        595
+set clock_margin_routed_ps 10
 set repair_design_routed  1
 set route_adjustments {
   M2 0.45
