@@ -343,6 +343,12 @@ partition's slow timing view. A last pass delays register groups that stay
 more than 25 ps early, and common buffers beside the root set the level of
 the whole tree.
 
+The zones are balanced on placement estimates, which are least accurate on
+the long wires from the spine out to the north and south strips. Once
+routed, the ECO stage reads the routed extraction and takes head delay
+buffers out of every zone whose latest register lies above 585 ps, 10 ps
+inside the limit, as long as its earliest register stays above 505 ps.
+
 The latency that the clock tree stage estimates reads about 50 ps above the
 routed extraction, so the stage aims its median at 585 ps for a routed
 median near 550 ps. The chip's neighbours build their trees to 595 ps, so
@@ -364,7 +370,10 @@ close to 595 ps, or a path that passes sign-off fails on the chip by the
 difference. Every sink of ``clk`` is therefore placed between 495 and 595 ps
 at SS, which the 100 ps skew limit allows only with the tree built to the
 ceiling. The ports are also timed flat against outside clocks with 595 ps of
-latency, by the project's own timing script.
+latency at SS, by the project's own timing script. The neighbours' latency at
+FF is not given, so it is taken to scale as this tree does, by the ratio of
+the mean arrival over every sink of ``clk`` at FF to that at SS (353.3 ps
+for the routed tree of commit 1e7b8a9).
 
 10 Power
 ========
@@ -374,7 +383,10 @@ inside a partition and 2% in the top, because the drops of the two levels add.
 The partition's grid runs on M1, M2, M5 and M6, with supply pins on M6. The
 top's grid keeps the rails and M5 and M6 straps in its strips and channels,
 with straps every 5.4 um on M5 to M7, every 10.8 um on M8 and every 21.6 um
-on M9, and joins the partitions' M6 pins from M7. Power
+on M9, and joins the partitions' M6 pins from M7. The top's straps keep the
+placement halo of 1.08 um from a partition's edges, but half of it on the
+spine edge, so that the M5 straps above the broadcast pins reach the spine's
+outer rails. Power
 estimates assume 4 mW for each delay-line SRAM and 1 mW for each codebook SRAM.
 
 11 Port budgets

@@ -50,6 +50,9 @@ Top, denser grid, final abstract       4_2_cts      +10.0     0       +28.6     
 Top, denser grid, final abstract       5_1_grt      -19.8     -412.5  -6.3      0        n/a   85769         1e7b8a9
 Top, denser grid, final abstract       5_2_route    +28.0     0       +2.3      n/a      0     85769         1e7b8a9
 Top, denser grid, final abstract       6_final      +28.1     0       +5.1      n/a      0     85771         1e7b8a9
+make signoff, clean checkout           5_1_grt      -12.9     -24.8   -0.3      0        n/a   85785         1d29038
+make signoff, clean checkout           5_2_route    +31.3     0       +5.4      n/a      0     85785         1d29038
+make signoff, clean checkout           6_final      +40.7     0       +4.6      n/a      0     85788         1d29038
 ====================================== ============ ========= ======= ========= ======== ===== ============= ================
 
 Area is the design area reported at the stage (cells, taps and SRAMs). The
@@ -68,4 +71,5 @@ records below give cause, fix and figures:
 - Clock tree of the top
 - Top built by make, stopped at global route
 - Top placement, zone clock tree and core reset
+- make signoff from a clean checkout
 - Sign-off runs of the top

@@ -17,23 +17,23 @@ north and south strips and the east strip. Drawn by the commands of
 `make picture-treherne_bf` from the final database of the run of commit
 1e7b8a9; `runs/bf_subarray_final.png` shows the partition.
 
-**Status: not signed off.** The partition is routed to GDS with its
-abstract, timing views by corner, netlist and SPEF, and passes its own
-checks and its sign-off run, SIGNOFF PASS. The top is routed to GDS with
-setup and hold met in the flow and in flat timing at SS, and its sign-off
-run passes 26 checks, DRC and LVS among them, but not static IR drop on
-VSS (2.15% against 2%, without the partitions' own power), slew on two pins
-(328 ps against 320 ps), and the level check, since the partition's GDS was
-written again after its passing run. Flat timing puts the latest clock
-sinks at 605 ps against 595 ps and misses hold at FF by 10.1 ps on three
-partition output paths. Every miss stands in `signoff/pending`. RTL freeze
-is declared below.
+**Status: not signed off.** A run of `make signoff` from a clean
+checkout of commit 1d29038 rebuilt both levels to GDS. The partition's
+sign-off run gave SIGNOFF PASS (28 checks). The top's passed 27 checks, DRC,
+LVS, static IR drop (1.26%), slack and levels among them, and failed on
+slew at three output register pins (382.7 ps at SS against 320 ps) and on
+the record of figures, which still held the previous run's power without
+the partitions (`runs/signoff.csv` now holds this run's figures). Flat timing
+of the whole block, scan shift, four-state, floorplan and spare checks
+passed. The fault case of the top's scan segment no longer matched the
+chain order of the rebuilt top and was rewritten after the run. Every miss
+stands in `signoff/pending`. RTL freeze is declared below.
 
 ## Targets and results
 
 The partition figures come from the run "Partition with spares, to GDS and
-views" in `runs/runs.rst` (commit ed9d9a6), the top's from the run "Top,
-denser grid, final abstract" (commit 1e7b8a9), the bench figures from
+views" in `runs/runs.rst` (commit ed9d9a6), the top's from `make signoff` on a clean checkout
+of commit 1d29038 unless a row names another run, the bench figures from
 `signoff run --only bench,coverage,mutants` on commit 21ab5d7.
 
 | Target | Limit | Measured | Run |
@@ -56,16 +56,16 @@ denser grid, final abstract" (commit 1e7b8a9), the bench figures from
 | Top's own cells | ceiling 28,000 | 5,582 synthesized, 14,910 routed (hold and clock buffers, spares, taps) | runs/treherne_bf_early.rst, `make check-spares-treherne_bf` |
 | Channels | at most 12 um | 11.8 um columns, 11.9 um spine | `make floorplan-treherne_bf` |
 | Outline | 2:1 | 470.9 x 235.4 um, 2.000 | `make floorplan-treherne_bf` |
-| Top setup and hold, routed (flow, SPEF) | at least 0 | +28.1 ps at SS, +5.1 ps at FF | runs/treherne_bf_zones.rst (1e7b8a9) |
-| Flat timing of the whole block | at least 0 | setup +33.3 ps, hold +15.1 ps at SS; **miss** at FF: hold -10.1 ps on three paths out of `u_subarray_0` | `make flat-timing-treherne_bf` (1e7b8a9) |
-| Block insertion (nominal, SS) | at most 595 ps | **605.0 ps, miss**: 58 of 21,107 sinks above 595 ps | same |
-| Block skew (nominal, SS) | at most 100 ps | 81.1 ps (523.9 to 605.0 ps, median 554.5) | same |
+| Top setup and hold, routed (sign-off, SPEF) | at least 0 | +35.4 ps at SS, +4.6 ps at FF | `make signoff` (1d29038) |
+| Flat timing of the whole block | at least 0 | setup +38.8 ps, hold +18.5 ps at SS; setup +198.3 ps, hold +4.6 ps at FF | `make flat-timing-treherne_bf` (1d29038) |
+| Block insertion (nominal, SS) | at most 595 ps | 592.3 ps, every one of 21,107 sinks between 495 and 595 ps | same |
+| Block skew (nominal, SS) | at most 100 ps | 63.1 ps (529.2 to 592.3 ps, median 558.7) | same |
 | Top routing | M2 to M7, no overflow, no violation | overflow 0, 0 router violations, 248 mm | runs/runs.rst (1e7b8a9) |
 | Spare cells, top | at least 2% | 328 of 14,910 cells (2.20%), 6 clusters, 64 spare ports | `make check-spares-treherne_bf` |
 | Scan, top | chains through every partition, own chain on tref_clk | 5 chains (5,262 to 5,271 flops on clk, 4 on tref_clk); shift simulation passes | `make scan-shift-treherne_bf` |
-| Static IR drop, top | 2% per rail | VDD 0.64%, **VSS 2.15%, miss**; low, since the partitions' own power was left out (macro power 0) | `signoff run` (1e7b8a9) |
+| Static IR drop, top | 2% per rail | 1.26% worst rail, with each partition's 25.6 mW (220.0 mW in all) | `make signoff` (1d29038) |
 | Sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS** (27 checks; IR drop 0.84% against 1%, DRC 0, power 25.6 mW estimate), again (28 checks) on the rewritten GDS | runs/bf_subarray_signoff.rst (ed9d9a6, 7c3e285) |
-| Sign-off, top | SIGNOFF PASS | **SIGNOFF FAIL**: 26 checks pass (slack, clocks, lvs, drc on 231 of 1,152 windows, bench, mutants 93.3%); ir (VSS 2.15%) and electrical (2 pins) open; levels failed, the partition GDS being newer than its passing run | runs/treherne_bf_signoff.rst (1e7b8a9) |
+| Sign-off, top | SIGNOFF PASS | **SIGNOFF FAIL**: 27 checks pass (slack, clocks, ir, lvs, drc, levels, bench, mutants); electrical (3 pins at 382.7 ps against 320 ps) open; record failed on the stale power figure | `make signoff` (1d29038) |
 Clock insertion and skew are judged on nominal arrivals at every flip-flop
 and SRAM clock pin, without the OCV derates, as the specification's
 section 9 defines them.
