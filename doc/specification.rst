@@ -296,6 +296,17 @@ over each copy up to 1 um from its edges, so that the pins along the edges
 stay open to the top's router while the rest of the partition is closed to
 it.
 
+The top's long wires are repaired twice after routing. The timing ECO stage
+works from the routed extraction, but the nets of the buffers that it
+inserts have no extracted wires yet, and the kit's average layer values that
+the resizer uses for them give about half the capacitance that extraction
+later finds on the output strips. A second ECO stage therefore reads the
+extraction of the first one's route. A driver whose output is slower than
+256 ps (the 320 ps limit less the 20% routed margin) takes a larger cell of
+its family and flavour. Where only the loads are slow, a buffer is placed
+halfway between the driver and those loads. The changed nets are routed
+again.
+
 8.4 Pins
 --------
 

@@ -53,6 +53,8 @@ Top, denser grid, final abstract       6_final      +28.1     0       +5.1      
 make signoff, clean checkout           5_1_grt      -12.9     -24.8   -0.3      0        n/a   85785         1d29038
 make signoff, clean checkout           5_2_route    +31.3     0       +5.4      n/a      0     85785         1d29038
 make signoff, clean checkout           6_final      +40.7     0       +4.6      n/a      0     85788         1d29038
+Top, slew ECO stage                    5_4_eco_slew +30.1     0       +4.6      n/a      0     85790         00eb8d1
+Top, slew ECO stage                    6_final      +30.1     0       +4.6      n/a      0     85790         00eb8d1
 ====================================== ============ ========= ======= ========= ======== ===== ============= ================
 
 Area is the design area reported at the stage (cells, taps and SRAMs). The
@@ -73,3 +75,4 @@ records below give cause, fix and figures:
 - Top placement, zone clock tree and core reset
 - make signoff from a clean checkout
 - Sign-off runs of the top
+- Slew repair on the ECO's extraction
