@@ -55,6 +55,10 @@ make signoff, clean checkout           5_2_route    +31.3     0       +5.4      
 make signoff, clean checkout           6_final      +40.7     0       +4.6      n/a      0     85788         1d29038
 Top, slew ECO stage                    5_4_eco_slew +30.1     0       +4.6      n/a      0     85790         00eb8d1
 Top, slew ECO stage                    6_final      +30.1     0       +4.6      n/a      0     85790         00eb8d1
+Sign-off steps, clean checkout         5_1_grt      -12.9     -24.8   -0.3      0        n/a   85785         00eb8d1
+Sign-off steps, clean checkout         5_2_route    +31.3     0       +5.4      n/a      0     85785         00eb8d1
+Sign-off steps, clean checkout         5_3_eco      +30.8     0       +4.6      n/a      0     85788         00eb8d1
+Sign-off steps, clean checkout         6_final      +30.1     0       +4.6      n/a      0     85790         00eb8d1
 ====================================== ============ ========= ======= ========= ======== ===== ============= ================
 
 Area is the design area reported at the stage (cells, taps and SRAMs). The
@@ -76,3 +80,4 @@ records below give cause, fix and figures:
 - make signoff from a clean checkout
 - Sign-off runs of the top
 - Slew repair on the ECO's extraction
+- Sign-off steps from a clean checkout

@@ -17,26 +17,24 @@ north and south strips and the east strip. Drawn by the commands of
 `make picture-treherne_bf` from the final database of the top rebuilt at
 commit 00eb8d1; `runs/bf_subarray_final.png` shows the partition.
 
-**Status: not signed off.** A run of `make signoff` from a clean
-checkout of commit 1d29038 rebuilt both levels to GDS. The partition gave
-SIGNOFF PASS (28 checks), again from a clean build of commit 00eb8d1. The
-top failed on slew at three output register pins (382.7 ps at SS against
-320 ps), on nets that the timing ECO had buffered without their wires. A
-second ECO stage now repairs slew on the extraction of the ECO's route
-(runs/treherne_bf_slew_eco.rst). The top rebuilt with it at commit 00eb8d1
-passed 29 checks of its sign-off run, with no pin over the slew limit, and
-failed only on the two pending slew rows that no longer had anything under
-them. Those rows are removed and `signoff/pending` is empty, but that run
-used a build folder brought forward stage by stage, and no run from a clean
-checkout has yet given SIGNOFF PASS at the top. RTL freeze is declared
-below.
+**Status: signed off at both levels.** In a clean checkout of commit
+00eb8d1 with an empty build folder, both levels were rebuilt to GDS and the
+sign-off command gave SIGNOFF PASS for the partition (28 checks) and for the
+top (30 checks), and every one of the project's own checks passed: flat
+timing of the whole block at SS and FF, scan shift through every chain,
+four-state simulation, routed floorplan, utilization and spares, each with
+its fault cases caught. The steps of `make signoff` ran as separate make
+commands, and the checkout moved forward by one commit of records before
+the top's sign-off run (runs/clean_signoff_00eb8d1.rst). `signoff/pending`
+is empty. The figures that rest on the SRAMs' abstract, typical-only views
+(power, IR drop, SRAM timing) are estimates. RTL freeze is declared below.
 
 ## Targets and results
 
 The partition figures come from the run "Partition with spares, to GDS and
-views" in `runs/runs.rst` (commit ed9d9a6), the top's from `make signoff` on a clean checkout
-of commit 1d29038 unless a row names another run (00eb8d1 is the top
-rebuilt with the slew ECO stage and signed off in `build/`), the bench figures from
+views" in `runs/runs.rst` (commit ed9d9a6), the top's from the sign-off
+steps on a clean checkout of commit 00eb8d1 unless a row names another run,
+the bench figures from
 `signoff run --only bench,coverage,mutants` on commit 21ab5d7.
 
 | Target | Limit | Measured | Run |
@@ -56,20 +54,20 @@ rebuilt with the slew ECO stage and signed off in `build/`), the bench figures f
 | Coverage (top) | 90% lines and branches | 100% lines, 99.0% branches | `--only coverage` |
 | Mutants (top) | 85% all, 70% control | 90%, 90% | `--only mutants` |
 | Partition cells | ceiling 50,000 | 23,821 routed | runs/bf_subarray_final.rst |
-| Top's own cells | ceiling 28,000 | 5,582 synthesized, 14,910 routed (hold and clock buffers, spares, taps) | runs/treherne_bf_early.rst, `make check-spares-treherne_bf` |
+| Top's own cells | ceiling 28,000 | 5,582 synthesized, 15,161 routed (hold and clock buffers, spares, taps) | runs/treherne_bf_early.rst, `make check-spares-treherne_bf` (00eb8d1, clean) |
 | Channels | at most 12 um | 11.8 um columns, 11.9 um spine | `make floorplan-treherne_bf` |
 | Outline | 2:1 | 470.9 x 235.4 um, 2.000 | `make floorplan-treherne_bf` |
-| Top setup and hold, routed (sign-off, SPEF) | at least 0 | +30.1 ps at SS, +4.6 ps at FF | `signoff run` (00eb8d1) |
+| Top setup and hold, routed (sign-off, SPEF) | at least 0 | +30.1 ps at SS, +4.6 ps at FF | clean sign-off steps (00eb8d1) |
 | Slew, top | at most 320 ps | no pin over at SS or TT in sign-off; in the flow 3 pins above the 256 ps routed margin, worst 298.8 ps | same, runs/treherne_bf_slew_eco.rst |
-| Flat timing of the whole block | at least 0 | setup +38.8 ps, hold +18.5 ps at SS; setup +198.3 ps, hold +4.6 ps at FF | `make flat-timing-treherne_bf` (1d29038) |
+| Flat timing of the whole block | at least 0 | setup +30.1 ps, hold +18.5 ps at SS; setup +204.8 ps, hold +4.6 ps at FF | `make flat-timing-treherne_bf` (00eb8d1, clean) |
 | Block insertion (nominal, SS) | at most 595 ps | 592.3 ps, every one of 21,107 sinks between 495 and 595 ps | same |
 | Block skew (nominal, SS) | at most 100 ps | 63.1 ps (529.2 to 592.3 ps, median 558.7) | same |
-| Top routing | M2 to M7, no overflow, no violation | overflow 0, 0 router violations, 248 mm | runs/runs.rst (1e7b8a9) |
-| Spare cells, top | at least 2% | 328 of 14,910 cells (2.20%), 6 clusters, 64 spare ports | `make check-spares-treherne_bf` |
-| Scan, top | chains through every partition, own chain on tref_clk | 5 chains (5,262 to 5,271 flops on clk, 4 on tref_clk); shift simulation passes | `make scan-shift-treherne_bf` |
-| Static IR drop, top | 2% per rail | 1.27% VSS, 0.82% VDD, with each partition's 25.6 mW (220.0 mW in all) | `signoff run` (00eb8d1) |
-| Sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS** (27 checks; IR drop 0.84% against 1%, DRC 0, power 25.6 mW estimate), again (28 checks) on the rewritten GDS | runs/bf_subarray_signoff.rst (ed9d9a6, 7c3e285) |
-| Sign-off, top | SIGNOFF PASS | **SIGNOFF FAIL**: 29 checks pass (slack, electrical items, clocks, ir, lvs, drc, record, levels, bench, mutants); electrical failed only on its two emptied pending rows, since removed | `signoff run` (00eb8d1) |
+| Top routing | M2 to M7, no overflow, no violation | overflow 0, 0 router violations after each ECO stage, 248 mm global route | runs/clean_signoff_00eb8d1.rst |
+| Spare cells, top | at least 2% | 328 of 15,161 cells (2.16%), 6 clusters, 64 spare ports | `make check-spares-treherne_bf` (00eb8d1, clean) |
+| Scan, top | chains through every partition, own chain on tref_clk | 5 chains (5,266 to 5,275 flops on clk, 4 on tref_clk); shift simulation passes | `make scan-shift-treherne_bf` (00eb8d1, clean) |
+| Static IR drop, top | 2% per rail | 1.27% VSS, 0.82% VDD, with each partition's 25.6 mW (220.0 mW in all), estimate | clean sign-off steps (00eb8d1) |
+| Sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS** (28 checks; IR drop 0.84% against 1%, power 25.6 mW estimate) | runs/clean_signoff_00eb8d1.rst (00eb8d1), runs/bf_subarray_signoff.rst |
+| Sign-off, top | SIGNOFF PASS | **SIGNOFF PASS** (30 checks; DRC, LVS, IR, electrical, slack, clocks, record among them) | runs/clean_signoff_00eb8d1.rst (00eb8d1) |
 Clock insertion and skew are judged on nominal arrivals at every flip-flop
 and SRAM clock pin, without the OCV derates, as the specification's
 section 9 defines them.
