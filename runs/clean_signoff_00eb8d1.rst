@@ -67,3 +67,9 @@ builds and the top's sign-off run, by one commit of records and documents.
 The antenna check is not applicable, since the kit has no antenna rules,
 and the DRC deck ran on 231 of the top's 1,152 windows, as the command
 draws them.
+
+One weakness of the grid is known and open. On the database of commit
+1d29038, which has the same grid script, 18 of the 72 M5 VSS straps above
+the spine still stopped short of the lower row's outer rail after the halo
+on the spine edge was halved. The cause was not found. The top's VSS drop
+of 1.27% passes its 2% share with those straps as they are.
