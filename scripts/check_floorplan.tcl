@@ -46,9 +46,9 @@ set targets {
 }
 # Placed utilization must lie below the routed target by the growth still to
 # come (scan, clock tree, hold buffers) and at most 3 points above it. On a
-# routed database the band is 3 points each way.
+# routed database the band is 1 point each way.
 set placed_band {12.0 3.0}
-set routed_band {3.0 3.0}
+set routed_band {1.0 1.0}
 
 set target [dict get $targets $level]
 set failures 0
