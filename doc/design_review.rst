@@ -76,8 +76,10 @@ the test or run that covers them.
      - The flags live in the top beside the status unit. Each partition
        drives ``spare_out[0]`` from a spare flip-flop beside its output
        stage, so the net exists, is buffered and is timed in the base.
-     - Base timing of the ``spare_out`` paths (``signoff run --early`` now,
-       the full timing run later)
+     - Base timing of the ``spare_out`` paths in the sign-off runs of both
+       levels (runs record ``clean_signoff_00eb8d1``), with the spare port
+       paths constrained and met, and the ECO nets' slack in the respin's
+       run record ``respin_eco``
    * - 6
      - Spare ports driven by tie cells have no clocked arrival, so four
        endpoints per partition are unconstrained and the top's nets to them
@@ -146,7 +148,10 @@ the test or run that covers them.
      - Every sink of ``clk`` is placed between 495 and 595 ps at SS, and the
        ports are also timed flat against outside clocks with 595 ps of
        latency.
-     - Planned for the clock tree and the flat timing script
+     - ``make flat-timing-treherne_bf`` in the clean sign-off steps (runs
+       record ``clean_signoff_00eb8d1``): every one of 21,107 sinks between
+       529.2 and 592.3 ps at SS, and the ports timed flat against outside
+       clocks at 595 ps
    * - 14
      - ``tref_rst_n`` alone, released while ``tref_strobe`` is still high,
        lets the capture register fall and rise again, so the core sees a

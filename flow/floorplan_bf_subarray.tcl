@@ -31,16 +31,12 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set grown_area [expr {($cell_area + $flop_count * $scan_flop_growth) * $repair_growth}]
-set core_area  [expr {($grown_area + $macro_area) / ($utilization - $tap_share)}]
-
-set core_width [expr {sqrt($core_area / $aspect_ratio)}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_rows  [expr {int(ceil($core_width * $aspect_ratio / $row_height))}]
+set grown_area [expr {$cell_area * $routed_growth}]
+set core_area  [expr {($grown_area + $macro_area) / $utilization}]
 
 # A macro flush with the top edge has its pins on M4 tracks only if its
-# bottom edge is on the 48 nm track grid, so the core grows by rows until
-# it is.
+# bottom edge is on the 48 nm track grid. The row count is the one nearest
+# the wanted height at which every such macro is on the grid.
 proc on_track {value} {
   set steps [expr {$value / $::track_pitch}]
   return [expr {abs($steps - round($steps)) < 1e-6}]
@@ -54,24 +50,40 @@ foreach inst [$block getInsts] {
     lappend top_macro_heights [expr {[$master getHeight] / double($dbu)}]
   }
 }
-foreach height $top_macro_heights {
-  while {![on_track [expr {$core_margin + $core_rows * $row_height - $height}]]} {
-    incr core_rows
+proc rows_on_track {rows} {
+  foreach height $::top_macro_heights {
+    if {![on_track [expr {$::core_margin + $rows * $::row_height - $height}]]} {
+      return 0
+    }
+  }
+  return 1
+}
+set wanted_rows [expr {int(round(sqrt($core_area * $aspect_ratio) / $row_height))}]
+for {set step 0} {$step < 64} {incr step} {
+  if {[rows_on_track [expr {$wanted_rows - $step}]]} {
+    set core_rows [expr {$wanted_rows - $step}]
+    break
+  }
+  if {[rows_on_track [expr {$wanted_rows + $step}]]} {
+    set core_rows [expr {$wanted_rows + $step}]
+    break
   }
 }
 set core_height [expr {$core_rows * $row_height}]
+set core_width  [expr {$core_area / $core_height}]
 
 # A macro flush with the east edge leaves its row segments ending on the
 # site grid only if the core's width less the macro's is a whole number of
 # sites, so the core takes the macro's fractional width.
+set east_macro_width 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] && [dict exists $macro_plan [$master getName]]
       && [dict get $macro_plan [$master getName] edge] eq "east"} {
-    set width [expr {[$master getWidth] / double($dbu)}]
-    set core_width [expr {ceil(($core_width - $width) / $site_width - 1e-9) * $site_width + $width}]
+    set east_macro_width [expr {[$master getWidth] / double($dbu)}]
   }
 }
+set core_width [expr {round(($core_width - $east_macro_width) / $site_width) * $site_width + $east_macro_width}]
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 

@@ -89,7 +89,8 @@ STAGES_bf_subarray = \
   4_2_cts.odb:cts.tcl:4_1_scan.odb \
   5_1_grt.odb:route_global.tcl:4_2_cts.odb \
   5_2_route.odb:route_detail.tcl:5_1_grt.odb \
-  6_final.odb:final.tcl:5_2_route.odb \
+  5_3_eco.odb:eco_partition.tcl:5_2_route.odb \
+  6_final.odb:final.tcl:5_3_eco.odb \
   bf_subarray.lef:abstract.tcl:6_final.odb
 
 STAGES_treherne_bf = \
@@ -153,6 +154,7 @@ scan-bf_subarray:      $(BUILD_ROOT)/bf_subarray/4_1_scan.odb
 cts-bf_subarray:       $(BUILD_ROOT)/bf_subarray/4_2_cts.odb
 grt-bf_subarray:       $(BUILD_ROOT)/bf_subarray/5_1_grt.odb
 route-bf_subarray:     $(BUILD_ROOT)/bf_subarray/5_2_route.odb
+eco-bf_subarray:       $(BUILD_ROOT)/bf_subarray/5_3_eco.odb
 abstract-bf_subarray:  $(BUILD_ROOT)/bf_subarray/bf_subarray.lef
 final-bf_subarray:     $(BUILD_ROOT)/bf_subarray/6_final.odb
 floorplan-treherne_bf: $(BUILD_ROOT)/treherne_bf/2_2_pdn.odb
@@ -163,7 +165,7 @@ route-treherne_bf:     $(BUILD_ROOT)/treherne_bf/5_2_route.odb
 eco-treherne_bf:       $(BUILD_ROOT)/treherne_bf/5_4_eco_slew.odb
 final-treherne_bf:     $(BUILD_ROOT)/treherne_bf/6_final.odb
 .PHONY: floorplan-bf_subarray place-bf_subarray scan-bf_subarray cts-bf_subarray grt-bf_subarray
-.PHONY: route-bf_subarray abstract-bf_subarray final-bf_subarray floorplan-treherne_bf
+.PHONY: route-bf_subarray eco-bf_subarray abstract-bf_subarray final-bf_subarray floorplan-treherne_bf
 .PHONY: place-treherne_bf cts-treherne_bf grt-treherne_bf route-treherne_bf eco-treherne_bf final-treherne_bf
 
 # ----------------------------------------------------------------------------

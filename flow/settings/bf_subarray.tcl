@@ -17,16 +17,19 @@ set synth_period_ps 941
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The core is sized from the synthesized area. Standard cells grow by scan
-# (an SDFH flop is 0.073 um2 larger than its DFFHQN, added per flop), then by
-# 15% for repair, clock tree and hold buffers, and taps take about 1% of the
-# core. Cells, taps and macros over the core then reach the utilization
-# target on the routed database.
+# The core is sized from the synthesized area by the growth measured on the
+# signed-off routed database: 2,756.9 um2 of synthesized cells became
+# 3,351.0 um2 of cells and taps once scanned, spared, clocked, repaired and
+# routed (1.2155). Cells, taps and macros over the core then reach the
+# utilization target on the routed database. The core height is the row
+# count nearest the aspect below at which the codebook SRAM, flush with the
+# top edge, keeps its pins on the M4 tracks (every eighth row), and the
+# width follows from the area. At 100.44 um by 96.42 um the die is about
+# 4 um taller than wide, which is what the 2:1 top needs for its west strip
+# to stay at its minimum.
 set utilization        0.52
-set scan_flop_growth   0.0729
-set repair_growth      1.15
-set tap_share          0.01
-set aspect_ratio       [expr {100.0 / 96.0}]
+set routed_growth      1.2155
+set aspect_ratio       [expr {100.44 / 96.42}]
 set core_margin        1.08
 
 # Macro placement by master. Edge is the core edge the macro touches, along
