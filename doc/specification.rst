@@ -247,29 +247,45 @@ The block outline is 2:1. The partitions stand in two rows of four with a
 spine channel between the rows that carries the broadcast bus from west to
 east. The lower row is mirrored about the x axis, so that every partition's
 spine edge faces the spine and its far edge faces a die edge. The partition
-is sized from its synthesized area so that cells, taps and SRAMs reach 52% of
-its core once routed (runs record ``bf_subarray_floorplan``), and the top is
-built around eight copies of it. The sizes of the current floorplan are
-derived in the table below, with positions snapped to the site, row and
-track grids.
+is sized from its synthesized cell area so that cells, taps and SRAMs reach
+52% of its core once routed. The growth from the synthesized netlist to the
+routed database (scan, spares, taps, clock tree, repair and hold buffers)
+was measured on the signed-off partition as 1.2155 (2,756.9 um2 of
+synthesized cells became 3,351.0 um2), so the core is 2,756.9 x 1.2155 plus
+the SRAMs' 1,685.4 um2, over 0.52, or 9,685 um2. The core's height is the
+row count nearest an aspect of about 1.04 at which the codebook SRAM, flush
+with the far edge, keeps its pins on the M4 track grid (every eighth row,
+2.16 um), and the width follows from the area. That aspect makes the die
+about 4 um taller than it is wide, which is what a 2:1 outline around two
+rows of four needs when the west strip is at its minimum of 20 um and the
+output strips at theirs of 6.5 um. The top is built around eight copies of
+the partition. The sizes of the current floorplan are derived in the table
+below, with positions snapped to the site, row and track grids (runs
+record ``bf_subarray_utilization``).
 
 ================================ ============= ==================================
 Item                             Size (um)     Reason
 ================================ ============= ==================================
-Partition                        99.7 x 104.8  Cells, taps and SRAMs at 52%
-                                               after growth
-Column channels                  3 x 11.8      Limit of 12 um
+Partition core                   96.4 x 100.4  Cells, taps and SRAMs at 52%
+                                               after the measured growth
+Partition die                    98.6 x 102.6  Core and a 1.08 um margin
+Column channels                  3 x 11.6      Limit of 12 um
 Spine channel                    11.9          Limit of 12 um, broadcast bus
-South and north output strips    8.6 and 5.4   116 output nets each, on M4
-                                               and M6
-Height                           235.4         Two rows, spine and strips
-Width                            470.9         Twice the height
-East strip                       10.1          Output registers
-West strip                       26.8          Ingress, configuration,
+South and north output strips    8.6 and 5.4   116 output nets each
+Height                           231.1         Two rows, spine and strips,
+                                               on the 2.16 um grid
+Width                            462.2         Twice the height
+East strip                       10.3          Output registers
+West strip                       22.9          Ingress, configuration,
                                                scheduler, status, reset, and
                                                the width left by the 2:1
-                                               outline
+                                               outline on its grid
 ================================ ============= ==================================
+
+The block's die is 106,833 um2 against at most 108,500, and the partition's
+10,115 um2 against at most 10,300. The north strip is 1.1 um under its
+minimum, because the rows are placed on the 2.16 um grid from the south
+edge and the spine is held under its limit.
 
 8.2 Partition
 -------------

@@ -1,0 +1,95 @@
+=====================================
+Partition at 52% of its core
+=====================================
+
+1 Cause
+=======
+
+The signed-off partition of commit 00eb8d1 was routed at 50.4% against the
+specification's 52%, and the routed floorplan check passed it because its
+band on a routed database was 3 points each way. The core had been sized
+from an estimate: scan growth per flop, then 15% for repair, clock tree and
+hold buffers, and 1% for taps. The partition die (10,440.8 um2) was also
+over the 10,300 um2 that the outline now allows, and its aspect left the
+2:1 top a west strip of 26.8 um against the 20 um that its logic needs.
+
+The band is now 1 point each way. Run on the signed-off database, the
+check fails as it should::
+
+    FAIL utilization 50.4% (routed, target 52.0%)
+         50.4% lies outside 51.0% to 53.0%
+    RESULT FAIL (1 checks)
+
+2 Fix
+=====
+
+The growth was measured on the signed-off routed database against the
+synthesized netlist: 2,756.9 um2 of synthesized cells became 3,351.0 um2 of
+cells and taps (1.2155), beside 1,685.4 um2 of SRAMs. The core is now that
+growth times the synthesized area, plus the SRAMs, over 0.52. Its height is
+the row count nearest an aspect of 1.04 at which the codebook SRAM keeps
+its pins on the M4 tracks (every eighth row), and the width follows from
+the area. The floorplan report of the run reads::
+
+    synthesized cell area            2756.9 um2
+    cell area after growth           3351.0 um2
+    macro area                       1685.4 um2
+    core area                        9684.8 um2
+    core                             96.424 x 100.440 um
+    die                              98.584 x 102.600 um
+
+At global route the partition had no overflow and setup +89.5 ps at SS
+before repair. The hold repair at global route then put three more hold
+buffers on ``bc_data[70]``, whose chain from the tree stage then held five
+BUFx2 cells between the pin and its input register, and setup closed at
+-60.5 ps on that one endpoint. Routed and extracted, the same path read
+-59.7 ps at SS, while its hold at FF had 158.2 ps to spare::
+
+    Startpoint: bc_data[70] (input port clocked by clk)
+    Endpoint: data_p0[70]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk)
+    ...
+           158.2   slack (MET)        (min, fast)
+
+A new routed ECO stage of the partition (``5_3_eco``, flow script
+``eco_partition.tcl``) reads the routed stage's extraction, repairs setup
+and then hold at the tree stage's 10 ps margin, legalizes only the changed
+cells and routes again every net whose pins or cells changed. On this run
+it swapped two cells of the chain to a faster threshold::
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -59.712 | ... | data_p0\[70\]$_DFF_P_/D
+    final |       0 |       2 |        0 |      0 |     0 |    +0.0% |   18.559 | ... | data_p0\[70\]$_DFF_P_/D
+    eco: 0 cells added, 0 removed, 4 nets changed, 0 of them routed before
+
+3 Results
+=========
+
+The figures before and after are given in the following table. "Before"
+is the signed-off partition of commit 00eb8d1, "after" the partition of
+commit 42ee914 built by make.
+
+================================ ================= =================
+Figure                           Before            After
+================================ ================= =================
+Core                             97.50 x 102.60 um 96.42 x 100.44 um
+Die                              99.66 x 104.76 um 98.58 x 102.60 um
+Die area (at most 10,300 um2)    10,440.8 um2      10,114.7 um2
+Routed utilization (52% +-1)     50.4%             52.1%
+Cells (without taps)             23,821            23,946
+Setup at SS, flow, extracted     +50.1 ps          +20.3 ps
+Hold at FF, flow, extracted      +15.3 ps          +11.6 ps
+Global route overflow            0                 0
+Router violations                0                 0
+================================ ================= =================
+
+The top's outline follows from the partition: 462.24 x 231.12 um
+(106,833 um2 against at most 108,500), with a west strip of 22.9 um. The
+west strip is wider than its 20 um because the die's height is on the
+2.16 um grid of the partition rows and the width is twice the height.
+
+4 Not checked here
+==================
+
+The sign-off run of the rebuilt partition is recorded in the run list.
+The hold buffers that the tree stage put on ``bc_data[70]`` were not
+needed once the tree was built. Why the hold repair at the tree and at
+global route saw a miss on that path was not found.
