@@ -49,6 +49,23 @@ check-four-state-test:
 	   fi; \
 	 done
 
+# ---------------------------------------------------------------- mutant proofs
+# Each tests/cases/mutant_*.patch is proved against rtl/ by
+# scripts/mutant_proof.sh, and its outcome must be the one that its header
+# expects. A proof that is undecided or times out fails the target.
+mutant-proofs:
+	@mkdir -p $(BUILD_ROOT)/mutant_proofs
+	@failed=""; \
+	 for case in tests/cases/mutant_*.patch; do \
+	   name=$$(basename $$case .patch); \
+	   log=$(BUILD_ROOT)/mutant_proofs/$$name.log; \
+	   taskset -c $(CPUS) scripts/mutant_proof.sh $$case $(BUILD_ROOT)/mutant_proofs > $$log 2>&1 || failed="$$failed $$name"; \
+	   tail -n 1 $$log; \
+	 done; \
+	 if [ -n "$$failed" ]; then echo "mutant-proofs failed:$$failed"; exit 1; fi
+
+.PHONY: mutant-proofs
+
 # ---------------------------------------------------------------- spare cells
 # SPARES_DB can name another stage of the partition.
 SPARES_DB    ?= $(BUILD_ROOT)/bf_subarray/4_1_scan.odb
