@@ -57,8 +57,8 @@ if grep -q '^@@' "$case_file"; then
   patch --batch --forward --no-backup-if-mismatch -p1 -d "$build" < "$case_file" > "$build/patch.log" 2>&1 \
     || die "patch does not apply to rtl/, see $build/patch.log"
   diff -rq rtl "$build/rtl" > /dev/null && die "patch changes nothing"
-elif [ -z "$gate_parameter" ]; then
-  die "no patch and no '# Gate parameter:' line in $case_file"
+elif [ -z "$gate_parameter$pair" ]; then
+  die "no patch, and neither a gate parameter nor a pair harness in $case_file"
 fi
 echo "mutant_proof.sh: $name, harness $harness$pair${cut:+, cut $cut}${gate_parameter:+, gate $gate_parameter}"
 diff -r rtl "$build/rtl" | grep '^[<>]' || true
@@ -98,7 +98,7 @@ if [ -n "$pair" ]; then
   for file in $(diff -rq rtl "$build/rtl" | sed -n 's/^Files \(rtl\/[^ ]*\) and .*/\1/p'); do
     sed -E 's/\bmodule[[:space:]]+(\w+)/module \1_mutant/' "$build/$file" > "$build/mutant/$(basename "$file")"
   done
-  build_design pair "$pair" "${parameter:+ -G $parameter}" "$root/rtl/*.sv $build/mutant/*.sv"
+  build_design pair "$pair" "${parameter:+ -G $parameter}" "$root/rtl/*.sv $(ls "$build"/mutant/*.sv 2>/dev/null | tr '\n' ' ')"
   script="read_json pair.json
 hierarchy -top $pair
 setundef -zero -init

@@ -6,9 +6,7 @@
 // and one around the mutated copy, and compares their outputs.
 
 // ---- Fractional delay
-module proof_allpass #(
-  parameter bit IDLE_DIFFERS = 1'b0
-) (
+module proof_allpass (
   input  logic        clk,
   input  logic        reset,
   input  logic        switch_due,
@@ -16,16 +14,11 @@ module proof_allpass #(
   input  logic [13:0] coef_a2,
   input  logic        valid_p6,
   input  logic [31:0] sample_p6,
-  input  logic [31:0] idle_sample,
   output logic        valid_p10,
   output logic [43:0] y_p10
 );
 
-  logic        started = 1'b0;
-  logic [31:0] sample;
-
-  // With IDLE_DIFFERS set, the sample input is replaced in idle cycles
-  assign sample = (IDLE_DIFFERS && !valid_p6) ? idle_sample : sample_p6;
+  logic started = 1'b0;
 
   always_ff @(posedge clk) started <= 1'b1;
 
@@ -37,7 +30,7 @@ module proof_allpass #(
     .coef_a     (coef_a),
     .coef_a2    (coef_a2),
     .valid_p6   (valid_p6),
-    .sample_p6  (sample),
+    .sample_p6  (sample_p6),
     .valid_p10  (valid_p10),
     .y_p10      (y_p10)
   );
@@ -298,6 +291,138 @@ module proof_response_fifo_pair (
       assert (u_original.stored == u_mutant.stored);
       for (int slot = 0; slot < DEPTH; slot++) begin
         if (written[slot] || slot != 12) assert (u_original.storage[slot] == u_mutant.storage[slot]);
+      end
+    end
+  end
+
+endmodule
+
+// ---- Fractional delay, both copies
+// The second copy takes a free sample in every cycle where valid_p6 is low,
+// or in every cycle with WHEN_VALID set.
+// The adder trees, Booth rows and adders are cut, and each pair of cut
+// instances is assumed to give equal outputs for equal inputs, which is true
+// of any logic without state. Taps, products and loop registers are compared
+// where the valid flag of their stage shows that they hold a sample, which
+// makes the comparison of the outputs inductive.
+module proof_allpass_idle_pair #(
+  parameter bit WHEN_VALID = 1'b0
+) (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        switch_due,
+  input  logic [13:0] coef_a,
+  input  logic [13:0] coef_a2,
+  input  logic        valid_p6,
+  input  logic [31:0] sample_p6,
+  input  logic [31:0] idle_sample
+);
+
+  logic        started = 1'b0;
+  logic        reset_all;
+  logic        valid_p10 [2];
+  logic [43:0] y_p10 [2];
+
+  assign reset_all = reset | ~started;
+
+  always_ff @(posedge clk) started <= 1'b1;
+
+  bf_allpass u_original (
+    .clk        (clk),
+    .reset      (reset_all),
+    .scan_en    (1'b0),
+    .switch_due (switch_due),
+    .coef_a     (coef_a),
+    .coef_a2    (coef_a2),
+    .valid_p6   (valid_p6),
+    .sample_p6  (sample_p6),
+    .valid_p10  (valid_p10[0]),
+    .y_p10      (y_p10[0])
+  );
+
+  bf_allpass u_idle (
+    .clk        (clk),
+    .reset      (reset_all),
+    .scan_en    (1'b0),
+    .switch_due (switch_due),
+    .coef_a     (coef_a),
+    .coef_a2    (coef_a2),
+    .valid_p6   (valid_p6),
+    .sample_p6  ((valid_p6 && !WHEN_VALID) ? sample_p6 : idle_sample),
+    .valid_p10  (valid_p10[1]),
+    .y_p10      (y_p10[1])
+  );
+
+  // ---- Cut instances
+  always_comb begin
+    assume (u_original.correction_terms != u_idle.correction_terms
+            || u_original.correction_pair == u_idle.correction_pair);
+    assume (u_original.correction_pair != u_idle.correction_pair
+            || u_original.correction_next == u_idle.correction_next);
+  end
+
+  for (genvar rail = 0; rail < 2; rail++) begin : g_rail
+    always_comb begin
+      assume ({u_original.g_rail[rail].u_rail.x_1, u_original.g_rail[rail].u_rail.b_digits_p6}
+              != {u_idle.g_rail[rail].u_rail.x_1, u_idle.g_rail[rail].u_rail.b_digits_p6}
+              || u_original.g_rail[rail].u_rail.rows_b == u_idle.g_rail[rail].u_rail.rows_b);
+      assume ({u_original.g_rail[rail].u_rail.correction_p6, u_original.g_rail[rail].u_rail.rows_b}
+              != {u_idle.g_rail[rail].u_rail.correction_p6, u_idle.g_rail[rail].u_rail.rows_b}
+              || u_original.g_rail[rail].u_rail.feed_b == u_idle.g_rail[rail].u_rail.feed_b);
+      assume ({u_original.g_rail[rail].u_rail.difference_p7, u_original.g_rail[rail].u_rail.a_digits_p7}
+              != {u_idle.g_rail[rail].u_rail.difference_p7, u_idle.g_rail[rail].u_rail.a_digits_p7}
+              || u_original.g_rail[rail].u_rail.rows_a == u_idle.g_rail[rail].u_rail.rows_a);
+      assume ({u_original.g_rail[rail].u_rail.feed_b_p7, u_original.g_rail[rail].u_rail.rows_a}
+              != {u_idle.g_rail[rail].u_rail.feed_b_p7, u_idle.g_rail[rail].u_rail.rows_a}
+              || u_original.g_rail[rail].u_rail.feed == u_idle.g_rail[rail].u_rail.feed);
+      assume ({u_original.g_rail[rail].u_rail.loop_y, u_original.g_rail[rail].u_rail.a2_digits_p8}
+              != {u_idle.g_rail[rail].u_rail.loop_y, u_idle.g_rail[rail].u_rail.a2_digits_p8}
+              || u_original.g_rail[rail].u_rail.rows_a2 == u_idle.g_rail[rail].u_rail.rows_a2);
+      assume ({u_original.g_rail[rail].u_rail.feed_p8, u_original.g_rail[rail].u_rail.rows_a2}
+              != {u_idle.g_rail[rail].u_rail.feed_p8, u_idle.g_rail[rail].u_rail.rows_a2}
+              || u_original.g_rail[rail].u_rail.loop_next == u_idle.g_rail[rail].u_rail.loop_next);
+      assume (u_original.g_rail[rail].u_rail.loop_sum != u_idle.g_rail[rail].u_rail.loop_sum
+              || u_original.g_rail[rail].u_rail.total == u_idle.g_rail[rail].u_rail.total);
+    end
+  end
+
+  // ---- Outputs and invariants
+  always_comb begin
+    if (started) begin
+      assert (valid_p10[0] == valid_p10[1]);
+      assert (y_p10[0] == y_p10[1]);
+
+      assert (u_original.a_p5 == u_idle.a_p5);
+      assert (u_original.a2_p5 == u_idle.a2_p5);
+      assert (u_original.b_p5 == u_idle.b_p5);
+      assert (u_original.b_digits_p6 == u_idle.b_digits_p6);
+      assert (u_original.correction_p6 == u_idle.correction_p6);
+      assert (u_original.a_p6 == u_idle.a_p6);
+      assert (u_original.a2_p6 == u_idle.a2_p6);
+      assert (u_original.a_digits_p7 == u_idle.a_digits_p7);
+      assert (u_original.a2_p7 == u_idle.a2_p7);
+      assert (u_original.a2_digits_p8 == u_idle.a2_digits_p8);
+      assert (u_original.switch_p5 == u_idle.switch_p5);
+      assert (u_original.switch_p6 == u_idle.switch_p6);
+      assert (u_original.switch_p7 == u_idle.switch_p7);
+      assert (u_original.valid_p7 == u_idle.valid_p7);
+      assert (u_original.valid_p8 == u_idle.valid_p8);
+      assert (u_original.valid_p9 == u_idle.valid_p9);
+    end
+  end
+
+  for (genvar rail = 0; rail < 2; rail++) begin : g_rail_check
+    always_comb begin
+      if (started) begin
+        assert (u_original.g_rail[rail].u_rail.x_1 == u_idle.g_rail[rail].u_rail.x_1);
+        assert (u_original.g_rail[rail].u_rail.x_2 == u_idle.g_rail[rail].u_rail.x_2);
+        assert (u_original.g_rail[rail].u_rail.feed_b_p7 == u_idle.g_rail[rail].u_rail.feed_b_p7);
+        assert (u_original.g_rail[rail].u_rail.loop_sum == u_idle.g_rail[rail].u_rail.loop_sum);
+        assert (u_original.g_rail[rail].u_rail.loop_y == u_idle.g_rail[rail].u_rail.loop_y);
+        assert (!u_original.valid_p7 || u_original.g_rail[rail].u_rail.difference_p7
+                                        == u_idle.g_rail[rail].u_rail.difference_p7);
+        assert (!u_original.valid_p8 || u_original.g_rail[rail].u_rail.feed_p8
+                                        == u_idle.g_rail[rail].u_rail.feed_p8);
       end
     end
   end
