@@ -100,7 +100,7 @@ flat-timing-test: $(BUILD_ROOT)/bf_subarray/6_final.odb
 .PHONY: flat-timing-test
 
 # ---------------------------------------------------------------- continuous integration
-test: check-bench check-mutants check-early check-floorplan check-four-state check-four-state-test
+test: check-bench check-mutants mutant-proofs check-early check-floorplan check-four-state check-four-state-test
 
 # ---------------------------------------------------------------- sign-off
 # Rebuilds both levels to GDS with their views, runs the sign-off command on

@@ -503,43 +503,76 @@ cells and ports, and the base-layer XOR of the respin.
 14.1 Mutant survivors
 ---------------------
 
-The mutant check passes its bars at both levels, but some mutants survive
-the bench. Each was given a directed test where the specification allowed
-one (coefficient switches with delay changes, a core reset swept over a
-pending switch, and a core reset with a full response FIFO), and none of
-them was caught. They are listed below with the reason why no port can see
-them, as far as it was established. Reasons marked as inferred rest on the
-specification and the cell models, not on a proof or a failing run.
+The mutant check passes its bars at both levels, and nine mutants of its
+draw survive the testbench, five at the top and four in the partition. None
+of them can be caught by a test. Eight change no output after a core reset,
+which ``make mutant-proofs`` proves, and one shows only from a start that
+the mutant check never uses. The numbers below are those of the check's
+draw, which depends on the RTL text alone and is the same in every run of
+this RTL.
 
-========== ================================================ =========================================
-Level      Mutant                                           Why it stays unseen
-========== ================================================ =========================================
-top        ``switch_due & ~reset`` stuck at 1               The reset term is redundant: the same
-           (bf_allpass.sv)                                  reset clears the registers that the
-                                                            switch would load
-top        ``switch_p7 | reset``, reset stuck at 1          After a reset the filter sees only zero
-           (coefficient gate enable)                        input until the first switch, so the
-                                                            reloaded coefficient never reaches a port
-top        ``rst_core`` stuck at 0 in a FIFO slot's gate    A slot is always written again before it
-           enable (bf_response_fifo.sv)                     is read, and the count is cleared by reset
-top        SE of a delay-line output gate inverted          Holds the gate open in function, so the
-                                                            register reloads the value it holds
-                                                            (inferred)
-top        CLK of the ``spare_out[0]`` flop inverted        The flop's input is tied, so the port
-                                                            reads 0 after either edge (inferred)
-partition  ``switch_p7`` stuck at 1 (bf_allpass.sv)         As the top's coefficient gate mutant:
-                                                            the reload reaches no port (inferred)
-partition  ``~write_index[0]`` stuck at 1 in the pair       Holds the gate open, so the pair register
-           register's gate enable (bf_delay_line.sv)        reloads what it holds (inferred)
-partition  reset inverted in the matrix sum gate enable     Holds the gate open on valid samples and
-           (bf_matrix.sv)                                   in reset, where the sums are unused
-                                                            (inferred)
-partition  clock of the ``spare_out[0]`` flop stuck at 0    The flop never loads, and its output
-                                                            starts at the value that its tied input
-                                                            gives in the bench's two-state
-                                                            simulation (inferred)
-========== ================================================ =========================================
+Each proof reads the original RTL and a copy with the mutant applied as a
+patch (``tests/cases/mutant_*.patch``), each in the same harness. The
+harness holds ``scan_en`` low, asserts the reset at the first rising clock
+edge and then drives every input freely. Both designs start from zeros, and
+every output is compared in every step. A flip-flop behind a clock gate is
+modelled as a flip-flop with the gate's enable, because the gate's latch
+passes the enable that stands before the rising edge. Reads of the
+delay-line SRAM return a value that both designs share, and the SRAM pins
+that a read or write uses are compared. Instances that the mutant cannot
+reach are cut, so that their inputs are compared and their outputs are
+shared. Where a proof spans more than one unit, each step shows that the
+difference is confined to a sample whose valid flag is low, and the next
+step shows that its unit ignores such a sample. The engine is PDR, or
+k-induction in a harness that holds both designs and the invariants that
+make the comparison inductive. A proof that does not decide within 900 s
+fails the target.
 
-The partition's survivors are those of its sign-off run of the routed
-database (96.7% of all and 85% of control mutants caught, against bars of
-26 in 30 and 14 in 20).
+The survivors and their outcomes are listed in the following table.
+
+============= ==================================== ================================== ========================================
+Level         Mutant                               Outcome                            Reason
+============= ==================================== ================================== ========================================
+top 2         ``switch_due & ~reset`` stuck at 1   Proved by ``mutant_top_2``         ``switch_p5`` is always 1, so the
+              in ``switch_p5`` (bf_allpass.sv)                                        coefficient stages P6 to P8 load in
+                                                                                      every cycle. Each loads the stage before
+                                                                                      it, which changes only at a switch or a
+                                                                                      reset, and so holds what the switch
+                                                                                      loads.
+top 8         SE of the delay-line output gate     Proved by ``mutant_top_8`` and     The output register reloads in idle
+              inverted                             ``mutant_allpass_idle_sample``     cycles, which changes ``sample_p6`` only
+                                                                                      where ``valid_p6`` is low, and the
+                                                                                      all-pass ignores such a sample.
+top 20        CLK of the ``spare_out[0]`` flop     Proved by ``mutant_top_20``        The input is tied high, so both flops
+              inverted                                                                drive 0 once each clock edge has come.
+top 91        ``switch_p7 | reset``, reset stuck   Proved by ``mutant_top_91``        As top 2, for stage P8. The check sets
+              at 1                                                                    this mutant aside and draws another.
+top 98        ``rst_core`` stuck at 0 in the gate  Proved by ``mutant_top_98``        A slot is read only after a write since
+              enable of FIFO slot 12                                                  the reset, and the reset only loads it
+              (bf_response_fifo.sv)                                                   with a word that is never read.
+partition 93  Reset inverted in the matrix sum     Proved by ``mutant_partition_93``, The sum registers load in every cycle
+              gate enable (bf_matrix.sv)           ``mutant_delay_line_idle_sample``  but not in reset, which changes
+                                                   and ``mutant_allpass_idle_sample`` ``sample_p4`` only where ``valid_p4`` is
+                                                                                      low. The delay line and the all-pass
+                                                                                      ignore such samples.
+partition 99  ``~write_index[0]`` stuck at 1 in    Proved by ``mutant_partition_99``  The pair register also loads odd
+              the pair register's gate enable                                         samples, but it is read only at an odd
+              (bf_delay_line.sv)                                                      sample, when it holds the even sample
+                                                                                      before it in both designs.
+partition 108 ``switch_p7`` stuck at 1             Proved by ``mutant_partition_108`` As top 91.
+              (bf_allpass.sv)
+partition 12  CLK of the ``spare_out[0]`` flop     Open                               The flop never loads, so the port drives
+              stuck at 0                                                              the inverse of its start. Every run of
+                                                                                      the mutant check starts from all ones,
+                                                                                      where the port reads 0 as in the design.
+                                                                                      From a start of zeros the run
+                                                                                      ``test=status`` catches it (bits 15 to 8
+                                                                                      of ERROR_FLAGS read 1) and
+                                                                                      ``mutant_partition_12`` gives a
+                                                                                      counterexample, but a test cannot choose
+                                                                                      the start.
+============= ==================================== ================================== ========================================
+
+Three cases check that the proofs can fail. Partition mutant 95 and top
+mutant 97, which the testbench catches, and an all-pass whose sample is
+replaced in valid cycles too, each give a counterexample.

@@ -53,6 +53,7 @@ the bench figures from
 | Throughput | at least 983.04 Msps | 983.12 Msps | bench, test=workload |
 | Coverage (top) | 90% lines and branches | 100% lines, 99.0% branches | `--only coverage` |
 | Mutants (top) | 85% all, 70% control | 90%, 90% | `--only mutants` |
+| Mutant survivors | each caught, proved unseen, or open with its reason | 8 of 9 proved, 1 open | `make mutant-proofs`, runs/mutant_survivors.rst |
 | Partition cells | ceiling 50,000 | 23,821 routed | runs/bf_subarray_final.rst |
 | Top's own cells | ceiling 28,000 | 5,582 synthesized, 15,161 routed (hold and clock buffers, spares, taps) | runs/treherne_bf_early.rst, `make check-spares-treherne_bf` (00eb8d1, clean) |
 | Channels | at most 12 um | 11.8 um columns, 11.9 um spine | `make floorplan-treherne_bf` |
@@ -83,7 +84,7 @@ or a failing test.
 The project needs the installed `signoff` command, which is its sign-off:
 only SIGNOFF PASS from it counts as signed off. It also needs Yosys (with
 read_slang), OpenROAD and OpenSTA, Verilator, Icarus Verilog 13, KLayout,
-Python 3, Tcl with tcllib (the synthesis script reads JSON with it), and the
+SymbiYosys with the ABC and Yices engines, Python 3, Tcl with tcllib (the synthesis script reads JSON with it), and the
 ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, whose KLayout
 technology generator and DEF-to-GDS merge script the GDS rule calls where
 they lie.
@@ -98,6 +99,7 @@ they lie.
     make handoff                  # GDS, LEF, Liberty, netlist, SPEF, SDC
     make flat-timing-bf_subarray  # flat timing and clock limits in sta
     make scan-shift-bf_subarray   # shift a pattern through every chain
+    make mutant-proofs            # prove the mutant survivors unseen at the ports
 
 `build/` holds every generated file and is never committed.
 
