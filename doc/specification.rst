@@ -525,7 +525,10 @@ shared. Where a proof spans more than one unit, each step shows that the
 difference is confined to a sample whose valid flag is low, and the next
 step shows that its unit ignores such a sample. The engine is PDR, or
 k-induction in a harness that holds both designs and the invariants that
-make the comparison inductive. A proof that does not decide within 900 s
+make the comparison inductive. In the all-pass harness of this kind the
+adder trees, Booth rows and adders are cut, and each pair of them is
+assumed to give equal outputs for equal inputs, as any logic without state
+does. A proof that does not decide within 900 s
 fails the target.
 
 The survivors and their outcomes are listed in the following table.

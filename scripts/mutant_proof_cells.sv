@@ -3,21 +3,14 @@
 // ----------------------------------------------------------------------------
 
 // ---- Integrated clock gate
+// Read as a black box. scripts/mutant_proof_gates.py replaces each instance
+// by the enable of the flip-flops behind it.
 module ICGx1_ASAP7_75t_R (
   output logic GCLK,
   input  logic CLK,
   input  logic ENA,
   input  logic SE
 );
-
-  logic enable;
-
-  always_latch begin
-    if (!CLK) enable = ENA | SE;
-  end
-
-  assign GCLK = CLK & enable;
-
 endmodule
 
 // ---- Flip-flop with inverted output

@@ -120,36 +120,6 @@ module proof_matrix #(
 
 endmodule
 
-// ---- Response FIFO
-module proof_response_fifo (
-  input  logic        clk,
-  input  logic        rst_core,
-  input  logic        write,
-  input  logic [31:0] word,
-  input  logic        status_ready,
-  output logic        full,
-  output logic        status_valid,
-  output logic [31:0] status_data
-);
-
-  logic started = 1'b0;
-
-  always_ff @(posedge clk) started <= 1'b1;
-
-  bf_response_fifo u_unit (
-    .clk          (clk),
-    .rst_core     (rst_core | ~started),
-    .scan_en      (1'b0),
-    .write        (write),
-    .word         (word),
-    .status_ready (status_ready),
-    .full         (full),
-    .status_valid (status_valid),
-    .status_data  (status_data)
-  );
-
-endmodule
-
 // ---- Partition
 // The outputs are compared from the first falling clock edge after the first
 // rising one, so that a flop on either edge has been clocked once.
