@@ -46,7 +46,8 @@ multipliers within 600 s.
 =========
 
 The proofs were run with ``make mutant-proofs CPUS=12`` on commit 314beca,
-with both mutant checks running on the same core. Its output was:
+with both mutant checks running on the same core, and again on commit
+af3ed27 on a free core, with the same outcomes. The first run gave:
 
 .. code-block:: text
 
@@ -88,7 +89,22 @@ and the verdicts are the same as before. The partition gave:
    all 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent, 1 set aside)
    control 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
 
-TOP_RESULT
+The top gave:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 6832 s
+           note: survivor 2 (all): rtl/bf_allpass.sv:214: 'switch_due & ~reset' stuck at 1, in the logic of u_subarray_6.u_allpass.switch_p5
+           note: survivor 8 (all): rtl/bf_clock_gate.sv:11: ... inverted at pin SE of u_subarray_2.u_delay_line.u_output_gate.u_icg
+           note: survivor 20 (all): rtl/bf_spare_flop.sv:12: ... inverted at pin CLK of u_subarray_4.u_spare_out_0.u_flop
+           note: control: set aside by rule, without proof, and redrawn: 91. ...
+           note: survivor 98 (control): rtl/bf_response_fifo.sv:89: u_reset_sync.rst_core stuck at 0 in '(to_storage & write_slot[slot]) | rst_core', ...
+   all 90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+   control 95 % (at least 70), 19 of 20 caught (1 others proved equivalent, 1 set aside)
+
+Both runs give the same verdict for every mutant as the sign-off run of
+commit 00eb8d1, so no survivor is caught by a run. Each is answered by a
+proof or stays open.
 
 Partition mutant 12 was run by hand from both starts, with the check's own
 build of the bench:
@@ -136,5 +152,8 @@ all-pass proof takes its cut arithmetic as any logic without state, and
 the steps of top 8 and partition 93 are joined by the argument of the
 specification (section 14.1), not by one proof.
 
-The testbench is unchanged, so its run time in CI is unchanged.
-``make mutant-proofs`` adds CI_TIME to ``make test``.
+The testbench is unchanged, so its run time in CI is unchanged. On one
+core, ``signoff run signoff/treherne_bf.toml --only lock,design,bench``
+took 11 min 49 s (bench 704 s, most of it in the Verilator build).
+``make mutant-proofs`` took 1 min 15 s on one free core (55 s user time),
+which ``make test`` now adds.
