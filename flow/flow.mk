@@ -245,6 +245,26 @@ check-spares-treherne_bf: $(BUILD_ROOT)/treherne_bf/6_final.odb
 .PHONY: check-routed-bf_subarray check-floorplan-treherne_bf-routed check-spares-treherne_bf
 
 # ----------------------------------------------------------------------------
+# Spine straps
+# ----------------------------------------------------------------------------
+# Every M5 strap over the spine must be joined to both outer rails of its
+# net. STRAPS_DB can name the grid stage instead of the routed top.
+STRAPS_DB    ?= $(BUILD_ROOT)/treherne_bf/6_final.odb
+CHECK_STRAPS  = $(TOOL_ENV) taskset -c $(CPUS) openroad -no_init -no_splash -exit scripts/check_straps.tcl
+
+check-straps-treherne_bf: $(STRAPS_DB)
+	@mkdir -p $(BUILD_ROOT)/treherne_bf/logs
+	@DB=$< $(CHECK_STRAPS) > $(BUILD_ROOT)/treherne_bf/logs/check_straps.log 2>&1 && status=0 || status=$$?; \
+	 grep -hE "^(PASS|FAIL|RESULT|applying)" $(BUILD_ROOT)/treherne_bf/logs/check_straps.log; \
+	 grep -h " SHORT " $(BUILD_ROOT)/treherne_bf/logs/check_straps.log | head -n 20; \
+	 if [ $$status -ne 0 ]; then echo "check-straps-treherne_bf FAILED, see $(BUILD_ROOT)/treherne_bf/logs/check_straps.log"; exit 1; fi
+
+check-straps-test: $(STRAPS_DB)
+	$(call run_fault_cases,$(wildcard tests/cases/straps_*.tcl),FAULT=$$case DB=$< $(CHECK_STRAPS))
+
+.PHONY: check-straps-treherne_bf check-straps-test
+
+# ----------------------------------------------------------------------------
 # Fault cases
 # ----------------------------------------------------------------------------
 # Each case in tests/cases names the check that it must fail. A test target
