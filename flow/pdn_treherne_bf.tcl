@@ -44,19 +44,26 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 # Partition grid
 # ----------------------------------------------------------------------------
 # Each partition's M6 supply pins are joined from the top's M7 straps.
-# The grid keeps the placement halo from a partition's signal pins, except
-# on the spine edge. There the full halo reached the spine's outer VSS
-# rails, and 31 of the 72 M5 VSS straps in the spine, those above the
-# broadcast pins, stopped short of both, which left up to 38 um of rail fed
-# along M2 (VSS drop 2.2% against 0.6% on VDD). With half the halo 18 stay
-# short of the lower row's rail only, and no stretch of rail between straps
-# is longer than 27 um. The halo is given
-# in the partition's own frame, in which the spine edge is the bottom in
-# both rows.
-set spine_halo [expr {$macro_halo / 2}]
-define_pdn_grid -name partition -macro -cells $partition -voltage_domains Core \
-  -halo [list $macro_halo $spine_halo $macro_halo $macro_halo]
-add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}
+# The grid keeps the placement halo from a partition's signal pins, and
+# half of it on the spine edge, so that the M5 straps above the broadcast
+# pins reach the spine's outer rails.
+# pdngen turns a halo with the cell for the grid's own area, but widens
+# the cell's pins and obstructions by the halo as given, in the die's
+# frame. On an MX copy the fourth value thus sets both the pin keep-out on
+# the spine edge and the area's keep-out on the outer edge. At the full
+# halo the pin keep-out ended past the outer rail, and at half the outer
+# edge's straps entered the partition to an M6 strap with no via
+# (PDN-0110). One row less than the halo meets both.
+set spine_halo  [expr {$macro_halo / 2}]
+set mirror_halo [expr {$macro_halo - $row_height}]
+set partition_halos [dict create \
+  R0 [list $macro_halo $spine_halo $macro_halo $macro_halo] \
+  MX [list $macro_halo $spine_halo $macro_halo $mirror_halo]]
+foreach orient $macro_orientations {
+  define_pdn_grid -name partition_$orient -macro -cells $partition -orient $orient \
+    -voltage_domains Core -halo [dict get $partition_halos $orient]
+  add_pdn_connect -grid partition_$orient -layers {M6 M7} -cut_pitch {0.078 0.078}
+}
 
 pdngen
 

@@ -15,7 +15,7 @@ set spine_bottom [tcl::mathfunc::min {*}$tops]
 set spine_top    [tcl::mathfunc::max {*}$bottoms]
 
 # The strap's lower end moves up by two rows, past its own rail.
-set lift [expr {2 * [[lindex [$block getRows] 0] getSite] getHeight]}]
+set lift [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 set lifted ""
 foreach wire [[$block findNet VSS] getSWires] {
   foreach box [$wire getWires] {
