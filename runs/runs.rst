@@ -81,3 +81,4 @@ records below give cause, fix and figures:
 - Sign-off runs of the top
 - Slew repair on the ECO's extraction
 - Sign-off steps from a clean checkout
+- Spine straps of the top's power grid
