@@ -95,7 +95,8 @@ STAGES_bf_subarray = \
 STAGES_treherne_bf = \
   2_1_floorplan.odb:floorplan_treherne_bf.tcl:1_synth.v \
   2_2_pdn.odb:pdn_treherne_bf.tcl:2_1_floorplan.odb \
-  3_1_place_global.odb:place_global.tcl:2_2_pdn.odb \
+  2_3_long_wires.odb:long_wires.tcl:2_2_pdn.odb \
+  3_1_place_global.odb:place_global.tcl:2_3_long_wires.odb \
   3_2_spares.odb:spares.tcl:3_1_place_global.odb \
   3_3_place_resized.odb:place_resize.tcl:3_2_spares.odb \
   3_place.odb:place_detail.tcl:3_3_place_resized.odb \
@@ -114,7 +115,7 @@ EXTRA_4_1_scan.odb_treherne_bf = $(FLOW_DIR)/scan_swap.tcl
 # Every stage of the top from the floorplan on reads the final abstract and
 # timing views of the partition.
 EXTRA_2_1_floorplan.odb_treherne_bf = $(PARTITION_VIEWS)
-$(foreach product,3_1_place_global.odb 3_2_spares.odb 3_3_place_resized.odb 3_place.odb 4_2_cts.odb \
+$(foreach product,2_3_long_wires.odb 3_1_place_global.odb 3_2_spares.odb 3_3_place_resized.odb 3_place.odb 4_2_cts.odb \
   5_1_grt.odb 5_2_route.odb 5_3_eco.odb 5_4_eco_slew.odb 6_final.odb,$(eval EXTRA_$(product)_treherne_bf = $(PARTITION_VIEWS)))
 EXTRA_4_1_scan.odb_treherne_bf += $(PARTITION_VIEWS)
 
