@@ -166,8 +166,61 @@ puts "eco: $resized drivers resized"
 # ----------------------------------------------------------------------------
 # Where the driver meets the target and its loads do not, the wire itself is
 # too slow. A buffer goes halfway between the driver and those loads, so that
-# each half has a quarter of the wire's delay.
+# each half has a quarter of the wire's delay. The top has no rows over a
+# partition, and a buffer placed there was moved up to 51 um in
+# legalization, so a point over a partition (with its halo) is moved to the
+# nearest strip or channel, past the nearest of its edges.
 set eco_buffer BUFx4f_ASAP7_75t_$vt_primary
+set halo [expr {round($macro_halo * $dbu)}]
+set keep_outs {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend keep_outs [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+
+proc kept_out {x y} {
+  global keep_outs
+  foreach box $keep_outs {
+    lassign $box left bottom right top
+    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+      return $box
+    }
+  }
+  return {}
+}
+
+proc clear_point {x y} {
+  global block
+  set box [kept_out $x $y]
+  if {![llength $box]} {
+    return [list $x $y]
+  }
+  set core [$block getCoreArea]
+  lassign $box left bottom right top
+  set best {}
+  set best_distance inf
+  foreach point [list [list [expr {$left - 1}] $y] [list [expr {$right + 1}] $y] \
+                      [list $x [expr {$bottom - 1}]] [list $x [expr {$top + 1}]]] {
+    lassign $point px py
+    if {$px < [$core xMin] || $px > [$core xMax] || $py < [$core yMin] || $py > [$core yMax]
+        || [llength [kept_out $px $py]]} {
+      continue
+    }
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $point
+    }
+  }
+  if {![llength $best]} {
+    error "eco: no strip or channel found beside ([expr {$x / 1000.0}], [expr {$y / 1000.0}])"
+  }
+  return $best
+}
+
 set wire_loads {}
 foreach item [slew_violators] {
   set pin [lindex $item 0]
@@ -182,6 +235,7 @@ foreach item [slew_violators] {
 }
 
 set inserted 0
+set moved 0
 dict for {name pins} $wire_loads {
   set net    [$block findNet $name]
   set driver [$net getFirstOutput]
@@ -193,13 +247,20 @@ dict for {name pins} $wire_loads {
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
   }
-  set x [expr {($driver_x + $sum_x / [llength $pins]) / 2.0 / $dbu}]
-  set y [expr {($driver_y + $sum_y / [llength $pins]) / 2.0 / $dbu}]
+  set half_x [expr {round(($driver_x + $sum_x / [llength $pins]) / 2.0)}]
+  set half_y [expr {round(($driver_y + $sum_y / [llength $pins]) / 2.0)}]
+  lassign [clear_point $half_x $half_y] point_x point_y
+  if {$point_x != $half_x || $point_y != $half_y} {
+    incr moved
+  }
+  set x [expr {$point_x / double($dbu)}]
+  set y [expr {$point_y / double($dbu)}]
   insert_buffer -buffer_cell $eco_buffer -load_pins $pins -location [list $x $y] \
     -buffer_name eco_slew_buffer_ -load_pins_on_diff_nets
   puts [format "eco: %-28s %2d loads, buffer at (%.1f, %.1f)" $name [llength $pins] $x $y]
   incr inserted
 }
+puts "eco: $moved halfway points moved off a partition"
 puts "eco: $inserted buffers inserted on long wires"
 
 # ----------------------------------------------------------------------------
