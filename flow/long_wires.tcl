@@ -140,11 +140,13 @@ proc fix_near {inst x y} {
 # ----------------------------------------------------------------------------
 # Output pipe by subarray
 # ----------------------------------------------------------------------------
-# Each subarray's first stage stands in its output strip by its far-edge
-# pins, the east register in the east strip by its ports, and the second
-# stage halfway between them along the strip and the east strip, so that
-# both hops across the die are equally long. Each clock gate stands among
-# its registers.
+# Each bit has a path of its own, east along its output strip from its
+# far-edge pin and then along the east strip to its port. The first stage
+# stands at the pin, the east register at the port and the second stage
+# halfway between them, so that both hops across the die are equally long.
+# Bits keep the spread of their pins and ports, which spreads each stage
+# along the strip instead of packing it where its local wiring would choke
+# the strip. Each clock gate stands in the middle of its registers.
 set data_width 0
 foreach mterm [[[dict get $partitions 0] getMaster] getMTerms] {
   if {[string match sa_data* [$mterm getName]]} {
@@ -152,28 +154,20 @@ foreach mterm [[[dict get $partitions 0] getMaster] getMTerms] {
   }
 }
 
+# Registers and gates by subarray, stage and bit (the valid bit is "valid")
 set stages {}
+set gates {}
 foreach inst [$block getInsts] {
   set name [plain_name $inst]
-  if {[regexp {^g_output\[(\d+)\]\.u_output_pipe\.(first|second)_(data|valid)} $name -> index stage]} {
-    dict lappend stages [list $index $stage] $inst
+  if {[regexp {^g_output\[(\d+)\]\.u_output_pipe\.(first|second)_(?:data\[(\d+)\]|(valid))} $name -> index stage bit valid]} {
+    dict set stages $index $stage [expr {$valid ne "" ? "valid" : $bit}] $inst
   } elseif {[regexp {^g_output\[(\d+)\]\.u_output_pipe\.u_(first|second|east)_gate\.} $name -> index stage]} {
-    dict lappend stages [list $index ${stage}_gate] $inst
+    dict set gates $index $stage $inst
   } elseif {[regexp {^g_output\[(\d+)\]\.u_output_pipe\.out_valid} $name -> index]} {
-    dict lappend stages [list $index east] $inst
+    dict set stages $index east valid $inst
   } elseif {[regexp {^out_data\[(\d+)\]} $name -> bit] && [[$inst getMaster] isSequential]} {
-    dict lappend stages [list [expr {$bit / $data_width}] east] $inst
+    dict set stages [expr {$bit / $data_width}] east [expr {$bit % $data_width}] $inst
   }
-}
-
-proc centre_of {points} {
-  set sum_x 0
-  set sum_y 0
-  foreach point $points {
-    set sum_x [expr {$sum_x + [lindex $point 0]}]
-    set sum_y [expr {$sum_y + [lindex $point 1]}]
-  }
-  return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
 }
 
 # Point at a given length along a path of corners
@@ -193,50 +187,70 @@ proc along {path length} {
   return $previous
 }
 
-proc path_length {path} {
-  set total 0
-  set previous [lindex $path 0]
-  foreach corner [lrange $path 1 end] {
-    set total [expr {$total + abs([lindex $corner 0] - [lindex $previous 0]) + abs([lindex $corner 1] - [lindex $previous 1])}]
-    set previous $corner
-  }
-  return $total
+proc average {values} {
+  return [expr {round([tcl::mathop::+ {*}$values] / double([llength $values]))}]
 }
 
+proc port_order {ports strip_y a b} {
+  return [expr {abs([dict get $ports $a] - $strip_y) < abs([dict get $ports $b] - $strip_y) ? -1 : 1}]
+}
+
+# Lengths along the path by subarray, stage and bit
 set paths {}
+set lengths {}
 dict for {index inst} $partitions {
   set pins {}
-  set ports {}
   foreach iterm [$inst getITerms] {
-    if {[regexp {^sa_(data|valid)} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+    if {[regexp {^sa_(?:data\[(\d+)\]|(valid))$} [[$iterm getMTerm] getName] -> bit valid]
+        && [$iterm getNet] ne "NULL"} {
       lassign [$iterm getAvgXY] found x y
-      lappend pins [list $x $y]
+      dict set pins [expr {$valid ne "" ? "valid" : $bit}] [list $x $y]
     }
   }
+  set ports {}
   foreach bterm [$block getBTerms] {
-    if {[regexp {^out_valid\[(\d+)\]$} [$bterm getName] -> port_index] && $port_index == $index
-        || [regexp {^out_data\[(\d+)\]$} [$bterm getName] -> bit] && $bit / $data_width == $index} {
-      set box [$bterm getBBox]
-      lappend ports [list [$box xMin] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set box [$bterm getBBox]
+    set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[regexp {^out_valid\[(\d+)\]$} [$bterm getName] -> port_index] && $port_index == $index} {
+      dict set ports valid $port_y
+    } elseif {[regexp {^out_data\[(\d+)\]$} [$bterm getName] -> bit] && $bit / $data_width == $index} {
+      dict set ports [expr {$bit % $data_width}] $port_y
     }
   }
-  lassign [centre_of $pins] pin_x pin_y
-  set strip_y [expr {$pin_y > $die_middle_y ? $north_strip_y : $south_strip_y}]
-  set port_y  [lindex [centre_of $ports] 1]
-  set path [list [list $pin_x $strip_y] [list $east_strip_x $strip_y] [list $east_strip_x $port_y]]
-  dict set paths $index $path
-  set half [along $path [expr {[path_length $path] / 2}]]
 
-  foreach {stage point} [list first [lindex $path 0] second $half east [lindex $path end]] {
-    lassign $point x y
-    fix_near [lindex [dict get $stages [list $index ${stage}_gate]] 0] $x $y
-    foreach register [dict get $stages [list $index $stage]] {
-      fix_near $register $x $y
-    }
+  set pin_x    [average [lmap {bit pin} $pins {lindex $pin 0}]]
+  set pin_y    [average [lmap {bit pin} $pins {lindex $pin 1}]]
+  set strip_y  [expr {$pin_y > $die_middle_y ? $north_strip_y : $south_strip_y}]
+  set spread   [expr {round($register_spread_um * $dbu)}]
+  set west_x   [expr {$pin_x - ([dict size $pins] / 2 + 1) * $spread}]
+  set port_ys  [dict values $ports]
+  set far_y    [expr {$strip_y > $die_middle_y ? [tcl::mathfunc::min {*}$port_ys] : [tcl::mathfunc::max {*}$port_ys]}]
+  set path [list [list $west_x $strip_y] [list $east_strip_x $strip_y] [list $east_strip_x $far_y]]
+  dict set paths $index $path
+
+  # The first stage is spread along the strip in the order of the bits'
+  # ports, so that the second stage, halfway, spreads as well.
+  set east_run [expr {$east_strip_x - $west_x}]
+  set rank 0
+  foreach bit [lsort -command [list port_order $ports $strip_y] [dict keys $pins]] {
+    set first [expr {$pin_x - $west_x + ($rank - [dict size $pins] / 2) * $spread}]
+    set east  [expr {$east_run + abs([dict get $ports $bit] - $strip_y)}]
+    dict set lengths $index first  $bit $first
+    dict set lengths $index second $bit [expr {($first + $east) / 2}]
+    dict set lengths $index east   $bit $east
+    incr rank
   }
-  puts [format "long wires: subarray %d path %.1f um, second stage at (%.1f, %.1f)" $index \
-    [expr {[path_length $path] / double($dbu)}] [expr {[lindex $half 0] / double($dbu)}] \
-    [expr {[lindex $half 1] / double($dbu)}]]
+
+  foreach stage {first second east} {
+    dict for {bit register} [dict get $stages $index $stage] {
+      fix_near $register {*}[along $path [dict get $lengths $index $stage $bit]]
+    }
+    set middle [average [dict values [dict get $lengths $index $stage]]]
+    fix_near [dict get $gates $index $stage] {*}[along $path $middle]
+  }
+  set second [dict values [dict get $lengths $index second]]
+  puts [format "long wires: subarray %d, second stage from %.1f to %.1f um along its path" $index \
+    [expr {[tcl::mathfunc::min {*}$second] / double($dbu)}] [expr {[tcl::mathfunc::max {*}$second] / double($dbu)}]]
 }
 
 # ----------------------------------------------------------------------------
@@ -245,13 +259,13 @@ dict for {index inst} $partitions {
 # A chain starts with a repeater beside its driving register, whose own
 # drive is too weak for more than a few um at SS, and places one at each
 # point along the path where a segment would pass the pitch. Loads listed
-# with a point are taken off the driver's net there. Every repeater is fixed
-# and kept from the resizer.
+# with a point are taken off the driver's net there. Every repeater is fixed.
+# The repeaters are not kept from the resizer, whose slew repair at global
+# route stops with an error at a load pin that it may not buffer.
 set repeater_count 0
-set repeaters {}
 
 proc insert_chain {net stops} {
-  global repeater_cell repeater_count repeaters block dbu
+  global repeater_cell repeater_count block dbu
   set upstream {}
   foreach stop [lreverse $stops] {
     lassign $stop x y loads
@@ -263,7 +277,6 @@ proc insert_chain {net stops} {
       error "long wires: no repeater found after insertion on [$net getName]"
     }
     fix_near $inst $x $y
-    lappend repeaters $inst
     set upstream [list [get_pins [$inst getName]/A]]
     incr repeater_count
   }
@@ -320,24 +333,17 @@ proc load_pins {net} {
 
 set output_nets 0
 dict for {index path} $paths {
-  set total [path_length $path]
-  foreach {stage from to} [list first 0 [expr {$total / 2}] second [expr {$total / 2}] $total] {
-    if {$to - $from < $repeater_minimum_um * $dbu} {
-      continue
-    }
-    set points [chain_points $path $from $to]
-    foreach register [dict get $stages [list $index $stage]] {
-      set net [[$register findITerm QN] getNet]
-      if {$net eq "NULL"} {
+  foreach {stage next} {first second second east} {
+    dict for {bit register} [dict get $stages $index $stage] {
+      set from [dict get $lengths $index $stage $bit]
+      set to   [dict get $lengths $index $next $bit]
+      set net  [[$register findITerm QN] getNet]
+      if {$to - $from < $repeater_minimum_um * $dbu || $net eq "NULL"} {
         continue
       }
       set net [far_net $net]
-      set stops {}
-      set loads [load_pins $net]
-      foreach point $points {
-        lappend stops [list {*}$point {}]
-      }
-      lset stops end 2 $loads
+      set stops [lmap point [chain_points $path $from $to] {list {*}$point {}}]
+      lset stops end 2 [load_pins $net]
       insert_chain $net $stops
       incr output_nets
     }
@@ -350,9 +356,8 @@ puts "long wires: $output_nets output nets, $repeater_count repeaters"
 # ----------------------------------------------------------------------------
 # Each net of the broadcast's west stage runs along the spine to one
 # register in every column. Its chain starts where the spine meets the west
-# strip and stops at the middle of each column, where that column's
-# register is taken off. A column is found from the partitions that its
-# register drives.
+# strip and stops in each column above the partition pin that the column's
+# register drives, where that register is taken off.
 set spine_nets 0
 set spine_start $repeater_count
 foreach inst [$block getInsts] {
@@ -371,8 +376,7 @@ foreach inst [$block getInsts] {
       if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
         foreach sink [[far_net [$output getNet]] getITerms] {
           if {[[$sink getInst] getMaster] eq [[dict get $partitions 0] getMaster]} {
-            set box [[$sink getInst] getBBox]
-            lappend column_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend column_x [lindex [$sink getAvgXY] 1]
           }
         }
       }
@@ -399,13 +403,5 @@ foreach inst [$block getInsts] {
   incr spine_nets
 }
 puts "long wires: $spine_nets spine nets, [expr {$repeater_count - $spine_start}] repeaters"
-
-# Kept from the resizer once every chain is in, since a buffer cannot be
-# inserted ahead of a kept one. Supplies are connected first, because the
-# global connection skips a kept instance.
-global_connect
-foreach inst $repeaters {
-  $inst setDoNotTouch 1
-}
 
 save_stage

@@ -128,6 +128,8 @@ set setup_margin_ps  0
 set repeater_cell        BUFx6f_ASAP7_75t_$vt_primary
 set repeater_pitch_um    120
 set repeater_minimum_um  20
+# Registers of one output stage stand this far apart along their strip.
+set register_spread_um   1.0
 
 # ----------------------------------------------------------------------------
 # Spare cells
