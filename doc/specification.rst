@@ -304,8 +304,11 @@ later finds on the output strips. A second ECO stage therefore reads the
 extraction of the first one's route. A driver whose output is slower than
 256 ps (the 320 ps limit less the 20% routed margin) takes a larger cell of
 its family and flavour. Where only the loads are slow, a buffer is placed
-halfway between the driver and those loads. The changed nets are routed
-again.
+halfway between the driver and those loads, or, where that point lies over a
+partition or its halo, past the nearest edge of that partition in the strip
+or channel beside it. The changed nets are routed again. With the long wires
+planned before placement (section 8.5), these stages are expected to trim
+only.
 
 8.4 Pins
 --------
@@ -319,6 +322,119 @@ the middle of the south edge and the timing reference pins at its west end.
 The core reset register, which resets every register of the top and enables
 every clock gate, is fixed in the spine where it meets the central column
 channel.
+
+8.5 Long wires
+--------------
+
+Each partition's 28 output bits and valid leave by its far edge into the
+output strip and run east to the output registers at the east edge, up to
+about 400 um. The broadcast bus runs along the spine from the west stage,
+where the spine meets the west strip, to one register in every column. Both
+are planned in a stage of their own ahead of global placement, in which the
+output pipe and the repeaters of these nets are fixed, so that the placer
+works around them. Every position is found by query of the partitions'
+boxes and pins and of the top's ports.
+
+The output pipe of each subarray is placed as given in the following table,
+with each stage's clock gate among its registers. Both hops across the die
+are then about equally long, about 200 um for the westmost column.
+
+=============== ==============================================================
+Stage           Position
+=============== ==============================================================
+First stage     In the output strip, at the middle of the partition's
+                far-edge pins
+Second stage    Halfway along the path from the first stage to the east
+                register, east along the strip and then along the east strip
+East register   In the east strip, at the middle of the subarray's ports
+=============== ==============================================================
+
+The registers are given the width of their scan twins, so that the scan
+stage can swap them in place. Every hop of the output pipe longer than 20 um
+and every net of the broadcast's west stage carries a chain of BUFx6f
+repeaters. A chain starts with a repeater beside its register, because a
+register's QN output (DFFHQNx1) slows by 11.2 ps of transition per fF at SS
+and cannot drive more than a few um. The remaining repeaters stand at equal
+spacing along the path, no more than the pitch apart. On the spine, the
+chain starts where the spine meets the west strip and stops at the middle of
+each column, where that column's register takes the signal. A column pitch
+of about 111 um therefore needs one repeater a column. Every repeater stands
+at a free site in a strip or channel, since the top has no rows over a
+partition.
+
+The pitch follows from the resistance and capacitance per um of the wires
+that carry these nets, and from the repeater's drive at SS. The layer values
+in the following table are the medians, over the strip and spine nets longer
+than 40 um with at least 85% of their length on one layer, of the routed
+extraction of the top at commit 00eb8d1. The kit's layer values for M6 and
+M7 are given beside them. Extraction finds more capacitance than the kit's
+values, because the long wires run beside each other.
+
+=========== =============== =============== ==================================
+Layer       R (ohm/um)      C (fF/um)       Source
+=========== =============== =============== ==================================
+M2          31.5            0.163           Extraction, 173 nets
+M4          20.8            0.187           Extraction, 353 nets
+M6          14.5            0.216           Extraction, 151 nets
+M6          11.9            0.176           Kit
+M7          12.5            0.147           Kit
+=========== =============== =============== ==================================
+
+The cell figures in the following table are read from the kit's SS library
+at an input transition of 40 ps, as slopes of the rising output over its
+load.
+
+=========== =========== =============== =============== ======================
+Cell        Input (fF)  Delay (ps/fF)   Transition      Intrinsic delay (ps)
+                                        (ps/fF)
+=========== =========== =============== =============== ======================
+BUFx4f      0.98        1.28            2.93            23.0
+BUFx6f      1.16        0.86            1.98            21.5
+DFFHQNx1                                11.2
+=========== =========== =============== =============== ======================
+
+A segment of length L, driven by a repeater of intrinsic delay d, delay
+slope R and transition slope k, and loaded by the next repeater's input Ci,
+has on a wire of r and c per um a delay and a far-end transition of about::
+
+    t = d + R (c L + Ci) + 0.38 r c L^2 + 0.69 r L Ci
+    s = k (c L + Ci) + 2.2 r L (c L / 2 + Ci)
+
+The transition adds the driver's part and the wire's part, which
+overestimates it. The delay per um is lowest at L = sqrt((d + R Ci) /
+(0.38 r c)). The results are given in the following table, with the length
+at which the transition reaches 256 ps, the slew limit less the routed
+margin of 20%.
+
+=========== =========== =========== =========== =========== =========== ==========
+Cell        Layer       Best L      Delay at    Delay at    Transition  L at
+                        (um)        best L      120 um      at 120 um   256 ps
+                                    (ps/um)     (ps/um)     (ps)        (um)
+=========== =========== =========== =========== =========== =========== ==========
+BUFx4f      M2          111         0.66        0.67        155         167
+BUFx4f      M4          128         0.63        0.63        141         182
+BUFx4f      M6          143         0.63        0.63        137         189
+BUFx6f      M2          107         0.58        0.59        137         178
+BUFx6f      M4          123         0.54        0.54        120         197
+BUFx6f      M6          137         0.52        0.53        113         210
+BUFx6f      M6 (kit)    168         0.43        0.44        86          257
+BUFx6f      M7 (kit)    179         0.39        0.41        75          280
+=========== =========== =========== =========== =========== =========== ==========
+
+The pitch is 120 um with BUFx6f. It lies within 2% of the lowest delay per
+um on M4 and M6 as extracted, and its transition stays below 140 ps on every
+horizontal layer, M2 included, so that a segment can be routed about half
+as long again as placed before it reaches 256 ps. BUFx4f gives about 17%
+more delay per um at the same pitch.
+
+The router takes no layer range for a single signal net. Its layer range
+applies to every signal net, with a second one for the clock, and a
+non-default rule sets width and spacing on each layer but not the layers
+that a net may use. The long wires are kept off M2 instead by leaving M2 a
+fifth of its tracks in the output strips and the spine, where most of the
+horizontal wiring belongs to them. Global routing then puts about a quarter of
+the strips' wiring on M2, against half without the adjustment, and the
+pitch above holds on M2 for the nets that still take it.
 
 9 Clock tree
 ============

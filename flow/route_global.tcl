@@ -18,6 +18,36 @@ dict for {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# The router takes no layer range for a single signal net. At the top, the
+# long wires of the output strips and the spine are kept off the lowest
+# layers by taking capacity from them in those bands only, found from the
+# partitions' boxes.
+if {[info exists long_wire_layer_adjustments]} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set core  [$block getCoreArea]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+  set bands [list \
+    [list [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] [$core yMax]] \
+    [list [$core yMin] [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]] \
+    [list [tcl::mathfunc::max {*}[lmap box $boxes {expr {[$box yMax] < $middle ? [$box yMax] : [$core yMin]}}]] \
+          [tcl::mathfunc::min {*}[lmap box $boxes {expr {[$box yMin] > $middle ? [$box yMin] : [$core yMax]}}]]]]
+  foreach band $bands {
+    lassign $band bottom top
+    set region [list [expr {[$core xMin] / double($dbu)}] [expr {$bottom / double($dbu)}] \
+                     [expr {[$core xMax] / double($dbu)}] [expr {$top / double($dbu)}]]
+    dict for {layer adjustment} $long_wire_layer_adjustments {
+      set_global_routing_region_adjustment $region -layer $layer -adjustment $adjustment
+    }
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------

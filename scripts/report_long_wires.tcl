@@ -81,43 +81,59 @@ set hops [list \
   "column to partition" [list -from [register_pins $column_stage CLK] -through $partition_inputs]]
 
 # Every pin from a start pin through buffers and inverters, up to the next
-# register, port or partition
-proc cone_pins {start_pins} {
-  set found {}
-  set nets {}
-  foreach pin $start_pins {
-    set net [get_nets -quiet -of_objects $pin]
-    if {[llength $net]} {
-      lappend nets [sta::sta_to_db_net $net]
-    }
-  }
-  set seen {}
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    if {[dict exists $seen [$net getName]]} {
+# register, port or partition, split into data and scan. A branch whose
+# only ends are scan inputs is scan, since a scan hop joins stages that the
+# data does not.
+proc branch_pins {net data_pins scan_pins} {
+  upvar $data_pins data
+  upvar $scan_pins scan
+  set mine {}
+  set has_data 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set name "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {![$iterm isInputSignal]} {
+      lappend mine $name
       continue
     }
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
-      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
-          }
+    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      set sub_data {}
+      set sub_scan {}
+      set sub_has 0
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set sub_has [expr {[branch_pins [$output getNet] sub_data sub_scan] || $sub_has}]
         }
       }
+      if {$sub_has} {
+        lappend data $name {*}$sub_data
+        set has_data 1
+      } else {
+        lappend scan $name {*}$sub_data
+      }
+      lappend scan {*}$sub_scan
+    } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend scan $name
+    } else {
+      lappend data $name
+      set has_data 1
     }
   }
-  return $found
+  if {[llength [$net getBTerms]]} {
+    set has_data 1
+  }
+  if {$has_data} {
+    lappend data {*}$mine
+  } else {
+    lappend scan {*}$mine
+  }
+  return $has_data
 }
 
-proc worst_slew {start_pins} {
+proc worst_of {names} {
   set worst 0.0
   set where ""
-  foreach name [cone_pins $start_pins] {
+  foreach name $names {
     set pin [get_pins -quiet $name]
     if {![llength $pin]} {
       continue
@@ -129,6 +145,19 @@ proc worst_slew {start_pins} {
     }
   }
   return [list $worst $where]
+}
+
+# Worst slew of the data and of the scan pins from the start pins
+proc worst_slews {start_pins} {
+  set data {}
+  set scan {}
+  foreach pin $start_pins {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net]} {
+      branch_pins [sta::sta_to_db_net $net] data scan
+    }
+  }
+  return [concat [worst_of $data] [lindex [worst_of $scan] 0]]
 }
 
 proc worst_slack {arguments kind} {
@@ -154,25 +183,22 @@ set starts [dict create \
 set file $::env(REPORT)
 set handle [open $file w]
 puts $handle "long wires of [file tail $::env(DB)], parasitics from $source"
-puts $handle [format "%-22s %6s %10s %10s %10s  %s" hop pins "slew (ps)" "setup (ps)" "hold (ps)" "worst slew pin"]
+puts $handle [format "%-22s %6s %10s %10s %10s %10s  %s" hop pins "slew (ps)" "setup (ps)" "hold (ps)" \
+  "scan (ps)" "worst slew pin"]
 dict for {hop arguments} $hops {
   set start_pins [dict get $starts $hop]
-  lassign [worst_slew $start_pins] slew where
-  puts $handle [format "%-22s %6d %10.1f %10s %10s  %s" $hop [llength $start_pins] $slew \
-    [worst_slack $arguments max] [worst_slack $arguments min] $where]
+  lassign [worst_slews $start_pins] slew where scan_slew
+  puts $handle [format "%-22s %6d %10.1f %10s %10s %10.1f  %s" $hop [llength $start_pins] $slew \
+    [worst_slack $arguments max] [worst_slack $arguments min] $scan_slew $where]
 }
 
-# Repeaters on the long nets and where they stand
-set repeaters 0
-foreach hop {"partition to first" "first to second" "second to east" "spine west to column"} {
-  foreach name [cone_pins [dict get $starts $hop]] {
-    set inst [$block findInst [lindex [split $name /] 0]]
-    if {$inst ne "NULL" && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-      dict set repeater_set [$inst getName] 1
-    }
+set planned 0
+foreach inst [$block getInsts] {
+  if {[string match long_wire_buffer_* [$inst getName]]} {
+    incr planned
   }
 }
-puts $handle "repeaters on the output and spine nets: [expr {[info exists repeater_set] ? [dict size $repeater_set] : 0}]"
+puts $handle "planned repeaters: $planned"
 close $handle
 puts [exec cat $file]
 

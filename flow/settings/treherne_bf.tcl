@@ -261,3 +261,11 @@ set route_adjustments {
   M6 0.20
   M7 0.20
 }
+# In the output strips and the spine, M2 (31.5 ohm/um extracted, against
+# 20.8 on M4 and 14.5 on M6) keeps a fifth of its tracks, so that the long
+# wires there take M4 and M6. The router has no layer range for a single
+# signal net. Global routing of the planned top put 51% of the strip wiring
+# on M2 without this and 25% with it, at 1.7% more wire and no overflow.
+set long_wire_layer_adjustments {
+  M2 0.80
+}
