@@ -59,6 +59,10 @@ Sign-off steps, clean checkout         5_1_grt      -12.9     -24.8   -0.3      
 Sign-off steps, clean checkout         5_2_route    +31.3     0       +5.4      n/a      0     85785         00eb8d1
 Sign-off steps, clean checkout         5_3_eco      +30.8     0       +4.6      n/a      0     85788         00eb8d1
 Sign-off steps, clean checkout         6_final      +30.1     0       +4.6      n/a      0     85790         00eb8d1
+Top, long wires, stages packed         5_1_grt      -168.1    -422.4  +2.3      0        n/a   n/a           1f70828, tree
+Top, long wires, stages spread         4_2_cts      +1.7      0       +28.6     n/a      n/a   85909         4885f61
+Top, long wires, stages spread         5_1_grt      -43.8     -179.5  -12.8     0        n/a   86002         4885f61
+Top, long wires, M2 eased in strips    5_1_grt      +3.4      0       -5.6      0        n/a   86002         823a815
 ====================================== ============ ========= ======= ========= ======== ===== ============= ================
 
 Area is the design area reported at the stage (cells, taps and SRAMs). The
@@ -81,3 +85,4 @@ records below give cause, fix and figures:
 - Sign-off runs of the top
 - Slew repair on the ECO's extraction
 - Sign-off steps from a clean checkout
+- Long wires of the top planned before placement
