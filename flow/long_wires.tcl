@@ -79,7 +79,7 @@ foreach inst [$block getInsts] {
 
 # Nearest legal origin to (x, y) for a cell of the given width, by site
 proc free_site {x y width} {
-  global row_list row_heights taken row_height_dbu
+  global row_list row_heights taken row_height_dbu dbu
   set best {}
   set best_cost inf
   set start [lsearch -integer -bisect $row_heights $y]

@@ -123,8 +123,9 @@ set place_density    0.40
 set setup_margin_ps  0
 
 # Long wires of the output pipe and the spine get repeaters before global
-# placement, no farther apart than the pitch derived in the specification
-# (section 8.5). A hop shorter than the minimum keeps its register's drive.
+# placement, no farther apart than the pitch derived in the design
+# specification, section 8.5. A hop shorter than the minimum keeps its
+# register's drive alone.
 set repeater_cell        BUFx6f_ASAP7_75t_$vt_primary
 set repeater_pitch_um    120
 set repeater_minimum_um  20
