@@ -63,6 +63,7 @@ Top, long wires, stages packed         5_1_grt      -168.1    -422.4  +2.3      
 Top, long wires, stages spread         4_2_cts      +1.7      0       +28.6     n/a      n/a   85909         4885f61
 Top, long wires, stages spread         5_1_grt      -43.8     -179.5  -12.8     0        n/a   86002         4885f61
 Top, long wires, M2 eased in strips    5_1_grt      +3.4      0       -5.6      0        n/a   86002         823a815
+Top, long wires, M2 eased in strips    5_2_route    +46.7     0       -4.5      n/a      0     86002         823a815
 ====================================== ============ ========= ======= ========= ======== ===== ============= ================
 
 Area is the design area reported at the stage (cells, taps and SRAMs). The

@@ -102,52 +102,60 @@ and setup and at SS and FF for hold. Slew is the worst pin from the start
 of the hop through buffers to the next register, port or partition, with
 branches that end only on scan inputs given apart. The base is the signed-
 off top of commit 00eb8d1 on its own global routes and extractions, after
-is the fourth run on routed estimates.
+is the fourth run on routed estimates and after its detailed route (0
+violations), from that stage's extraction. Pins above 256 and 320 ps count
+every pin of the top at SS, the final figure from the slew ECO stage.
 
-=========================== ============ ============ ============ ============
-Figure                      Base,        Base,        Base,        After,
-                            global route routed       final        global route
-=========================== ============ ============ ============ ============
-Partition to first, slew    173.7        176.7        176.7        27.5
-Partition to first, setup   +555.9       +532.1       +532.7       +637.8
-Partition to first, hold    -0.3         +14.4        +27.2        +5.6
-First to second, slew       262.4        296.6        247.4        238.9
-First to second, setup      +437.7       +460.1       +465.7       +485.0
-First to second, hold       +9.0         +14.8        +12.9        +23.0
-Second to east, slew        284.1        292.6        262.7        199.7
-Second to east, setup       +471.9       +490.1       +495.4       +470.9
-Second to east, hold        +12.1        +16.7        +14.1        +44.3
-East to port, slew          287.2        338.7        247.5        233.4
-East to port, setup         -11.8        +31.3        +47.1        +280.2
-East to port, hold          +55.0        +37.2        +37.3        +10.5
-Spine, slew                 246.4        296.0        254.5        221.5
-Spine, setup                +250.5       +233.9       +255.5       +260.4
-Spine, hold                 +30.9        +24.5        +24.6        +46.9
-Scan hops, worst slew       323.4        278.9        247.9        337.7
-Top setup at SS             -12.9        +31.3        +30.1        +3.4
-Top hold at FF              -0.3         +5.4         +4.6         -5.6
-Overflow                    0                                      0
-=========================== ============ ============ ============ ============
+=========================== ============ ============ ============ ============ ============
+Figure                      Base,        Base,        Base,        After,       After,
+                            global route routed       final        global route routed
+=========================== ============ ============ ============ ============ ============
+Partition to first, slew    173.7        176.7        176.7        27.5         24.6
+Partition to first, setup   +555.9       +532.1       +532.7       +637.8       +600.0
+Partition to first, hold    -0.3         +14.4        +27.2        +5.6         +25.2
+First to second, slew       262.4        296.6        247.4        238.9        211.2
+First to second, setup      +437.7       +460.1       +465.7       +485.0       +501.9
+First to second, hold       +9.0         +14.8        +12.9        +23.0        -4.5
+Second to east, slew        284.1        292.6        262.7        199.7        178.5
+Second to east, setup       +471.9       +490.1       +495.4       +470.9       +508.3
+Second to east, hold        +12.1        +16.7        +14.1        +44.3        +42.1
+East to port, slew          287.2        338.7        247.5        233.4        157.8
+East to port, setup         -11.8        +31.3        +47.1        +280.2       +298.8
+East to port, hold          +55.0        +37.2        +37.3        +10.5        +11.1
+Spine, slew                 246.4        296.0        254.5        221.5        227.1
+Spine, setup                +250.5       +233.9       +255.5       +260.4       +293.5
+Spine, hold                 +30.9        +24.5        +24.6        +46.9        +36.8
+Scan hops, worst slew       323.4        278.9        247.9        337.7        280.9
+Top setup at SS             -12.9        +31.3        +30.1        +3.4         +46.7
+Top hold at FF              -0.3         +5.4         +4.6         -5.6         -4.5
+Pins above 256 ps                        84           3                         47
+Pins above 320 ps                        5            0                         6
+Overflow, DRC               0            0            0            0            0
+=========================== ============ ============ ============ ============ ============
 
-All figures are in ps. The worst data slew on these paths drops from 287
-to 239 ps on routed estimates, and the port paths, which missed setup in
-the base until the routed ECO, gain about 290 ps, since every east register
-now stands by its port. The spine's worst pins are on the valid, commit and
+All figures are in ps. Before any routed ECO, the worst data slew on the
+output paths drops from 339 to 211 ps, the port paths gain about 270 ps of
+setup, since every east register now stands by its port, and the pins
+above 256 ps fall from 84 to 47. The pins of the base above 320 ps included
+an east register's input (374.4 ps) and a port path (338.7 ps). Those of
+the planned top are all on the scan links into ``u_subarray_4``, which the
+base also had above 320 ps. The spine's worst pins are on the valid, commit and
 configuration nets, which feed gate logic at every column and are left to
-the flow. The planned spine chains reach 183.4 ps at worst, and the planned
-output chains 209.0 ps.
+the flow. On routed estimates the planned spine chains reach 183.4 ps at
+worst, and the planned output chains 209.0 ps.
 
 5. Open
 =======
 
-The runs stopped at global route, so the slew ECO's new placement of its
-buffers was not exercised, and neither timing nor slew was checked on an
-extraction of the planned top. The scan chains still join the spread
-output stages to flops elsewhere in their band, up to about 100 um, and one
-such hop reads 337.7 ps on routed estimates, above the 320 ps limit, which
-the routed ECO has to repair. The worst setup path of the top at global
-route runs from the core reset register to the response FIFO's clock gates
-(-43.8 ps in the third run, +3.4 ps in the fourth), and hold at FF
-(-5.6 ps) is left to the routed stages, as in the base (-0.3 ps). The valid, commit and configuration nets of the
-broadcast carry no planned chain. The floorplan with the smaller partitions
-was not built. The top was not signed off from these runs.
+The routed ECO stages were not run on the planned top, so the slew ECO's
+new placement of its buffers was not exercised, and the trim that those
+stages should now make was not measured. Six pins stay above 320 ps after
+the detailed route, all on the scan links into ``u_subarray_4``, driven by
+BUFx2 placement buffers (worst ``scan_in[2]`` at 527.7 ps, 369.2 ps in the
+base). One first-to-second hop misses hold at FF by 4.5 ps, and the
+column-to-partition pins of the broadcast, which carry no planned chain,
+reach 276.5 ps, as in the base. The scan chains still join the spread
+output stages to flops elsewhere in their band, up to about 100 um. The
+valid, commit and configuration nets of the broadcast are left to the flow.
+The floorplan with the smaller partitions was not built, and the top was
+not signed off from these runs.
