@@ -122,6 +122,16 @@ set supply_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 set place_density    0.40
 set setup_margin_ps  0
 
+# Long wires of the output pipe and the spine get repeaters before global
+# placement, no farther apart than the pitch derived in the design
+# specification, section 8.5. A hop shorter than the minimum keeps its
+# register's drive alone.
+set repeater_cell        BUFx6f_ASAP7_75t_$vt_primary
+set repeater_pitch_um    120
+set repeater_minimum_um  20
+# Registers of one output stage stand this far apart along their strip.
+set register_spread_um   1.0
+
 # ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
@@ -251,4 +261,12 @@ set route_adjustments {
   M5 0.20
   M6 0.20
   M7 0.20
+}
+# In the output strips and the spine, M2 (31.5 ohm/um extracted, against
+# 20.8 on M4 and 14.5 on M6) keeps a fifth of its tracks, so that the long
+# wires there take M4 and M6. The router has no layer range for a single
+# signal net. Global routing of the planned top put 51% of the strip wiring
+# on M2 without this and 25% with it, at 1.7% more wire and no overflow.
+set long_wire_layer_adjustments {
+  M2 0.80
 }
