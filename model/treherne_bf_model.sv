@@ -1,7 +1,10 @@
 // ----------------------------------------------------------------------------
 // treherne_bf_model.sv : cycle-exact reference model of Treherne-BF
 // ----------------------------------------------------------------------------
-module treherne_bf_model (
+module treherne_bf_model #(
+  parameter bit B_COMMIT_RULE      = 1'b0,
+  parameter bit B_SATURATION_FLAGS = 1'b0
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         tref_clk,
@@ -27,6 +30,11 @@ module treherne_bf_model (
   // The ingress register and the output register add two cycles to these
   // stages, which gives the 19 cycles from the input pins to the output pins.
   localparam int OUTPUT_STAGES = 17;
+
+  // B stepping: a saturation sets its subarray's flag 15 edges after the end
+  // of the sample's ingress cycle, one edge after the partition's output
+  // register takes the sample.
+  localparam int SATURATION_STAGES = 15;
 
   localparam logic [3:0] OP_WRITE_ENTRY = 4'd1;
   localparam logic [3:0] OP_SCHEDULE    = 4'd2;
@@ -91,6 +99,7 @@ module treherne_bf_model (
   logic         commit_pending;
   logic         commit_seen;
   logic [3:0]   error_flags;
+  logic [7:0]   subarray_flags;
   logic [15:0]  drop_count;
   logic [15:0]  commit_count;
 
@@ -122,6 +131,9 @@ module treherne_bf_model (
   longint       tap_x2         [SUBARRAYS][2];
   longint       state_y1       [SUBARRAYS][2];
   longint       state_y2       [SUBARRAYS][2];
+
+  // saturation events on their way to the subarray flags
+  logic [7:0]   saturation_pipe [SATURATION_STAGES];
 
   // output pipeline
   logic [7:0]   pipe_valid     [OUTPUT_STAGES];
@@ -206,7 +218,7 @@ module treherne_bf_model (
       REG_CP_OFFSET:     return {4'h0, cp_offset};
       REG_SAMPLE_COUNT:  return {4'h0, sample_count};
       REG_COMMIT_STATUS: return {1'b0, commit_seen, commit_pending, commit_at_offset, commit_index};
-      REG_ERROR_FLAGS:   return {12'h000, error_flags};
+      REG_ERROR_FLAGS:   return {subarray_flags, 4'h0, error_flags};
       REG_DROP_COUNT:    return drop_count;
       REG_COMMIT_COUNT:  return commit_count;
       default:           return 16'h0000;
@@ -230,7 +242,7 @@ module treherne_bf_model (
   // Subarray sample
   // --------------------------------------------------------------------------
   task automatic process_sample(input int s, input logic commit_now, input logic [191:0] beams,
-                                output logic [27:0] sample);
+                                output logic [27:0] sample, output logic saturated);
     int     weighted [2];
     longint delayed  [2];
     longint filtered;
@@ -266,9 +278,12 @@ module treherne_bf_model (
     history_next[s] = (history_next[s] + 1) & (HISTORY - 1);
 
     // all-pass and output rounding
+    saturated = 1'b0;
     for (int rail = 0; rail < 2; rail++) begin
       filtered      = allpass(s, rail, delayed[rail]);
       rounded[rail] = saturate14((filtered + 8) >>> 4);
+      if (rounded[rail] != (filtered + 8) >>> 4)
+        saturated = 1'b1;
     end
     sample = {rounded[1][13:0], rounded[0][13:0]};
   endtask
@@ -288,6 +303,7 @@ module treherne_bf_model (
     commit_pending   = 1'b0;
     commit_seen      = 1'b0;
     error_flags      = '0;
+    subarray_flags   = '0;
     drop_count       = '0;
     commit_count     = '0;
     fifo_head        = 0;
@@ -319,6 +335,8 @@ module treherne_bf_model (
       pipe_valid[stage] = '0;
       pipe_data[stage]  = '0;
     end
+    for (int stage = 0; stage < SATURATION_STAGES; stage++)
+      saturation_pipe[stage] = '0;
     out_valid <= '0;
     out_data  <= '0;
   endtask
@@ -345,6 +363,8 @@ module treherne_bf_model (
     logic [7:0]   mask;
     logic [27:0]  sample;
     logic [223:0] samples;
+    logic         saturated;
+    logic [7:0]   saturations;
 
     in_reset = !reset_pipe[2];
 
@@ -352,7 +372,7 @@ module treherne_bf_model (
       clear_core();
     end else begin
       event_now      = strobe_sync[2] && !strobe_last;
-      commit_now     = ingress_valid && commit_pending;
+      commit_now     = ingress_valid && commit_pending && (!B_COMMIT_RULE || sample_count == cp_offset);
       take_word      = (fifo_count != 0) && status_ready;
       fifo_used      = fifo_count;
       flags_set      = '0;
@@ -396,6 +416,8 @@ module treherne_bf_model (
       if (event_now && commit_pending)
         flags_set[FLAG_COMMIT_OVERRUN] = 1'b1;
       error_flags = (error_flags & ~flags_clear) | flags_set;
+      if (B_SATURATION_FLAGS)
+        subarray_flags = (subarray_flags & ~{8{flags_clear[0]}}) | saturation_pipe[SATURATION_STAGES-1];
 
       if (commit_now) begin
         commit_index     = sample_count;
@@ -427,12 +449,17 @@ module treherne_bf_model (
         schedule_valid[0][s] = 1'b0;
 
       // sample through the subarrays
-      samples = '0;
+      samples     = '0;
+      saturations = '0;
       if (ingress_valid)
         for (int s = 0; s < SUBARRAYS; s++) begin
-          process_sample(s, commit_now, ingress_data, sample);
+          process_sample(s, commit_now, ingress_data, sample, saturated);
           samples[28*s +: 28] = sample;
+          saturations[s]      = saturated;
         end
+      for (int stage = SATURATION_STAGES - 1; stage > 0; stage--)
+        saturation_pipe[stage] = saturation_pipe[stage-1];
+      saturation_pipe[0] = saturations;
 
       // packet into the subarrays
       opcode  = ingress_data[3:0];
