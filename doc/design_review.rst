@@ -16,6 +16,11 @@ and the budgets of area, pins, timing, clock and power. Each fault below was
 shown with a failing case. The plan was then changed, and the fix is part of
 the specification. Bench runs are named by their plusargs (``test=NAME``).
 
+The two changes of the B stepping were reviewed in the same way, from the
+requirements, both specifications and the plan of the change. Rows 15 to 20
+come from that review. Runs of the B stepping's testbench are named as
+``test=NAME`` (B), and they run on the patched copy of the sources.
+
 2 Faults
 ========
 
@@ -67,7 +72,9 @@ the test or run that covers them.
      - Major (B stepping)
      - The clear is the FIFO write of that read's response, on the same
        edge, and a flag set on the edge of the clear stays set.
-     - ``test=status`` for the base's flags. The B stepping's run is planned.
+     - ``test=status`` for the base's flags. ``test=saturation`` (B): a
+       READ_REG of ERROR_FLAGS dropped with the FIFO full and
+       ``status_ready`` low keeps every subarray flag.
    * - 5
      - The sticky saturation flag would need a new 420 um net from the top
        to every partition, with a far-end slew of about 330 ps against
@@ -120,7 +127,10 @@ the test or run that covers them.
      - The flags are cleared by the net that clears the error word, which
        the core reset also asserts. The partition qualifies the event with
        its valid.
-     - Planned for the B stepping's bench and four-state runs
+     - ``test=core_reset`` (B): resets of 4, 5 and 6 periods in saturating
+       traffic, each with a read of ERROR_FLAGS in the first beat taken.
+       The B stepping's four-state run checks the flags from the end of
+       the reset and reads them as 0.
    * - 11
      - Read as a gate on the base's commit tag, the commit-rule change never
        commits for a CP offset of 576, and as an equality alone it commits on
@@ -129,7 +139,9 @@ the test or run that covers them.
      - The strobe sets a commit-pending flag that the commit and the reset
        clear. The commit beat is the first sample with the flag set, and the
        change adds the equality to that AND.
-     - Planned for the B stepping's bench run with offsets 0, 576 and 4095
+     - ``test=commit_rule`` (B): offsets 0, 576, 3000 and 4095, no strobe
+       after reset, a strobe while a commit is pending, a saturated
+       counter
    * - 12
      - The partition's signal pins were planned on M6, a horizontal layer,
        along the horizontal spine and far edges.
@@ -155,3 +167,75 @@ the test or run that covers them.
      - After a timing reference reset the capture register stays low until
        the strobe has been sampled low once.
      - ``test=tref_reset``, with the strobe held high through the reset
+   * - 15
+     - A core reset of 4 or 5 periods in saturating traffic leaves the
+       subarray flags set. The partition runs three stages behind the top's
+       reset, so the pulse of a cut-off sample reaches the flag in cycle
+       *a* + 7, after the clear has ended, and the set wins. From power-up
+       the flags stay unknown.
+     - Blocking (B stepping)
+     - The flags are also cleared while the reset pipe's second stage (the
+       partitions' reset input) is asserted, in cycles *a* + 5 to *r* + 4,
+       by one NOR2 shared by the eight flags. At edge *a* + 8 every pulse
+       is 0.
+     - ``test=core_reset`` (B): resets of 4, 5 and 6 periods. The B
+       stepping's four-state run, and its fault case with the clear alone
+   * - 16
+     - The status cluster's AND2, OR2, AO21 and OA21 cannot close a flag's
+       loop, because every spare flip-flop has only QN and the loop must
+       invert once. The plan did not say whether flip-flops count as gates
+       or how often the partition's cell counts.
+     - Major (B stepping)
+     - The cluster also holds NAND2, NOR2 and inverters, which the
+       specification's mix table left out and now lists. Each flag holds
+       its value inverted and loops through an AND2 and a NOR2, and the
+       partition's event passes a spare inverter. Gates are counted without
+       flip-flops and the partition's inverter once: 18 gates and eight
+       flip-flops.
+     - Equivalence of the B databases with the resynthesized copy, and
+       ``test=saturation`` (B) for the hold, the set and the clear
+   * - 17
+     - A WRITE_REG of CP_OFFSET while a commit is pending has no stated
+       outcome: an offset below the count leaves the commit to the next
+       slot, 4095 at a stopped counter commits the next sample wherever it
+       falls, and a sample right after the write meets the old offset.
+     - Major (B stepping)
+     - The interface specification gives all three outcomes and the host
+       rule to write CP_OFFSET only while COMMIT_STATUS bit 13 is 0.
+     - ``test=commit_rule`` (B): the offset moved below the count and then
+       raised to 4095 at a stopped counter, and a sample beat one and two
+       cycles after a write
+   * - 18
+     - The interface specification did not describe the B stepping: the
+       commit beat, the commit index, the first read that sees a flag, and
+       the collisions of the new rules. No register tells the steppings
+       apart.
+     - Major (B stepping)
+     - Both specifications now state each stepping's behaviour. No stepping
+       bit is added, because the respin carries exactly the two changes
+       that the requirements ask for. The interface specification says how
+       a host serves both steppings.
+     - The B stepping's testbench and model, written from those sections:
+       ``test=commit_rule`` and ``test=saturation`` (B)
+   * - 19
+     - The pulse of the far partitions runs 0.52 to 0.62 mm to the status
+       unit, longer than the 420 um of the plan.
+     - Minor (B stepping)
+     - None is needed in the logic. The pulse uses the base's net from
+       ``spare_out[s][0]`` into the read of the error word, which is
+       routed, buffered and timed in the base. The B stepping changes only
+       the cells at its ends.
+     - Sign-off timing of the B top (slack and electrical checks of
+       ``signoff/treherne_bf_b.toml``), on the ECO database
+   * - 20
+     - The commit rule awaits the operator's approval, yet B cannot be
+       built without it, and a base host that writes CP_OFFSET = 576 for
+       the commit status commits 576 samples later on a B part.
+     - Minor (B stepping)
+     - The commit rule is its own ECO stage, signed off alone against the
+       copy with its patch alone. With CP_OFFSET at 0 a B part commits as
+       the base, and the interface specification tells hosts to keep it
+       there. A B with the flags alone is not built, because the
+       requirements define B as both changes.
+     - ``test=commit_rule`` (B) at offset 0, and the commit-rule stage's
+       own sign-off (``-D stage=_commit_rule``)

@@ -18,6 +18,11 @@ fractional number of samples and rounds it to 14 bits. Configuration packets
 travel on the ingress bus in beats that carry no sample, and every packet is
 answered on the status link.
 
+The block ships in two steppings, the base and the B stepping. They differ
+only in the commit rule (section 5.2) and in the subarray flags of the error
+word (section 6.4), and each such statement names its stepping. Section 11
+says how a host deals with both.
+
 Every signal in this document is sampled on the rising edge of ``clk``
 unless it belongs to the timing reference domain. Cycle *n* is the clock
 period that ends with rising edge *n*, so a value that an input holds in
@@ -181,6 +186,16 @@ subarray, the subarray copies its staged entry into its commit snapshot, and
 every subarray commits at the same sample. A subarray that was not scheduled
 commits its staged entry again, which changes nothing.
 
+In the B stepping the commit beat is, of those sample beats, the first in
+whose ingress cycle SAMPLE_COUNT equals CP_OFFSET. Both are compared as they
+stand in that cycle, so the counter is taken before the beat's own
+increment, and the commit beat is sample number CP_OFFSET after the strobe
+event, counted from 0. With CP_OFFSET = 0 it is the same beat as in the base.
+Idle and packet beats neither count nor commit. A commit that is still
+pending when the counter stops at 4095 commits at the next sample beat only
+if CP_OFFSET is 4095 by then, so an offset that the counter has passed leaves
+the commit pending until the next strobe event.
+
 A SCHEDULE on the pins in cycle *n* is included in a commit beat on the pins
 in cycle *m* only if *m* is at least *n* + 3. With *m* = *n* + 1 or *n* + 2 the
 commit copies the entry staged before the SCHEDULE, and the SCHEDULE's entry
@@ -199,7 +214,7 @@ The 12-bit sample counter counts sample beats since the last strobe event
 and stops at 4095. At each edge it is cleared by a strobe event, or else
 incremented when the ingress register holds a sample in that cycle. The
 index of a commit is the counter's value in the commit beat's ingress cycle,
-which is 0 in this revision.
+which is 0 in the base and CP_OFFSET in the B stepping.
 
 6 Registers
 ===========
@@ -232,13 +247,20 @@ A register read returns the value in the cycle where the response is built
 (section 4.2). A counter or flag that changes at the same edge as a
 WRITE_REG or a clear takes the value given in section 6.4.
 
+A WRITE_REG of CP_OFFSET on the pins in cycle *n* loads the register at edge
+*n* + 2. In the B stepping a sample beat on the pins in cycle *n* + 1 is
+therefore compared with the old offset, and one in cycle *n* + 2 or later
+with the new one.
+
 6.3 Commit status
 -----------------
 
 COMMIT_STATUS is loaded at the edge that ends the commit beat's ingress
 cycle, with the commit's index and the comparison of that index with
 CP_OFFSET as it stands in that cycle. COMMIT_COUNT increments at the same
-edge.
+edge. In the B stepping the index equals CP_OFFSET, so bit 12 reads 1 after
+every commit, and bit 13 stays set for at least CP_OFFSET + 1 sample beats
+after each strobe event.
 
 6.4 Error flags
 ---------------
@@ -256,11 +278,18 @@ Bit   Name              Set by
 1     BAD_ADDRESS       A register packet that returns result 2
 2     RESPONSE_DROPPED  A response dropped at a full FIFO
 3     COMMIT_OVERRUN    A strobe event while a commit is pending
-15:8  SUBARRAY          Reserved, one per subarray, read 0 in this revision
+15:8  SUBARRAY          Base: reserved, read 0. B stepping: bit 8 + *s* is
+                        set by a saturation event of subarray *s*
 ===== ================= ======================================================
 
 The flag events of a packet take effect at the edge where its response is
 written or dropped.
+
+In the B stepping a sample that leaves subarray *s* on ``out_data`` in cycle
+*k* with its I or Q saturated (section 7.5) sets bit 8 + *s* at edge *k* - 3.
+The first READ_REG of ERROR_FLAGS that returns the flag is therefore on the
+pins in cycle *k* - 4. One in cycle *k* - 5 returns the flag clear, and its
+clear falls on the edge of the set, so the flag stays set.
 
 7 Subarray processing
 =====================
@@ -360,8 +389,10 @@ by a core reset. With *a2* equal to *a* squared, rounded, and *a* between
 ----------
 
 The output sample of each rail is (Y + 8) >> 4, formed without wrapping (in
-23 bits) and saturated to the range -8192 to 8191. A sample whose I or Q is saturated is a saturation event of that
-subarray. In this revision the event is not reported.
+23 bits) and saturated to the range -8192 to 8191. A sample whose I or Q is
+saturated is a saturation event of that subarray. A sample that reaches
+8191 or -8192 exactly is not saturated. The base does not report the event,
+and the B stepping reports it in ERROR_FLAGS (section 6.4).
 
 8 Latency and throughput
 ========================
@@ -400,6 +431,11 @@ ends does not count as a strobe. A strobe whose capture register rises within
 three cycles of the end of the reset may or may not be seen. In simulation it
 is seen exactly when the first synchronizer stage samples the capture
 register low at least once after the reset.
+
+In the B stepping the subarray flags are cleared like the rest of
+ERROR_FLAGS, and a saturation of a sample that was in flight when the reset
+started never sets a flag afterwards, so a READ_REG of ERROR_FLAGS in the
+first beat taken after the reset returns 0.
 
 A core reset alone leaves the timing reference domain running.
 
@@ -455,5 +491,28 @@ cycle                                      strobe, COMMIT_OVERRUN, a new
                                            commit is pending
 WRITE_REG and READ_REG of one register in  The read returns the written value
 consecutive beats
-Sample counter at 4095                     Stays at 4095
+Sample counter at 4095                     Stays at 4095, and in the B
+                                           stepping commits at most once a
+                                           strobe event
+CP_OFFSET written below SAMPLE_COUNT while No commit until the next strobe
+a commit is pending (B stepping)           event, which sets COMMIT_OVERRUN
+CP_OFFSET written with 4095 while the      The next sample beat commits
+counter stands at 4095 and a commit is
+pending (B stepping)
+WRITE_REG of CP_OFFSET in cycle *n* and a  The sample is compared with the old
+sample in cycle *n* + 1 (B stepping)       offset
+Saturated sample in flight at a core reset No flag after the reset
+(B stepping)
 ========================================== ===================================
+
+11 Steppings
+============
+
+No register tells the two steppings apart. A base part reads the SUBARRAY
+flags as 0 whether or not it saturates, and a B part with CP_OFFSET = 0
+commits at the same beat as the base. A host that writes CP_OFFSET only for
+bit 12 of COMMIT_STATUS moves the commit on a B part, so host software that
+serves both steppings keeps CP_OFFSET at 0 where the base's commit timing is
+wanted. It writes CP_OFFSET only while COMMIT_STATUS bit 13 is 0, because a
+write while a commit is pending can move that commit into the next slot
+(section 10).

@@ -237,6 +237,10 @@ two periods to that, to cover a first synchronizer stage that resolves late
 and an edge lost at the start. The timing reference reset has the same
 minimum length of 4 ``tref_clk`` periods for the same reason.
 
+The subarray flags of the B stepping are set from the partitions, which
+leave the reset three cycles after the top. Section 12.3 shows how a reset
+of the same minimum length clears them.
+
 8 Floorplan
 ===========
 
@@ -418,8 +422,11 @@ Every ingress and status input goes straight into a register, and every
 output comes straight from one, so each budget leaves the port path about
 500 ps after uncertainty and setup.
 
-12 Respin readiness
-===================
+12 Respin readiness and the B stepping
+======================================
+
+12.1 Spares
+-----------
 
 Spare cells make up at least 2% of the cells of each partition and of the
 top. They stand in clusters with their inputs tied, beside the output stage of
@@ -436,28 +443,167 @@ given in the following table.
 ============= ============ ======= =============================================
 Level         Cluster      Cells   Contents
 ============= ============ ======= =============================================
-Partition     Each of 18   28      Gates of the common kinds, two flip-flops
-Top           Compare      52      XNOR2 and XOR2 for a 12-bit equality, its
-                                   reduction and AND into the commit condition
-Top           Status       40      12 flip-flops, AND2, OR2, AO21 and OA21
-Top           Spine, 4     22      Flip-flops and strong buffers
+Partition     Each of 18   28      2 flip-flops, 4 NAND2, 4 NOR2, 2 AND2,
+                                   2 OR2, NAND3, NOR3, XOR2, XNOR2, AO21, OA21,
+                                   AOI21, OAI21, AOI22, 3 inverters, 2 buffers
+Top           Compare      64      12 XNOR2, 6 XOR2, 10 NAND2, 6 NOR2,
+                                   4 NAND3, 2 NOR3, 4 AND4, 4 AND2, 2 AO21,
+                                   2 OA21, 8 inverters, 4 buffers
+Top           Status       48      14 flip-flops, 7 AND2, 7 OR2, 5 AO21,
+                                   5 OA21, 4 NAND2, 4 NOR2, 2 inverters
+Top           Spine, 4     54      12 flip-flops, 26 strong buffers,
+                                   4 inverters, 4 NAND2, 4 NOR2, 4 AO21
 ============= ============ ======= =============================================
 
 Each gate input is tied through a tie cell of its cluster, on a wire of M2
 or above. Spare gates and their tie cells are kept from repair, while spare
-flip-flops stay free so that the clock tree reaches them.
+flip-flops stay free so that the clock tree reaches them. Every spare
+flip-flop is the kit's scan flip-flop, whose only output is QN.
 
 Every partition has four spare ports each way. Each is launched by a spare
 flip-flop with its input tied and captured by a spare flip-flop on the far
 side, so that every spare path is timed in the base revision. The flip-flop
-of each partition's ``spare_out[0]`` stands beside the output stage, and the
-partition's saturation event is a kept net beside it. The error word's bits
-15 to 8 read the eight ``spare_out[0]`` ports, which are 0 in this revision.
+of each partition's ``spare_out[0]`` (``u_spare_out_0``) stands beside the
+output stage with its input tied high, and the partition's saturation event
+is a kept net beside it. In the base the error word's bits 15 to 8 read the
+eight ``spare_out[0]`` ports, which are 0.
 
-The commit beat is formed in one place as the AND of the commit-pending flag
-and a sample in the ingress register. The net that clears the error word is
-one named signal, asserted by the core reset and by a read of the error word
-whose response is written.
+The commit beat is written in one place as the AND of the commit-pending
+flag and a sample in the ingress register, and the net that clears the
+error word is one named signal, asserted by the core reset and by a read of
+the error word whose response is written. Synthesis merges both into their
+loads, so in the base's netlist an ECO finds their inputs rather than one
+net.
+
+12.2 Commit rule
+----------------
+
+The B stepping commits at the sample whose count equals CP_OFFSET
+(interface specification, section 5.2). The twelve bits of SAMPLE_COUNT
+are compared with CP_OFFSET, and the equality is ANDed with the pending
+flag into ``commit_armed``. Every load of the base's commit AND takes
+``commit_armed`` in place of ``commit_pending``, so the commit beat reaches
+the west commit register, the commit status and, through ``bc_commit``,
+every weight register of the eight partitions as before. COMMIT_OVERRUN,
+COMMIT_STATUS bit 13 and the hold term of the pending flag keep
+``commit_pending`` itself, so the flag stays set until the commit. The
+partition is unchanged. The cells come from the compare cluster beside the
+scheduler, as listed in the following table.
+
+============ ===== ======================================================
+Cell         Count Function
+============ ===== ======================================================
+XNOR2        12    ``offset_match``, one bit of SAMPLE_COUNT against
+                   CP_OFFSET
+AND4         3     ``offset_group``, four matches each
+AND4         1     ``commit_armed``, the three groups and
+                   ``commit_pending``
+============ ===== ======================================================
+
+The change takes 16 gates. Where synthesis folded the pending flag's next
+state into one term that serves both its hold and its clear, the clear
+needs its own ``commit_armed`` input, which takes up to two NAND2 or AND2
+more from the same cluster.
+
+12.3 Subarray flags
+-------------------
+
+In the B stepping ``u_spare_out_0`` takes the kept net
+``saturation_event`` on its input, through a spare inverter of the output
+cluster in place of the tie. The net is already the AND of the clip of the
+rounded sample with that sample's valid at the round-and-saturate stage,
+which the output register passes on as ``sa_valid`` at the edge that loads
+the spare flip-flop. An AND with ``sa_valid`` itself would take the
+previous sample's valid and lose a saturated sample that follows an idle
+beat. Through the flip-flop's QN output, ``spare_out[0]`` is high for one
+cycle, the cycle in which the saturated sample's ``sa_valid`` is high, and
+reads 0 otherwise, as in the base.
+
+Eight spare flip-flops of the status cluster hold the flags. Each holds its
+flag inverted, so that its QN output is the flag, and that output takes the
+place of ``spare_out[s][0]`` in the read of bit 8 + *s* of the error word.
+The next state of the flip-flop is
+
+    flag_next_n = ~(saturation_pulse | (flag & keep))
+
+    keep        = ~(error_clear | subarray_reset)
+
+so a pulse sets the flag, the clear of the error word clears it, and a
+pulse in the cycle of a clear wins. ``subarray_reset`` is the second stage
+of the reset pipe to the partitions, active high, which is the QN output of
+that stage's register in the base's netlist.
+
+The partitions run three stages behind the top's reset, so a sample that a
+core reset cuts off can still pulse in cycle *a* + 7, while the clear of
+the error word ends in cycle *r* + 2 (interface specification, section
+9.1). A flag set by that pulse would outlive a reset of 4 or 5 periods, and
+from power-up the flags would stay unknown. They are therefore also cleared
+while ``subarray_reset`` is asserted, in cycles *a* + 5 to *r* + 4. At a
+reset of the minimum length that holds the clear through edge *a* + 8,
+where every pulse is 0, also in four-state simulation, because the
+partition's valid is 0 from cycle *a* + 7.
+
+The cells of the change are listed in the following table. Flip-flops are
+counted apart from the gates, and the partition's inverter once, because
+the partition is hardened once.
+
+============ ===== =============== ==========================================
+Cell         Count Cluster         Function
+============ ===== =============== ==========================================
+INV          1     Partition       ``saturation_event_n`` into
+                   output          ``u_spare_out_0``
+NOR2         1     Status          ``keep``
+AND2         8     Status 7,       ``hold``, the flag kept unless cleared
+                   compare 1
+NOR2         8     Status 3,       ``flag_next_n``
+                   compare 5
+Flip-flop    8     Status          The flags
+============ ===== =============== ==========================================
+
+The change takes 18 gates and eight flip-flops. Where no net of the base
+carries ``error_clear``, it is made from the core reset and the written
+read of ERROR_FLAGS with up to two gates more (an inverter and an AND2),
+which brings the change to 20 gates.
+
+The pulse travels from the partition's far edge to the west strip on the
+net that reads ``spare_out[s][0]`` into the error word in the base, which
+is routed, buffered and timed there. Only the cells at its two ends change.
+
+12.4 Building the B stepping
+----------------------------
+
+The base's RTL and scripts stay as they are, so make rebuilds the base's
+databases unchanged. Each change is a patch in ``eco/``, of the RTL, the
+testbench, the design files and the four-state testbench, and make applies
+them in order to copies of the sources. The targets are listed in the
+following table.
+
+============================ ==================================================
+Target                       Result
+============================ ==================================================
+respin-source                ``build/respin/src`` with both patches, and
+                             ``build/respin/commit_rule/src`` with the commit
+                             rule alone
+respin-synth                 The project's synthesis of each copy, in
+                             ``build/respin/bf_subarray``,
+                             ``build/respin/treherne_bf`` and
+                             ``build/respin/commit_rule/treherne_bf``
+respin-bench                 Lock, design and bench of the B top
+respin-bench-commit_rule     The same with the commit rule alone
+respin-check-bench           Bench and coverage at both levels
+respin-check-mutants         Mutants at both levels
+respin-four-state            Four-state simulation of the B RTL
+respin-four-state-test       Its fault cases, each of which must fail it
+============================ ==================================================
+
+The ECO stages start from the base's final databases. The commit rule
+changes the top alone and is signed off by itself, against the copy with
+that patch alone. The flags then change both levels. The B configurations,
+``signoff/bf_subarray_b.toml`` and ``signoff/treherne_bf_b.toml``, include
+the same limits as the base's. Their netlist for equivalence is the
+resynthesized copy, and their frozen table holds the placement, base
+layers, M1, clock tree, ports, pins and outline of the base's final
+database.
 
 13 Size
 =======
@@ -543,3 +689,36 @@ partition  clock of the ``spare_out[0]`` flop stuck at 0    The flop never loads
 The partition's survivors are those of its sign-off run of the routed
 database (96.7% of all and 85% of control mutants caught, against bars of
 26 in 30 and 14 in 20).
+
+14.2 B stepping
+---------------
+
+The B stepping's testbench is the base's with the two patches applied, and
+it drives the model with both of the model's B switches on. It keeps the
+base's runs, in which a commit now waits for CP_OFFSET wherever a run
+writes it, and adds ``test=commit_rule``. Two base runs were adapted where
+they count commits: ``test=status`` writes CP_OFFSET back to 0 before its
+overrun case, and ``test=tref_reset`` keeps random writes of CP_OFFSET at 0.
+The directed cases of the two changes are listed in the following table.
+
+========================================================== ================
+Case                                                       Run
+========================================================== ================
+No strobe after reset, with offsets 0 and 20               commit_rule
+Offsets 0, 576, 3000 and 4095, switch at the exact sample  commit_rule
+Strobe while a commit is pending, and two slots that never commit_rule
+reach the offset
+Saturated counter: one commit at 4095, none at an offset   commit_rule
+it has passed, a commit after a write of 4095
+SCHEDULE 1 to 4 beats before the commit beat               commit_rule
+Strobe event in the ingress cycle of the commit beat        commit_rule
+Sample beats one and two cycles after a CP_OFFSET write    commit_rule
+Flags of the saturating subarrays alone, cleared by a read saturation
+Reads 13 to 16 cycles after a saturating sample, across    saturation
+the edge where its flag is set
+READ_REG of ERROR_FLAGS dropped at a full FIFO with        saturation
+``status_ready`` low
+Core reset after a saturation, alone and in saturating     core_reset
+traffic at 4, 5 and 6 periods, read in the first beat
+taken
+========================================================== ================

@@ -98,6 +98,8 @@ they lie.
     make handoff                  # GDS, LEF, Liberty, netlist, SPEF, SDC
     make flat-timing-bf_subarray  # flat timing and clock limits in sta
     make scan-shift-bf_subarray   # shift a pattern through every chain
+    make respin-synth             # B stepping: patched copies, netlists
+    make respin-bench             # B stepping testbench on the patched copy
 
 `build/` holds every generated file and is never committed.
 
