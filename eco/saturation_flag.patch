@@ -135,7 +135,28 @@ diff -ruN a/scripts/four_state_tb.sv b/scripts/four_state_tb.sv
    // Responses: expected in packet order, taken when valid and ready meet
    // --------------------------------------------------------------------------
    localparam int RESPONSES = 256;
-@@ -356,9 +365,10 @@
+@@ -316,6 +325,20 @@
+ 
+   // Entry written and scheduled in every subarray, then committed by the
+   // first sample beat after a slot strobe.
++  // B stepping: every weight at 511 on beam 0 and a unity all-pass, so
++  // that full-scale I on beam 0 saturates every subarray on every sample
++  function automatic logic [127:0] clipping_entry();
++    logic [127:0] entry;
++    entry = '0;
++    for (int k = 0; k < 4; k++) begin
++      entry[20*k +: 10]    = 10'd511;
++      entry[20*k+10 +: 10] = 10'd511;
++    end
++    entry[113:100] = 14'd8191;
++    entry[127:114] = 14'd8190;
++    return entry;
++  endfunction
++
+   task automatic commit_entry(input logic [7:0] index, input int delay);
+     send_packet(OP_WRITE_ENTRY, 8'hFF, index, 16'h0, entry_with_delay(delay), 4'd0, 1'b1, 16'h0);
+     idle(1);
+@@ -356,9 +379,10 @@
          // First beat taken is the one on the pins in cycle r + 3 = 8
          repeat (3) @(posedge clk);
          @(negedge clk);
@@ -149,6 +170,34 @@ diff -ruN a/scripts/four_state_tb.sv b/scripts/four_state_tb.sv
        end
      join
      $display("resets released: rst_n in cycle %0d, tref_rst_n at %0t", RESET_PERIODS + 1, $time);
+@@ -409,6 +433,27 @@
+     read_reg(REG_DROP_COUNT,   1'b1, 16'h0000);
+     idle(40);
+ 
++    // ---- Saturating traffic cut by a core reset of the minimum length -------
++    // The subarray flags must read 0 in the first beat taken. The samples
++    // that the reset cuts off never leave, so the count of sent samples is
++    // taken from subarray 0 afterwards.
++    send_packet(OP_WRITE_ENTRY, 8'hFF, 8'd9, 16'h0, clipping_entry(), 4'd0, 1'b1, 16'h0);
++    idle(1);
++    send_packet(OP_SCHEDULE, 8'hFF, 8'd9, 16'h0, '0, 4'd0, 1'b1, 16'h0);
++    idle(4);
++    slot_strobe();
++    idle(30);
++    for (int i = 0; i < 40; i++)
++      drive(1'b1, 192'h800_7FF);
++    rst_n = 1'b0;
++    repeat (3) drive(1'b1, 192'h800_7FF);
++    drive(1'b0, '0);
++    rst_n = 1'b1;
++    idle(2);
++    read_reg(REG_ERROR_FLAGS, 1'b1, 16'h0000);
++    idle(40);
++    sample_beats = valid_beats[0];
++
+     // ---- Conclusion ----------------------------------------------------------
+     if (response_count != expect_count)
+       fail($sformatf("scenario: %0d responses for %0d packets", response_count, expect_count));
 diff -ruN a/tb/treherne_bf_tb.sv b/tb/treherne_bf_tb.sv
 --- a/tb/treherne_bf_tb.sv
 +++ b/tb/treherne_bf_tb.sv
