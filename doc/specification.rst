@@ -480,15 +480,17 @@ net.
 
 The B stepping commits at the sample whose count equals CP_OFFSET
 (interface specification, section 5.2). The twelve bits of SAMPLE_COUNT
-are compared with CP_OFFSET, and the equality is ANDed with the pending
-flag into ``commit_armed``. Every load of the base's commit AND takes
-``commit_armed`` in place of ``commit_pending``, so the commit beat reaches
-the west commit register, the commit status and, through ``bc_commit``,
-every weight register of the eight partitions as before. COMMIT_OVERRUN,
-COMMIT_STATUS bit 13 and the hold term of the pending flag keep
-``commit_pending`` itself, so the flag stays set until the commit. The
-partition is unchanged. The cells come from the compare cluster beside the
-scheduler, as listed in the following table.
+are compared with CP_OFFSET, and the equality is ANDed with the held sample
+of the ingress register into ``sample_at_offset``. Every gate of the base
+that joins ``commit_pending`` with the held sample takes
+``sample_at_offset`` in its place, so the commit beat reaches the west
+commit register, the commit status and, through ``bc_commit``, every weight
+register of the eight partitions as before. The pending flag's own update
+is one of those gates, and it stays right however synthesis folded it,
+because the flag is kept for as long as no sample at the offset is held.
+COMMIT_OVERRUN, COMMIT_STATUS bit 13 and the sample counter keep their
+inputs. The partition is unchanged. The cells come from the compare cluster
+beside the scheduler, as listed in the following table.
 
 ============ ===== ======================================================
 Cell         Count Function
@@ -496,14 +498,11 @@ Cell         Count Function
 XNOR2        12    ``offset_match``, one bit of SAMPLE_COUNT against
                    CP_OFFSET
 AND4         3     ``offset_group``, four matches each
-AND4         1     ``commit_armed``, the three groups and
-                   ``commit_pending``
+AND4         1     ``sample_at_offset``, the three groups and the held
+                   sample
 ============ ===== ======================================================
 
-The change takes 16 gates. Where synthesis folded the pending flag's next
-state into one term that serves both its hold and its clear, the clear
-needs its own ``commit_armed`` input, which takes up to two NAND2 or AND2
-more from the same cluster.
+The change takes 16 gates.
 
 12.3 Subarray flags
 -------------------

@@ -36,29 +36,31 @@ diff -ruN a/rtl/bf_scheduler.sv b/rtl/bf_scheduler.sv
    logic        commit_pending;
 +  logic [11:0] offset_match;
 +  logic [2:0]  offset_group;
-+  logic        commit_armed;
++  logic        sample_at_offset;
    logic [11:0] commit_index;
    logic        commit_in_prefix;
    logic        commit_seen;
-@@ -80,9 +83,18 @@
+@@ -80,9 +83,20 @@
    end
  
    // ---------------------------------------------------------------- commit beat
 -  // Kept as one AND beside the counter and the offset register, because the
 -  // metal-only commit rule adds the equality of the two to this term.
 -  assign commit_beat = commit_pending & sample_held;
-+  // B stepping: the pending commit is armed only while the counter equals the
-+  // offset. The compare is written gate by gate as the compare spares beside
-+  // the scheduler build it: 12 XNOR2 and four AND4, the last of which takes
-+  // the pending flag in place of the base's direct connection.
++  // B stepping: a held sample counts for the commit only while the counter
++  // equals the offset. The compare is written as the compare spares beside
++  // the scheduler build it, 12 XNOR2 and four AND4, the last of which takes
++  // the held sample. Every gate that joins the pending flag and the held
++  // sample takes sample_at_offset instead, which also serves the flag's own
++  // update however synthesis folded it.
 +  assign offset_match = sample_count ~^ cp_offset;
 +
 +  assign offset_group[0] = &offset_match[3:0];
 +  assign offset_group[1] = &offset_match[7:4];
 +  assign offset_group[2] = &offset_match[11:8];
 +
-+  assign commit_armed = &{offset_group, commit_pending};
-+  assign commit_beat  = commit_armed & sample_held;
++  assign sample_at_offset = &{offset_group, sample_held};
++  assign commit_beat      = commit_pending & sample_at_offset;
  
    always_ff @(posedge clk) begin
      if (rst_core) begin
