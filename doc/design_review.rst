@@ -188,10 +188,10 @@ the test or run that covers them.
      - Major (B stepping)
      - The cluster also holds NAND2, NOR2 and inverters, which the
        specification's mix table left out and now lists. Each flag holds
-       its value inverted and loops through an AND2 and a NOR2, and the
-       partition's event passes a spare inverter. Gates are counted without
-       flip-flops and the partition's inverter once: 18 gates and eight
-       flip-flops.
+       its value inverted and loops through an AND2 and a NOR2, or an AO21
+       and a NAND2, and the partition's event passes a spare inverter.
+       Gates are counted without flip-flops and the partition's inverter
+       once: 20 gates and eight flip-flops.
      - Equivalence of the B databases with the resynthesized copy, and
        ``test=saturation`` (B) for the hold, the set and the clear
    * - 17

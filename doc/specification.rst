@@ -544,25 +544,25 @@ partition's valid is 0 from cycle *a* + 7.
 
 The cells of the change are listed in the following table. Flip-flops are
 counted apart from the gates, and the partition's inverter once, because
-the partition is hardened once.
+the partition is hardened once. No net of the base carries
+``error_clear``, so ``keep`` is made from the core reset, the written read
+of ERROR_FLAGS and ``subarray_reset``, which synthesis left as nets.
 
 ============ ===== =============== ==========================================
 Cell         Count Cluster         Function
 ============ ===== =============== ==========================================
 INV          1     Partition       ``saturation_event_n`` into
                    output          ``u_spare_out_0``
-NOR2         1     Status          ``keep``
-AND2         8     Status 7,       ``hold``, the flag kept unless cleared
-                   compare 1
-NOR2         8     Status 3,       ``flag_next_n``
-                   compare 5
+INV, AND2    1 + 2 Status          ``keep``
+AND2, NOR2   4 + 4 Status          ``hold`` and ``flag_next_n`` of four
+                                   flags
+AO21, NAND2  4 + 4 Status          The same for the other four flags, the
+                                   NAND2 with its inputs joined
 Flip-flop    8     Status          The flags
 ============ ===== =============== ==========================================
 
-The change takes 18 gates and eight flip-flops. Where no net of the base
-carries ``error_clear``, it is made from the core reset and the written
-read of ERROR_FLAGS with up to two gates more (an inverter and an AND2),
-which brings the change to 20 gates.
+The change takes 20 gates and eight flip-flops, all of the flags' cells
+from the status cluster.
 
 The pulse travels from the partition's far edge to the west strip on the
 net that reads ``spare_out[s][0]`` into the error word in the base, which
