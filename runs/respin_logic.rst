@@ -40,12 +40,29 @@ unknown reaches the flags. The B stepping's four-state testbench therefore
 also runs saturating traffic into a core reset of the minimum length and
 reads ERROR_FLAGS in the first beat taken, which the fault case fails.
 
-The results on the patched copies are given in the following table.
+The commit rule was first written with the equality ANDed into the pending
+flag. The ECO rewires the held sample instead, at every gate that joins it
+with the flag, because the pending flag's update in the base netlist folds
+the flag and the commit into one gate. The RTL now says the same
+(``sample_at_offset``), which changes no function.
 
-================================== =========================================
-Check                              Result
-================================== =========================================
-B bench, top (12 runs)             PASS, 16 of 16 items, simulation 7.7 s
-B bench, partition                 PASS, 15 of 15 items
-Coverage, top and partition        100% lines, 99.0% branches (104 of 105)
-================================== =========================================
+The results on the patched copies are given in the following table. The
+base's bench was run again with the model's B switches off.
+
+=================================== =========================================
+Check                               Result
+=================================== =========================================
+B bench, top (12 runs)              PASS, 16 of 16 items, simulation 7.7 s
+B bench, partition                  PASS, 15 of 15 items
+Coverage, top and partition         100% lines, 99.0% branches (104 of 105)
+Four-state simulation, B            FOUR-STATE PASS, 1031 cycles checked
+Four-state fault case               caught, response 35 read ff000424
+Base bench with the changed model   PASS, 15 of 15 items
+Resynthesis, partition              19,716 cells (base 19,715)
+Resynthesis, top                    5,598 cells (base 5,582)
+Resynthesis, top, commit rule alone 5,579 cells
+=================================== =========================================
+
+The branch left uncovered is the drop counter's stop at 65535, as in the
+base. The bench and coverage ran before the commit rule was rewritten on
+the held sample.
