@@ -721,3 +721,15 @@ Core reset after a saturation, alone and in saturating     core_reset
 traffic at 4, 5 and 6 periods, read in the first beat
 taken
 ========================================================== ================
+
+The B stepping's four-state simulation runs the base's scenario and then
+saturating traffic into a core reset of the minimum length, with a read of
+ERROR_FLAGS in the first beat taken, and checks the flags from the end of
+the first reset on. Its fault case, the flags cleared by the clear of the
+error word alone, fails it with the flags read as 0xFF.
+
+The bench passes at both levels with 100% of lines and 99.0% of branches
+covered, the drop counter's stop at 65535 being the branch left out, as in
+the base. At the top 28 of 30 mutants and 18 of 20 control mutants are
+caught, among them every drawn mutant of the flags, and the four survivors
+are of the kinds listed in section 14.1.

@@ -61,8 +61,21 @@ Base bench with the changed model   PASS, 15 of 15 items
 Resynthesis, partition              19,716 cells (base 19,715)
 Resynthesis, top                    5,598 cells (base 5,582)
 Resynthesis, top, commit rule alone 5,579 cells
+Mutants, top                        PASS, 28 of 30 and 18 of 20 control
 =================================== =========================================
+
+The mutant run also ran every bench run on the final RTL with no mutant on,
+and all passed. Its survivors are the base's kinds: the all-pass switch
+term ``switch_due & ~reset`` stuck at 1, a clock gate's SE inverted, the
+reset term of the coefficient gate stuck at 1, and ``rst_core`` stuck at 0
+in a response FIFO slot's gate. Every drawn mutant of the flags was caught
+by ``test=saturation``, among them ``subarray_reset`` inverted, ``keep``
+inverted and the partition's ``saturation_event_n`` stuck at 1::
+
+    PASS  mutants      2 of 2 items passed, 2622 s
+    all pass 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+    control pass 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
 
 The branch left uncovered is the drop counter's stop at 65535, as in the
 base. The bench and coverage ran before the commit rule was rewritten on
-the held sample.
+the held sample, and the mutant run after it.
