@@ -194,7 +194,10 @@ event, counted from 0. With CP_OFFSET = 0 it is the same beat as in the base.
 Idle and packet beats neither count nor commit. A commit that is still
 pending when the counter stops at 4095 commits at the next sample beat only
 if CP_OFFSET is 4095 by then, so an offset that the counter has passed leaves
-the commit pending until the next strobe event.
+the commit pending until the next strobe event. A strobe event that finds
+the commit pending restarts the count, so the commit falls at sample
+CP_OFFSET after the later strobe event, and an offset that no slot reaches
+leaves the commit pending, with COMMIT_OVERRUN set at every strobe event.
 
 A SCHEDULE on the pins in cycle *n* is included in a commit beat on the pins
 in cycle *m* only if *m* is at least *n* + 3. With *m* = *n* + 1 or *n* + 2 the
