@@ -731,5 +731,6 @@ error word alone, fails it with the flags read as 0xFF.
 The bench passes at both levels with 100% of lines and 99.0% of branches
 covered, the drop counter's stop at 65535 being the branch left out, as in
 the base. At the top 28 of 30 mutants and 18 of 20 control mutants are
-caught, among them every drawn mutant of the flags, and the four survivors
-are of the kinds listed in section 14.1.
+caught, among them every drawn mutant of the flags, and in the partition 30
+of 30 and 17 of 20. Every survivor at both levels is of a kind listed in
+section 14.1. The copy with the commit rule alone passes its bench too.

@@ -62,6 +62,8 @@ Resynthesis, partition              19,716 cells (base 19,715)
 Resynthesis, top                    5,598 cells (base 5,582)
 Resynthesis, top, commit rule alone 5,579 cells
 Mutants, top                        PASS, 28 of 30 and 18 of 20 control
+Mutants, partition                  PASS, 30 of 30 and 17 of 20 control
+Bench, commit rule alone (12 runs)  PASS, 16 of 16 items
 =================================== =========================================
 
 The mutant run also ran every bench run on the final RTL with no mutant on,
@@ -79,3 +81,9 @@ inverted and the partition's ``saturation_event_n`` stuck at 1::
 The branch left uncovered is the drop counter's stop at 65535, as in the
 base. The bench and coverage ran before the commit rule was rewritten on
 the held sample, and the mutant run after it.
+
+The partition's three control survivors are also the base's kinds: the
+reset term of the matrix sum gate inverted, ``~write_index[0]`` stuck at 1
+in the pair register's gate, and ``switch_p7`` stuck at 1. Gate simulation,
+equivalence and every layout check of the B configurations wait for the ECO
+databases and were not run.
