@@ -264,6 +264,15 @@ puts "eco: $moved halfway points moved off a partition"
 puts "eco: $inserted buffers inserted on long wires"
 
 # ----------------------------------------------------------------------------
+# Hold
+# ----------------------------------------------------------------------------
+# The timing ECO repairs hold on the routed stage's extraction, and its own
+# reroute left a few endpoints just short at FF (-0.6 ps on the first top
+# around the 52% partition). They are repaired here on the timing ECO's own
+# extraction, to the same margin.
+repair_timing -hold -hold_margin $hold_margin_routed_ps
+
+# ----------------------------------------------------------------------------
 # Legalization and route
 # ----------------------------------------------------------------------------
 # Only new and resized cells move. Every other cell is locked in place.
