@@ -61,6 +61,12 @@ set instances_before [instance_state]
 set nets_before      [net_state]
 
 global_route -start_incremental
+
+# At 52% the matrix's routed nets reached 340 ps of slew at SS (20 pins over
+# the 320 ps limit in sign-off), which the placement repair had not foreseen.
+# Slew is repaired first, to 20% under the limit, as at the top.
+set slew_margin_routed 20
+repair_design -slew_margin $slew_margin_routed -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_ps
 
