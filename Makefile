@@ -13,6 +13,7 @@ all: test
 
 # ---------------------------------------------------------------- flow stages
 include flow/flow.mk
+include flow/respin.mk
 
 # ---------------------------------------------------------------- checks
 check-bench:

@@ -1,0 +1,143 @@
+# ============================================================================
+# eco_saturation_flag.tcl : sticky saturation flags from spare cells
+# ============================================================================
+
+source $::env(FLOW_DIR)/eco_spares.tcl
+read_design
+set block [ord::get_db_block]
+
+if {$top_module eq "bf_subarray"} {
+  # --------------------------------------------------------------------------
+  # Partition: saturation into the spare_out[0] flop
+  # --------------------------------------------------------------------------
+  # The flop drives the port from QN, so its D takes the NAND of the event
+  # and the valid, and the port reads 1 in the cycle after a saturated
+  # output.
+  set flop  [find_register {^u_spare_out_0\.u_flop$}]
+  set event [$block findNet saturation_event]
+  if {$event eq "NULL"} {
+    error "eco: no net saturation_event"
+  }
+
+  # The valid register's net ahead of the port's buffers
+  set valid [[$block findBTerm sa_valid] getNet]
+  set driver [driver_of $valid]
+  while {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
+    set valid  [[[$driver getInst] findITerm A] getNet]
+    set driver [driver_of $valid]
+  }
+  eco_note "eco: saturation_event and [$valid getName] into [plain [$flop getName]]/D"
+
+  set cluster [spare_cluster output]
+  set gate [take_spare $cluster nand2]
+  connect $gate A $event
+  connect $gate B $valid
+  set flag_next_n [output_of $gate saturation_flag_next_n]
+
+  cut_ties $flop
+  lappend eco_cells $flop
+  connect $flop D $flag_next_n
+} else {
+  # --------------------------------------------------------------------------
+  # Top: error word clear
+  # --------------------------------------------------------------------------
+  # Synthesis spread the clear of the error word over each flag's gates. In
+  # each of the lower flags, D is the AND of the inverted core reset and a
+  # complex gate whose OR group pairs the flag's own output with the read
+  # clear. Both flags must give the same two nets.
+  set partners {A1 A2 A2 A1 B1 B2 B2 B1}
+  proc clear_terms {flag} {
+    global partners
+    set own [[$flag findITerm QN] getNet]
+    set gate [[driver_of [[$flag findITerm D] getNet]] getInst]
+    if {![string match AND2* [[$gate getMaster] getName]]} {
+      error "eco: [plain [$flag getName]]/D is not driven by an AND2"
+    }
+    set not_reset ""
+    set read_clear ""
+    foreach pin {A B} {
+      set net [[$gate findITerm $pin] getNet]
+      set inner [driver_of $net]
+      if {$inner ne "NULL" && [string match OAI22* [[[$inner getInst] getMaster] getName]]} {
+        foreach iterm [signal_inputs [$inner getInst]] {
+          if {[$iterm getNet] eq $own} {
+            set partner [dict get $partners [[$iterm getMTerm] getName]]
+            set read_clear [[[$inner getInst] findITerm $partner] getNet]
+          }
+        }
+      } else {
+        set not_reset $net
+      }
+    }
+    if {$not_reset eq "" || $read_clear eq ""} {
+      error "eco: the clear of [plain [$flag getName]] is not found"
+    }
+    return [list $not_reset $read_clear]
+  }
+
+  set terms [clear_terms [find_register {^u_status\.error_flags\[0\]\$}]]
+  if {[lmap net $terms {$net getName}] ne [lmap net [clear_terms [find_register {^u_status\.error_flags\[1\]\$}]] {$net getName}]} {
+    error "eco: error flags 0 and 1 are cleared by different nets"
+  }
+  lassign $terms not_reset read_clear
+  eco_note "eco: error word cleared by reset ([$not_reset getName] inverted) and read ([$read_clear getName])"
+
+  set cluster [spare_cluster status]
+  set inverter [take_spare $cluster inv]
+  connect $inverter A $read_clear
+  set read_clear_n [output_of $inverter error_read_clear_n]
+  set gate [take_spare $cluster and2]
+  connect $gate A $not_reset
+  connect $gate B $read_clear_n
+  set keep [output_of $gate subarray_flag_keep]
+
+  # --------------------------------------------------------------------------
+  # Top: one sticky flag a subarray
+  # --------------------------------------------------------------------------
+  # The flag is held inverted in its flop, whose QN then reads the flag. Set
+  # wins over the clear. The first flags use an AND2 and a NOR2, and the
+  # rest an AO21 and a NAND2 whose inputs are joined, as the cluster's mix
+  # allows.
+  for {set s 0} {$s < 8} {incr s} {
+    set partition_pin [[find_register "^u_subarray_$s\$"] findITerm {spare_out[0]}]
+    set readers {}
+    foreach iterm [loads_through_buffers [$partition_pin getNet]] {
+      if {![regexp {^S?DF} [[[$iterm getInst] getMaster] getName]]} {
+        lappend readers $iterm
+      }
+    }
+    if {[llength $readers] != 1} {
+      error "eco: spare_out\[0\] of u_subarray_$s reaches [llength $readers] gates, one wanted"
+    }
+    set reader [lindex $readers 0]
+    set set_net [$reader getNet]
+
+    set flop [take_spare $cluster dffhqn]
+    set flag [output_of $flop subarray_flag_$s]
+    if {[llength [free_spares $cluster and2]] && [llength [free_spares $cluster nor2]]} {
+      set hold [take_spare $cluster and2]
+      connect $hold A $flag
+      connect $hold B $keep
+      set held [output_of $hold subarray_flag_held_$s]
+      set next [take_spare $cluster nor2]
+      connect $next A $set_net
+      connect $next B $held
+    } else {
+      set hold [take_spare $cluster ao21]
+      connect $hold A1 $flag
+      connect $hold A2 $keep
+      connect $hold B $set_net
+      set held [output_of $hold subarray_flag_held_$s]
+      set next [take_spare $cluster nand2]
+      connect $next A $held
+      connect $next B $held
+    }
+    set flag_next_n [output_of $next subarray_flag_next_n_$s]
+    connect $flop D $flag_next_n
+
+    connect [$reader getInst] [[$reader getMTerm] getName] $flag
+    eco_note "eco: subarray $s flag in [$flop getName], read at [pin_name $reader] in place of [$set_net getName]"
+  }
+}
+
+save_edit
