@@ -95,12 +95,14 @@ global_route -verbose
 """)
 note("global route done")
 
-# The router alone may use a second core.
+# The router alone may use a second core. New pin vias stay inside the M1
+# pins, so that they add nothing to the base's M1.
 subprocess.run(["taskset", "-a", "-pc", os.environ["ROUTE_CPUS"], str(os.getpid())],
                check=True, stdout=subprocess.DEVNULL)
 design.evalTclString(f"""
 set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc {build_dir}/reports/6_0_route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc {build_dir}/reports/6_0_route_drc.rpt -droute_end_iter 64 -verbose 1 \\
+  -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1
 set_thread_count $::env(THREADS)
 check_antennas -report_file {build_dir}/reports/6_0_route_antenna.rpt
 """)

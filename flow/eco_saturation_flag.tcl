@@ -10,33 +10,23 @@ if {$top_module eq "bf_subarray"} {
   # --------------------------------------------------------------------------
   # Partition: saturation into the spare_out[0] flop
   # --------------------------------------------------------------------------
-  # The flop drives the port from QN, so its D takes the NAND of the event
-  # and the valid, and the port reads 1 in the cycle after a saturated
-  # output.
+  # The flop drives the port from QN, so its D takes the inverted event, and
+  # the port is high in the cycle in which the saturated sample leaves.
   set flop  [find_register {^u_spare_out_0\.u_flop$}]
   set event [$block findNet saturation_event]
   if {$event eq "NULL"} {
     error "eco: no net saturation_event"
   }
-
-  # The valid register's net ahead of the port's buffers
-  set valid [[$block findBTerm sa_valid] getNet]
-  set driver [driver_of $valid]
-  while {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
-    set valid  [[[$driver getInst] findITerm A] getNet]
-    set driver [driver_of $valid]
-  }
-  eco_note "eco: saturation_event and [$valid getName] into [plain [$flop getName]]/D"
+  eco_note "eco: saturation_event into [plain [$flop getName]]/D"
 
   set cluster [spare_cluster output]
-  set gate [take_spare $cluster nand2]
-  connect $gate A $event
-  connect $gate B $valid
-  set flag_next_n [output_of $gate saturation_flag_next_n]
+  set inverter [take_spare $cluster inv]
+  connect $inverter A $event
+  set event_n [output_of $inverter saturation_event_n]
 
   cut_ties $flop
   lappend eco_cells $flop
-  connect $flop D $flag_next_n
+  connect $flop D $event_n
 } else {
   # --------------------------------------------------------------------------
   # Top: error word clear
@@ -82,12 +72,36 @@ if {$top_module eq "bf_subarray"} {
   lassign $terms not_reset read_clear
   eco_note "eco: error word cleared by reset ([$not_reset getName] inverted) and read ([$read_clear getName])"
 
+  # The partitions leave the core reset three cycles after the top, and the
+  # flags stay clear until they do. The partitions' reset is the net behind
+  # the buffers at their rst_n pins, one for every copy.
+  set partition_reset ""
+  for {set s 0} {$s < 8} {incr s} {
+    set net [[[find_register "^u_subarray_$s\$"] findITerm rst_n] getNet]
+    set driver [driver_of $net]
+    while {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
+      set net    [[[$driver getInst] findITerm A] getNet]
+      set driver [driver_of $net]
+    }
+    if {$partition_reset ne "" && $net ne $partition_reset} {
+      error "eco: the partitions' rst_n pins lead to different nets"
+    }
+    set partition_reset $net
+  }
+  eco_note "eco: partitions out of reset on [$partition_reset getName]"
+
+  # The flags are kept while neither clear nor the partitions' reset is
+  # asserted.
   set cluster [spare_cluster status]
   set inverter [take_spare $cluster inv]
   connect $inverter A $read_clear
   set read_clear_n [output_of $inverter error_read_clear_n]
   set gate [take_spare $cluster and2]
   connect $gate A $not_reset
+  connect $gate B $partition_reset
+  set running [output_of $gate subarray_flag_running]
+  set gate [take_spare $cluster and2]
+  connect $gate A $running
   connect $gate B $read_clear_n
   set keep [output_of $gate subarray_flag_keep]
 

@@ -164,28 +164,41 @@ proc pin_name {iterm} {
 # ----------------------------------------------------------------------------
 # Spare clusters
 # ----------------------------------------------------------------------------
-# The cluster that the spare stage anchored at a group of instances is the
-# one whose centre lies nearest to that group's median. The group comes from
-# the level's spare anchors by the kind of the cluster.
+# The clusters of a kind are those whose cells by name follow the kind's
+# mix in the settings. Where several kinds share a mix, the cluster nearest
+# to the median of the kind's anchor group is taken. Nearness alone is not
+# enough, since the status cluster stands nearer the scheduler's median
+# than the compare cluster does.
 proc spare_cluster {kind} {
-  global block spare_anchors
+  global block spare_anchors spare_mixes
   lassign [dict get $spare_anchors $kind at] type pattern
   if {$type ne "instances"} {
     error "eco: spare cluster $kind is not anchored at instances"
   }
+  set wanted {}
+  dict for {cell count} [dict get $spare_mixes [dict get $spare_anchors $kind mix]] {
+    dict incr wanted [string tolower [regsub {x\d+$} $cell ""]] $count
+  }
+
   set xs {}
   set ys {}
   set members {}
+  set stems {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[regexp {^(spare_c\d+)_} $name -> cluster]} {
-      set box [$inst getBBox]
-      dict lappend members $cluster [list [expr {([$box xMin] + [$box xMax]) / 2}] \
-        [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[regexp {^(spare_c\d+)_(.+)_\d+$} $name -> cluster stem]} {
+      dict lappend members $cluster [list $x $y]
+      if {![string match tie_* $stem]} {
+        set counts [expr {[dict exists $stems $cluster] ? [dict get $stems $cluster] : {}}]
+        dict incr counts $stem
+        dict set stems $cluster $counts
+      }
     } elseif {[string match $pattern $name] && ![[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      lappend xs $x
+      lappend ys $y
     }
   }
   if {![llength $xs] || ![dict size $members]} {
@@ -193,8 +206,19 @@ proc spare_cluster {kind} {
   }
   set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
   set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+
   set best ""
-  dict for {cluster points} $members {
+  dict for {cluster counts} $stems {
+    set match [expr {[dict size $counts] == [dict size $wanted]}]
+    dict for {stem count} $wanted {
+      if {![dict exists $counts $stem] || [dict get $counts $stem] != $count} {
+        set match 0
+      }
+    }
+    if {!$match} {
+      continue
+    }
+    set points [dict get $members $cluster]
     set cx 0.0
     set cy 0.0
     foreach point $points {
@@ -207,8 +231,11 @@ proc spare_cluster {kind} {
       set best_distance $distance
     }
   }
-  eco_note [format "eco: spare cluster %s beside %s (%s), %.1f um from its median" \
-    $best $kind $pattern [expr {$best_distance / [$block getDbUnitsPerMicron]}]]
+  if {$best eq ""} {
+    error "eco: no spare cluster holds the $kind mix"
+  }
+  eco_note [format "eco: spare cluster %s of the %s mix beside %s, %.1f um from its median" \
+    $best [dict get $spare_anchors $kind mix] $pattern [expr {$best_distance / [$block getDbUnitsPerMicron]}]]
   return $best
 }
 

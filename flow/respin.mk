@@ -15,15 +15,16 @@ B_PARTITION    := $(RESPIN_ROOT)/bf_subarray
 COMMIT_TOP     := $(RESPIN_ROOT)/commit_rule/treherne_bf
 B_TOP          := $(RESPIN_ROOT)/treherne_bf
 
-ECO_SCRIPTS = $(FLOW_DIR)/eco_spares.tcl $(FLOW_DIR)/eco_route.py \
+ECO_SCRIPTS = $(FLOW_DIR)/eco_spares.tcl $(FLOW_DIR)/eco_route.py $(FLOW_DIR)/eco_m1.py \
   $(FLOW_DIR)/eco_final.tcl $(FLOW_DIR)/load.tcl
 
 # ----------------------------------------------------------------------------
 # ECO stage runner
 # ----------------------------------------------------------------------------
 # The edit session rewires the spares and saves the database with the
-# touched nets unrouted. The route session routes those nets alone, and the
-# final session writes the products.
+# touched nets unrouted. The route session routes those nets alone, the
+# base's M1 via enclosures go back on them, and the final session writes
+# the products.
 ECO_ENV = $(TOOL_ENV) ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_CPUS=$(ROUTE_CPUS) CPUS=$(CPUS)
 ECO_TOOL = taskset -c $(CPUS) openroad -no_init -no_splash -exit -threads $(THREADS)
 
@@ -44,7 +45,9 @@ define run_eco
 	  OUT_DB=$(2)/6_0_edit.odb PARTITION_DIR=$(5) $(ECO_TOOL) $(2)/logs/6_0_edit.tcl)
 	$(call eco_step,$(2),6_0_route,$(ECO_ENV) LEVEL=$(1) BUILD_DIR=$(2) \
 	  taskset -c $(CPUS) openroad -python -no_splash -exit $(FLOW_DIR)/eco_route.py)
-	$(call eco_step,$(2),6_final,$(ECO_ENV) LEVEL=$(1) BUILD_DIR=$(2) IN_DB=$(2)/6_0_route.odb \
+	$(call eco_step,$(2),6_0_m1,$(ECO_ENV) BUILD_DIR=$(2) START_DB=$(4) \
+	  taskset -c $(CPUS) openroad -python -no_splash -exit $(FLOW_DIR)/eco_m1.py)
+	$(call eco_step,$(2),6_final,$(ECO_ENV) LEVEL=$(1) BUILD_DIR=$(2) IN_DB=$(2)/6_0_m1.odb \
 	  OUT_DB=$(2)/6_final.odb PARTITION_DIR=$(5) $(ECO_TOOL) $(FLOW_DIR)/eco_final.tcl)
 endef
 

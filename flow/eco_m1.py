@@ -1,0 +1,104 @@
+# ============================================================================
+# eco_m1.py : base M1 via enclosures back on the routed ECO
+# ============================================================================
+# Run as openroad -python with BUILD_DIR and START_DB (the stage's routed
+# input). Reads BUILD_DIR/6_0_route.odb and writes BUILD_DIR/6_0_m1.odb.
+
+import os
+import time
+
+import odb
+from openroad import Design, Tech
+
+build_dir = os.environ["BUILD_DIR"]
+started = time.time()
+
+
+def note(text):
+    print(f"eco: {text} ({time.time() - started:.0f} s)", flush=True)
+
+
+tech = Tech()
+design = Design(tech)
+design.readDb(f"{build_dir}/6_0_route.odb")
+block = design.getBlock()
+touched = set(open(f"{build_dir}/6_0_edit.nets").read().split())
+
+# ----------------------------------------------------------------------------
+# Pin vias of the start
+# ----------------------------------------------------------------------------
+# A V1 via's M1 enclosure can stand out of the end of a cell pin. Where such
+# a via goes with its net, the base's M1 changes, so the M1 enclosure of
+# every pin via of the touched nets in the start database is kept and put
+# back after the route.
+start_db = odb.dbDatabase.create()
+odb.read_db(start_db, os.environ["START_DB"])
+start_block = start_db.getChip().getBlock()
+enclosures = []
+paths = odb.dbWirePathItr()
+path = odb.dbWirePath()
+path_shape = odb.dbWirePathShape()
+for name in touched:
+    net = start_block.findNet(name)
+    if net is None or net.getWire() is None:
+        continue
+    paths.begin(net.getWire())
+    while paths.getNextPath(path):
+        while paths.getNextShape(path_shape):
+            shape = path_shape.shape
+            if not shape.isVia():
+                continue
+            via = shape.getTechVia() or shape.getVia()
+            for box in via.getBoxes():
+                layer = box.getTechLayer()
+                if layer is not None and layer.getName() == "M1":
+                    x = path_shape.point.getX()
+                    y = path_shape.point.getY()
+                    enclosures.append((x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax()))
+note(f"{len(enclosures)} M1 via enclosures of the touched nets kept")
+
+# Each kept enclosure goes back on the net of the pin under it, as a patch
+# of M1 alone in that net's wire. DEF holds special wires of special nets
+# only, so a special wire would not reach the GDS.
+m1 = design.getDb().getTech().findLayer("M1")
+# The enclosures are looked up by a grid of 10 um buckets, since the top
+# holds some 700,000 cells with its fillers.
+bucket = 10 * block.getDbUnitsPerMicron()
+buckets = {}
+for box in enclosures:
+    centre = ((box[0] + box[2]) // 2, (box[1] + box[3]) // 2)
+    buckets.setdefault((centre[0] // bucket, centre[1] // bucket), []).append((box, centre))
+patches = {}
+for inst in block.getInsts():
+    bounds = inst.getBBox()
+    found = []
+    for column in range(bounds.xMin() // bucket, bounds.xMax() // bucket + 1):
+        for row in range(bounds.yMin() // bucket, bounds.yMax() // bucket + 1):
+            found.extend(buckets.get((column, row), []))
+    for box, (centre_x, centre_y) in found:
+        if not (bounds.xMin() <= centre_x <= bounds.xMax() and bounds.yMin() <= centre_y <= bounds.yMax()):
+            continue
+        for iterm in inst.getITerms():
+            if iterm.getNet() is None or iterm.getNet().isSpecial():
+                continue
+            pin = iterm.getBBox()
+            if pin.xMin() <= centre_x <= pin.xMax() and pin.yMin() <= centre_y <= pin.yMax():
+                patches[box] = iterm.getNet()
+missing = [box for box in enclosures if box not in patches]
+if missing:
+    raise SystemExit(f"eco: no pin under the M1 via enclosures at {missing[:5]}")
+for box, net in patches.items():
+    encoder = odb.dbWireEncoder()
+    if net.getWire() is None:
+        encoder.begin(odb.dbWire_create(net))
+    else:
+        encoder.append(net.getWire())
+    centre_x = (box[0] + box[2]) // 2
+    centre_y = (box[1] + box[3]) // 2
+    encoder.newPath(m1, "ROUTED")
+    encoder.addPoint(centre_x, centre_y)
+    encoder.addRect(box[0] - centre_x, box[1] - centre_y, box[2] - centre_x, box[3] - centre_y)
+    encoder.end()
+note(f"{len(patches)} M1 via enclosures put back")
+
+design.writeDb(f"{build_dir}/6_0_m1.odb")
