@@ -57,8 +57,8 @@ for name in touched:
                     enclosures.append((x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax()))
 note(f"{len(enclosures)} M1 via enclosures of the touched nets kept")
 
-# Each kept enclosure goes back on the net of the pin under it, as a patch
-# of M1 alone in that net's wire. DEF holds special wires of special nets
+# Each kept enclosure goes back on the net of the pin under it, as M1
+# alone in that net's wire. DEF holds special wires of special nets
 # only, so a special wire would not reach the GDS.
 m1 = design.getDb().getTech().findLayer("M1")
 # The enclosures are looked up by a grid of 10 um buckets, since the top
@@ -87,17 +87,27 @@ for inst in block.getInsts():
 missing = [box for box in enclosures if box not in patches]
 if missing:
     raise SystemExit(f"eco: no pin under the M1 via enclosures at {missing[:5]}")
+# Each patch is an M1 segment of the layer's width whose end extensions
+# reach the enclosure's ends. The extractor stopped on an assertion with
+# the same patch written as a rectangle.
+width = m1.getWidth()
 for box, net in patches.items():
     encoder = odb.dbWireEncoder()
     if net.getWire() is None:
         encoder.begin(odb.dbWire_create(net))
     else:
         encoder.append(net.getWire())
-    centre_x = (box[0] + box[2]) // 2
-    centre_y = (box[1] + box[3]) // 2
+    if box[2] - box[0] != width and box[3] - box[1] != width:
+        raise SystemExit(f"eco: M1 via enclosure {box} is not of the layer's width")
     encoder.newPath(m1, "ROUTED")
-    encoder.addPoint(centre_x, centre_y)
-    encoder.addRect(box[0] - centre_x, box[1] - centre_y, box[2] - centre_x, box[3] - centre_y)
+    if box[2] - box[0] == width:
+        centre_x = (box[0] + box[2]) // 2
+        encoder.addPoint(centre_x, box[1] + width // 2)
+        encoder.addPoint(centre_x, box[3] - width // 2)
+    else:
+        centre_y = (box[1] + box[3]) // 2
+        encoder.addPoint(box[0] + width // 2, centre_y)
+        encoder.addPoint(box[2] - width // 2, centre_y)
     encoder.end()
 note(f"{len(patches)} M1 via enclosures put back")
 

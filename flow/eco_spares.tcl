@@ -381,5 +381,4 @@ proc save_edit {} {
   }
   close $handle
   write_db $build_dir/6_0_edit.odb
-  write_def $build_dir/6_0_edit.def
 }

@@ -98,6 +98,8 @@ they lie.
     make handoff                  # GDS, LEF, Liberty, netlist, SPEF, SDC
     make flat-timing-bf_subarray  # flat timing and clock limits in sta
     make scan-shift-bf_subarray   # shift a pattern through every chain
+    make respin-bf_subarray respin-treherne_bf   # B stepping on the final databases
+    make respin-checks            # spares taken, cells, clock tree, XOR, timing
 
 `build/` holds every generated file and is never committed.
 
