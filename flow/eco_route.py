@@ -80,6 +80,40 @@ for lib in design.getDb().getLibs():
                 for index in range(access_classes):
                     mpin.clearPinAccess(index)
 
+# The router's via-in-pin rule still left a V1 via whose M1 enclosure
+# stood out of a pin's end. A special net of M1 boxes just beyond both ends
+# of every pin on a touched net keeps such vias out, and goes after the
+# route.
+m1 = design.getDb().getTech().findLayer("M1")
+reach = m1.getWidth() * 2
+FLIPS = {"R0": (1, 1), "MX": (1, -1), "MY": (-1, 1), "R180": (-1, -1)}
+keepout = odb.dbNet_create(block, "eco_pin_end_keepout")
+keepout.setSpecial()
+keepout_wire = odb.dbSWire_create(keepout, "ROUTED")
+ends = 0
+for name in touched:
+    for iterm in block.findNet(name).getITerms():
+        transform = iterm.getInst().getTransform()
+        offset = transform.getOffset()
+        flip_x, flip_y = FLIPS[str(transform.getOrient())]
+        for mpin in iterm.getMTerm().getMPins():
+            for box in mpin.getGeometry():
+                if box.getTechLayer() is None or box.getTechLayer().getName() != "M1":
+                    continue
+                xs = sorted(offset[0] + flip_x * x for x in (box.xMin(), box.xMax()))
+                ys = sorted(offset[1] + flip_y * y for y in (box.yMin(), box.yMax()))
+                rect = odb.Rect(xs[0], ys[0], xs[1], ys[1])
+                if rect.dy() >= rect.dx():
+                    boxes = [(rect.xMin(), rect.yMax() + 1, rect.xMax(), rect.yMax() + reach),
+                             (rect.xMin(), rect.yMin() - reach, rect.xMax(), rect.yMin() - 1)]
+                else:
+                    boxes = [(rect.xMax() + 1, rect.yMin(), rect.xMax() + reach, rect.yMax()),
+                             (rect.xMin() - reach, rect.yMin(), rect.xMin() - 1, rect.yMax())]
+                for x1, y1, x2, y2 in boxes:
+                    odb.dbSBox_create(keepout_wire, m1, x1, y1, x2, y2, "NONE")
+                    ends += 1
+note(f"{ends} pin ends kept clear")
+
 # ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------
@@ -110,6 +144,7 @@ subprocess.run(["taskset", "-a", "-pc", os.environ["CPUS"], str(os.getpid())],
                check=True, stdout=subprocess.DEVNULL)
 note("detailed route done")
 
+odb.dbNet_destroy(keepout)
 for net, wire in held:
     net.destroySWires()
     net.clearSpecial()
