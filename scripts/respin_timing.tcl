@@ -68,8 +68,8 @@ if {[info exists ::env(FAULT)] && $::env(FAULT) ne ""} {
 # Whole level
 # ----------------------------------------------------------------------------
 report_parasitic_annotation
-set setup [sta::worst_slack_cmd max]
-set hold  [sta::worst_slack_cmd min]
+set setup [expr {1e12 * [sta::worst_slack_cmd max]}]
+set hold  [expr {1e12 * [sta::worst_slack_cmd min]}]
 result setup [expr {$setup >= 0}] [format "worst slack %.1f ps at %s" $setup $corner]
 result hold  [expr {$hold >= 0}]  [format "worst slack %.1f ps at %s" $hold $corner]
 

@@ -1,0 +1,110 @@
+=====================================
+B stepping, metal-only ECO stages
+=====================================
+
+The B stepping is built by three ECO stages on the base revision's final
+databases (commit 00eb8d1 rebuilt, from the copy of its products): the
+saturation flag in the partition, the commit rule on the base top, and the
+saturation flags on that top with the B partition in every copy. Each stage
+takes spares by cluster, kind and master, cuts their tie connections,
+connects them on M2 and above, routes the touched nets and writes the
+database, DEF, netlist and SPEF. The figures below come from that run. Its
+steps were started one by one, with the scripts of commit 8f1c0a2 or
+uncommitted edits on top of it, so they are not a ``make`` run of one commit.
+
+1 Routing the touched nets alone
+=================================
+
+The first stage routed the whole partition again, as the base's timing and
+slew ECO stages do. Pin access alone took 15 minutes on one core, and the
+router then stopped::
+
+    [INFO DRT-0267] cpu time = 00:21:30, elapsed time = 00:15:26, memory = 1429.61 (MB)
+    [ERROR DRT-1231] Pin u_matrix/beam_p1\[0\]$_DFF_P_/SE does not have access point
+
+The route step now runs on the edited database with every other signal net
+made special for the route, its shapes copied into special wires and its
+own wire detached, so that the router treats it as an obstacle and cannot
+move it. The wires go back after the route, because the router clears the
+wires of every net that it writes back (the first try lost all 23,563).
+The access points that the base route stored are cleared first, since the
+router crashed writing its own over them. Pin access then covers the pins
+of the touched nets only (4 s), and the partition's four nets routed in
+about 4 minutes with no violation::
+
+    eco: 23574 nets held with 386048 shapes (19 s)
+    eco: 100 pin ends kept clear (23 s)
+    eco: detailed route done (319 s)
+    [INFO DRT-0199]   Number of violations = 0.
+
+The top's 45 nets of the commit rule took 18 minutes, with cores 13 and 14.
+
+2 M1 kept as in the base
+========================
+
+The first partition GDS failed the base-layer XOR on M1 with two polygons
+of 0.018 by 0.011 um (0.0004 um2)::
+
+    FAIL  layer 19/0 M1              742523         742524        0.000396             2
+
+A V1 via's M1 enclosure (0.018 by 0.022 um) can stand out of the end of a
+cell pin. One such via of the cut tie net had gone with its route, and the
+new route put one at the end of another spare pin. Two changes cured it.
+The route keeps new pin vias inside the pins, by the router's via-in-pin
+rule on M1 and by M1 boxes of a scratch special net just beyond both ends
+of every pin on a touched net (the rule alone still left one via out). The
+M1 enclosure of every pin via that the touched nets had in the start
+database is put back on the net that now owns that pin, as an M1 segment
+of the layer's width. Written as a rectangle, the same patch stopped the
+extractor on an assertion. After both changes the partition passes::
+
+    XOR PASS: 20 base layers identical (196 s)
+
+3 Results
+=========
+
+The gate counts of each change are given in the following table. Every
+taken cell was a spare whose inputs were all on tie cells, and the rewired
+cells had only an input moved to another net.
+
+=================== ========= ============ ================== ===============
+Change              Level     Spares taken Cells rewired      Limit
+=================== ========= ============ ================== ===============
+Commit rule         top       16           3                  30
+Saturation flag     partition 2            0                  30, with the top
+Saturation flag     top       TOP_TAKEN    8                  28
+=================== ========= ============ ================== ===============
+
+The commit rule takes 12 XNOR2 and four AND4 of the compare cluster. The
+equality qualifies the held sample where synthesis had folded the AND of
+the commit-pending flag and the held sample into its three loads (the
+flag's own update, the commit clock gate and the broadcast commit), so the
+three gates take it in place of the held sample. The partition's flag
+takes one spare inverter ahead of the ``spare_out[0]`` flop. At the top
+each flag takes a spare flop of the status cluster with an AND2 and a
+NOR2, or an AO21 and a NAND2 with joined inputs, and one inverter and two
+AND2 form the keep term from the core reset, the read clear of the error
+word and the partitions' reset.
+
+The checks of the respin gave the following results on these databases.
+
+=============================== ================ ================ ================
+Check                           Partition B      Top, commit rule Top B
+=============================== ================ ================ ================
+Cells added, removed, moved     0                0                TOP_CELLS
+Clock tree (nets, pins)         321, 3124, same  577, 3975, same  TOP_CLOCK
+Base-layer XOR                  20 layers pass   COMMIT_XOR       TOP_XOR
+Setup at SS (flow, SPEF)        +50.1 ps         +30.1 ps         TOP_SETUP
+Hold at SS, FF (flow, SPEF)     +33.3, +15.3 ps  +18.4, +4.6 ps   TOP_HOLD
+Worst ECO net setup at SS       +582.8 ps        +348.7 ps        TOP_ECO_SETUP
+Worst ECO net hold at FF        +57.2 ps         +40.2 ps         TOP_ECO_HOLD
+=============================== ================ ================ ================
+
+The base gives the same setup and hold at both levels (partition +50.1 ps
+and +15.3 ps at FF, top +30.1 ps and +4.6 ps), so neither change reaches
+the worst paths.
+
+4 Failed or unchecked
+=====================
+
+UNCHECKED
