@@ -82,7 +82,7 @@ def local_texts(layout, index):
 store = db.DeepShapeStore()
 store.threads = 1
 failures = 0
-print(f"{'':5} {'layer':<20} {'base shapes':>12} {'respin shapes':>14} {'XOR area (um2)':>15} {'XOR polygons':>13}")
+print(f"{'':4} {'layer':<20} {'base shapes':>12} {'respin shapes':>14} {'XOR area (um2)':>15} {'XOR polygons':>13}")
 for key in sorted(layers):
     found = layers[key]
     name = named.get(key, "unnamed")
@@ -104,7 +104,7 @@ for key in sorted(layers):
     if polygons or text_change:
         status = "FAIL"
         failures += 1
-    print(f"{status:<5} {label:<20} {regions['base'].count():>12} {regions['respin'].count():>14} "
+    print(f"{status:<4} {label:<20} {regions['base'].count():>12} {regions['respin'].count():>14} "
           f"{area:>15.6f} {polygons:>13}{'  texts differ' if text_change else ''}")
 
 checked = len(layers)
