@@ -3,14 +3,20 @@ B stepping, metal-only ECO stages
 =====================================
 
 The B stepping is built by three ECO stages on the base revision's final
-databases (commit 00eb8d1 rebuilt, from the copy of its products): the
+databases (the top rebuilt at commit 00eb8d1, read from a copy of its
+products): the
 saturation flag in the partition, the commit rule on the base top, and the
 saturation flags on that top with the B partition in every copy. Each stage
 takes spares by cluster, kind and master, cuts their tie connections,
 connects them on M2 and above, routes the touched nets and writes the
-database, DEF, netlist and SPEF. The figures below come from that run. Its
-steps were started one by one, with the scripts of commit 8f1c0a2 or
-uncommitted edits on top of it, so they are not a ``make`` run of one commit.
+database, DEF, netlist and SPEF. The figures below come from the
+development run. Its steps were started one by one while the scripts were
+being fixed, so the products do not all come from one commit: the
+partition was routed with the scripts of commit 9e68aeb, the commit-rule
+top was routed with those of 372c336 (before the pin-end keep-out of
+section 2), and the B top was routed with those of 9e68aeb on that
+commit-rule top. No ``make`` run of the respin targets has been made from
+one commit.
 
 1 Routing the touched nets alone
 =================================

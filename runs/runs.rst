@@ -59,6 +59,8 @@ Sign-off steps, clean checkout         5_1_grt      -12.9     -24.8   -0.3      
 Sign-off steps, clean checkout         5_2_route    +31.3     0       +5.4      n/a      0     85785         00eb8d1
 Sign-off steps, clean checkout         5_3_eco      +30.8     0       +4.6      n/a      0     85788         00eb8d1
 Sign-off steps, clean checkout         6_final      +30.1     0       +4.6      n/a      0     85790         00eb8d1
+B partition, saturation flag           6_final      +50.1     0       +15.3     n/a      0     5036          9e68aeb, tree
+B top, commit rule alone               6_final      +30.1     0       +4.6      n/a      0     85790         372c336, tree
 ====================================== ============ ========= ======= ========= ======== ===== ============= ================
 
 Area is the design area reported at the stage (cells, taps and SRAMs). The
@@ -81,3 +83,4 @@ records below give cause, fix and figures:
 - Sign-off runs of the top
 - Slew repair on the ECO's extraction
 - Sign-off steps from a clean checkout
+- B stepping, metal-only ECO stages
