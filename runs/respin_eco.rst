@@ -78,7 +78,7 @@ Change              Level     Spares taken Cells rewired      Limit
 =================== ========= ============ ================== ===============
 Commit rule         top       16           3                  30
 Saturation flag     partition 2            0                  30, with the top
-Saturation flag     top       TOP_TAKEN    8                  28
+Saturation flag     top       27           8                  28
 =================== ========= ============ ================== ===============
 
 The commit rule takes 12 XNOR2 and four AND4 of the compare cluster. The
@@ -97,20 +97,60 @@ The checks of the respin gave the following results on these databases.
 =============================== ================ ================ ================
 Check                           Partition B      Top, commit rule Top B
 =============================== ================ ================ ================
-Cells added, removed, moved     0                0                TOP_CELLS
-Clock tree (nets, pins)         321, 3124, same  577, 3975, same  TOP_CLOCK
-Base-layer XOR                  20 layers pass   COMMIT_XOR       TOP_XOR
-Setup at SS (flow, SPEF)        +50.1 ps         +30.1 ps         TOP_SETUP
-Hold at SS, FF (flow, SPEF)     +33.3, +15.3 ps  +18.4, +4.6 ps   TOP_HOLD
-Worst ECO net setup at SS       +582.8 ps        +348.7 ps        TOP_ECO_SETUP
-Worst ECO net hold at FF        +57.2 ps         +40.2 ps         TOP_ECO_HOLD
+Cells added, removed, moved     0                0                0
+Clock tree (nets, pins)         321, 3124, same  577, 3975, same  577, 3975, same
+Base-layer XOR                  20 layers pass   M1 fails (14)    TOP_XOR
+Setup at SS (flow, SPEF)        +50.1 ps         +30.1 ps         +30.1 ps
+Hold at SS, FF (flow, SPEF)     +33.3, +15.3 ps  +18.4, +4.6 ps   +18.4, +4.6 ps
+Worst ECO net setup at SS       +582.8 ps        +348.7 ps        +52.1 ps
+Worst ECO net hold at FF        +57.2 ps         +40.2 ps         +38.1 ps
 =============================== ================ ================ ================
 
-The base gives the same setup and hold at both levels (partition +50.1 ps
+The worst ECO net of the B top is the inverted core reset (``net3048``),
+which the keep term taps and whose worst path is an existing one. Of the
+new nets, the keep term's path is the worst at +210.2 ps. The base gives
+the same setup and hold at both levels (partition +50.1 ps
 and +15.3 ps at FF, top +30.1 ps and +4.6 ps), so neither change reaches
 the worst paths.
 
 4 Failed or unchecked
 =====================
 
-UNCHECKED
+The commit-rule top fails the base-layer XOR on M1, because it was routed
+before the pin-end keep-out of section 2 existed::
+
+    FAIL layer 19/0 M1            15106664       15106894        0.002646            14
+
+Every other base layer of it passes. The B top is built on that database,
+so it keeps those differences (see the table above). Both tops must be
+built again by ``make respin-treherne_bf`` before they are handed over.
+
+The following were not run or not met in this run:
+
+- No ``make`` run of the respin targets from one commit. The checks were
+  started by hand with the commands of ``flow/respin.mk``. The products
+  must be rebuilt by make on the final base.
+- The partition's abstract and timing views in the respin folder come from
+  the partition's previous route of the same change, whose database
+  differed only in the routing of its four ECO nets. The B top was built
+  with that abstract. They must be written again from the final partition.
+- The sign-off command was not run on any B database, so equivalence with
+  the patched RTL, DRC, LVS and antennas at sign-off are not checked here.
+  The router reported no violation and no antenna violation on any stage.
+- The SPEF of each stage comes from the final session, which reads the
+  database with the M1 patches. Its timing is the flow's, at SS and FF
+  with both corners loaded. The flat timing of ``respin-timing`` reads the
+  netlists and SPEF one corner at a time.
+- The spare inverter of the partition drives its net at 258.7 ps at SS,
+  under the 320 ps limit but above the routed margin of 256 ps that the
+  flow's slew repair aims for. No repair is allowed on a metal-only change.
+- The fault cases were run on the partition only, with these results::
+
+      caught respin_cell_moved.tcl: FAIL no cell added or moved (186758 cells; 0 added, 0 removed, 0 resized, 1 moved)
+      caught respin_clock_sink.tcl: FAIL clock tree unchanged (321 nets, 3124 pins)
+      caught respin_spares_over.tcl: FAIL fault case: 33 spare cells taken, at most 30, 0 cells rewired
+      FAIL layer 19/0 M1              742523         742541        0.000144             2
+
+  The cases are a spare gate moved by a
+  site, a spare flop moved to another leaf clock net, 31 more spare gates
+  taken, and an M1 box added to the GDS. Each failed where it says.
