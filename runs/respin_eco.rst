@@ -99,7 +99,7 @@ Check                           Partition B      Top, commit rule Top B
 =============================== ================ ================ ================
 Cells added, removed, moved     0                0                0
 Clock tree (nets, pins)         321, 3124, same  577, 3975, same  577, 3975, same
-Base-layer XOR                  20 layers pass   M1 fails (14)    TOP_XOR
+Base-layer XOR                  20 layers pass   M1 fails (14)    M1 fails (27)
 Setup at SS (flow, SPEF)        +50.1 ps         +30.1 ps         +30.1 ps
 Hold at SS, FF (flow, SPEF)     +33.3, +15.3 ps  +18.4, +4.6 ps   +18.4, +4.6 ps
 Worst ECO net setup at SS       +582.8 ps        +348.7 ps        +52.1 ps
@@ -122,8 +122,16 @@ before the pin-end keep-out of section 2 existed::
     FAIL layer 19/0 M1            15106664       15106894        0.002646            14
 
 Every other base layer of it passes. The B top is built on that database,
-so it keeps those differences (see the table above). Both tops must be
-built again by ``make respin-treherne_bf`` before they are handed over.
+so it keeps those differences, and it fails M1 with 13 polygons more,
+although its own route had the keep-out and the enclosures put back::
+
+    FAIL layer 19/0 M1            15106664       15107202        0.005220            27
+
+Its partitions, which pass alone, are merged in its GDS, so the 13 come
+from the top's own flag route or from reading the commit-rule top through
+its DEF. They were not located in this run. Every other base layer of the
+B top passes. Both tops must be built again, and the B top's M1 must pass
+the XOR, before they are handed over.
 
 The following were not run or not met in this run:
 
