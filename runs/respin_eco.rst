@@ -145,6 +145,17 @@ The following were not run or not met in this run:
 - The sign-off command was not run on any B database, so equivalence with
   the patched RTL, DRC, LVS and antennas at sign-off are not checked here.
   The router reported no violation and no antenna violation on any stage.
+- The flat timing of ``respin-timing`` passed the partition at SS and FF
+  (setup +50.1 and +315.1 ps, hold +33.3 and +15.3 ps, no slew or
+  capacitance violation, ECO nets +582.8 and +115.3 ps at SS) and the B
+  top at SS (setup +30.1 ps, hold +18.4 ps, 79 ECO nets timed, worst setup
+  +52.1 ps, worst hold +76.2 ps). At FF it failed the B top's hold at
+  -234.0 ps with setup +7.8 ps. The script times the ports against the
+  neighbours' latency of 595 ps at both corners, where the project's flat
+  timing scales it to the FF arrival, so its FF port figures are wrong and
+  the script must take that scaling before its FF result counts. The
+  flow's own FF figures of the B top, with the same SPEF, are setup
+  +216.0 ps and hold +4.6 ps.
 - The SPEF of each stage comes from the final session, which reads the
   database with the M1 patches. Its timing is the flow's, at SS and FF
   with both corners loaded. The flat timing of ``respin-timing`` reads the
