@@ -155,7 +155,14 @@ The following were not run or not met in this run:
   timing scales it to the FF arrival, so its FF port figures are wrong and
   the script must take that scaling before its FF result counts. The
   flow's own FF figures of the B top, with the same SPEF, are setup
-  +216.0 ps and hold +4.6 ps.
+  +216.0 ps and hold +4.6 ps. The project's flat timing on the respin
+  folder gave the B top at SS::
+
+      ports slow: neighbours' latency 595.0 ps, mean arrival here 559.8 ps
+      PASS setup worst slack 30.1 ps at slow
+      PASS hold worst slack 18.4 ps at slow
+
+  Its FF run had not ended when this record was written.
 - The SPEF of each stage comes from the final session, which reads the
   database with the M1 patches. Its timing is the flow's, at SS and FF
   with both corners loaded. The flat timing of ``respin-timing`` reads the
