@@ -162,7 +162,13 @@ The following were not run or not met in this run:
       PASS setup worst slack 30.1 ps at slow
       PASS hold worst slack 18.4 ps at slow
 
-  Its FF run had not ended when this record was written.
+  and at FF::
+
+      ports fast: neighbours' latency 354.0 ps, mean arrival here 333.1 ps
+      PASS setup worst slack 204.9 ps at fast
+      PASS hold worst slack 4.6 ps at fast
+
+  Its clock checks at FF had not ended when this record was written.
 - The SPEF of each stage comes from the final session, which reads the
   database with the M1 patches. Its timing is the flow's, at SS and FF
   with both corners loaded. The flat timing of ``respin-timing`` reads the
