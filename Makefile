@@ -14,6 +14,7 @@ all: test
 # ---------------------------------------------------------------- flow stages
 include flow/flow.mk
 include eco/respin.mk
+include flow/respin.mk
 
 # ---------------------------------------------------------------- checks
 check-bench:

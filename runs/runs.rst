@@ -64,6 +64,8 @@ Top, long wires, stages spread         4_2_cts      +1.7      0       +28.6     
 Top, long wires, stages spread         5_1_grt      -43.8     -179.5  -12.8     0        n/a   86002         4885f61
 Top, long wires, M2 eased in strips    5_1_grt      +3.4      0       -5.6      0        n/a   86002         823a815
 Top, long wires, M2 eased in strips    5_2_route    +46.7     0       -4.5      n/a      0     86002         823a815
+B partition, saturation flag           6_final      +50.1     0       +15.3     n/a      0     5036          9e68aeb, tree
+B top, commit rule alone               6_final      +30.1     0       +4.6      n/a      0     85790         372c336, tree
 ====================================== ============ ========= ======= ========= ======== ===== ============= ================
 
 Area is the design area reported at the stage (cells, taps and SRAMs). The
@@ -88,3 +90,4 @@ records below give cause, fix and figures:
 - Sign-off steps from a clean checkout
 - Spine straps of the top's power grid
 - Long wires of the top planned before placement
+- B stepping, metal-only ECO stages

@@ -1,0 +1,161 @@
+# ============================================================================
+# eco_route.py : route the touched nets of an ECO on a scratch copy
+# ============================================================================
+# Run as openroad -python with FLOW_DIR, LEVEL, BUILD_DIR, THREADS,
+# ROUTE_THREADS, ROUTE_CPUS and CPUS. Reads BUILD_DIR/6_0_edit.odb and
+# writes BUILD_DIR/6_0_route.odb.
+
+import os
+import subprocess
+import time
+
+import odb
+from openroad import Design, Tech
+
+build_dir = os.environ["BUILD_DIR"]
+started = time.time()
+
+
+def note(text):
+    print(f"eco: {text} ({time.time() - started:.0f} s)", flush=True)
+
+
+tech = Tech()
+design = Design(tech)
+design.readDb(f"{build_dir}/6_0_edit.odb")
+block = design.getBlock()
+touched = set(open(f"{build_dir}/6_0_edit.nets").read().split())
+
+# ----------------------------------------------------------------------------
+# Held wiring
+# ----------------------------------------------------------------------------
+# A full detailed route of the level takes hours on one core, and the router
+# also moves neighbouring wires. Every other signal net is made special for
+# the route, with a copy of its shapes as special wires, so that the router
+# sees it as an obstacle only. Its own wire is detached for the route,
+# because the router clears the wires of every net that it writes back, and
+# is attached again after it.
+held = []
+shapes = 0
+paths = odb.dbWirePathItr()
+path = odb.dbWirePath()
+path_shape = odb.dbWirePathShape()
+for net in block.getNets():
+    net.clearGuides()
+    if net.getName() in touched or net.isSpecial():
+        continue
+    wire = net.getWire()
+    if wire is not None:
+        swire = odb.dbSWire_create(net, "ROUTED")
+        paths.begin(wire)
+        while paths.getNextPath(path):
+            while paths.getNextShape(path_shape):
+                shape = path_shape.shape
+                if shape.isVia():
+                    via = shape.getTechVia()
+                    if via is None:
+                        via = shape.getVia()
+                    odb.dbSBox_create(swire, via, path_shape.point.getX(), path_shape.point.getY(), "NONE")
+                else:
+                    box = shape.getBox()
+                    odb.dbSBox_create(swire, shape.getTechLayer(), box.xMin(), box.yMin(),
+                                      box.xMax(), box.yMax(), "NONE")
+                shapes += 1
+        wire.detach()
+    net.setSpecial()
+    held.append((net, wire))
+note(f"{len(held)} nets held with {shapes} shapes")
+
+# The router crashed writing its access points over those that the base
+# route stored, so they are cleared first.
+access_classes = 0
+for inst in block.getInsts():
+    access_classes = max(access_classes, inst.getPinAccessIdx() + 1)
+    for iterm in inst.getITerms():
+        iterm.clearPrefAccessPoints()
+for lib in design.getDb().getLibs():
+    for master in lib.getMasters():
+        for mterm in master.getMTerms():
+            for mpin in mterm.getMPins():
+                for index in range(access_classes):
+                    mpin.clearPinAccess(index)
+
+# The router's via-in-pin rule still left a V1 via whose M1 enclosure
+# stood out of a pin's end. A special net of M1 boxes just beyond both ends
+# of every pin on a touched net keeps such vias out, and goes after the
+# route.
+m1 = design.getDb().getTech().findLayer("M1")
+reach = m1.getWidth() * 2
+FLIPS = {"R0": (1, 1), "MX": (1, -1), "MY": (-1, 1), "R180": (-1, -1)}
+keepout = odb.dbNet_create(block, "eco_pin_end_keepout")
+keepout.setSpecial()
+keepout_wire = odb.dbSWire_create(keepout, "ROUTED")
+ends = 0
+for name in touched:
+    for iterm in block.findNet(name).getITerms():
+        transform = iterm.getInst().getTransform()
+        offset = transform.getOffset()
+        flip_x, flip_y = FLIPS[str(transform.getOrient())]
+        for mpin in iterm.getMTerm().getMPins():
+            for box in mpin.getGeometry():
+                if box.getTechLayer() is None or box.getTechLayer().getName() != "M1":
+                    continue
+                xs = sorted(offset[0] + flip_x * x for x in (box.xMin(), box.xMax()))
+                ys = sorted(offset[1] + flip_y * y for y in (box.yMin(), box.yMax()))
+                rect = odb.Rect(xs[0], ys[0], xs[1], ys[1])
+                if rect.dy() >= rect.dx():
+                    boxes = [(rect.xMin(), rect.yMax() + 1, rect.xMax(), rect.yMax() + reach),
+                             (rect.xMin(), rect.yMin() - reach, rect.xMax(), rect.yMin() - 1)]
+                else:
+                    boxes = [(rect.xMax() + 1, rect.yMin(), rect.xMax() + reach, rect.yMax()),
+                             (rect.xMin() - reach, rect.yMin(), rect.xMin() - 1, rect.yMax())]
+                for x1, y1, x2, y2 in boxes:
+                    odb.dbSBox_create(keepout_wire, m1, x1, y1, x2, y2, "NONE")
+                    ends += 1
+note(f"{ends} pin ends kept clear")
+
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+design.evalTclString(f"""
+source $::env(FLOW_DIR)/settings/asap7.tcl
+source $::env(FLOW_DIR)/settings/$::env(LEVEL).tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \\
+  -clock $min_clock_layer-$max_routing_layer
+dict for {{layer adjustment}} $route_adjustments {{
+  set_global_routing_layer_adjustment $layer $adjustment
+}}
+global_route -verbose
+""")
+note("global route done")
+
+# The router alone may use a second core. New pin vias stay inside the M1
+# pins, so that they add nothing to the base's M1.
+subprocess.run(["taskset", "-a", "-pc", os.environ["ROUTE_CPUS"], str(os.getpid())],
+               check=True, stdout=subprocess.DEVNULL)
+design.evalTclString(f"""
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route -output_drc {build_dir}/reports/6_0_route_drc.rpt -droute_end_iter 64 -verbose 1 \\
+  -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1
+set_thread_count $::env(THREADS)
+check_antennas -report_file {build_dir}/reports/6_0_route_antenna.rpt
+""")
+subprocess.run(["taskset", "-a", "-pc", os.environ["CPUS"], str(os.getpid())],
+               check=True, stdout=subprocess.DEVNULL)
+note("detailed route done")
+
+odb.dbNet_destroy(keepout)
+for net, wire in held:
+    net.destroySWires()
+    net.clearSpecial()
+    if net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
+    if wire is not None:
+        wire.attach(net)
+
+unrouted = [name for name in touched if block.findNet(name).getWire() is None
+            and len(block.findNet(name).getITerms()) + len(block.findNet(name).getBTerms()) > 1]
+if unrouted:
+    raise SystemExit(f"eco: nets left unrouted: {' '.join(sorted(unrouted))}")
+design.writeDb(f"{build_dir}/6_0_route.odb")
+note(f"{len(touched)} nets routed")

@@ -1,0 +1,188 @@
+=====================================
+B stepping, metal-only ECO stages
+=====================================
+
+The B stepping is built by three ECO stages on the base revision's final
+databases (the top rebuilt at commit 00eb8d1, read from a copy of its
+products): the
+saturation flag in the partition, the commit rule on the base top, and the
+saturation flags on that top with the B partition in every copy. Each stage
+takes spares by cluster, kind and master, cuts their tie connections,
+connects them on M2 and above, routes the touched nets and writes the
+database, DEF, netlist and SPEF. The figures below come from the
+development run. Its steps were started one by one while the scripts were
+being fixed, so the products do not all come from one commit: the
+partition was routed with the scripts of commit 9e68aeb, the commit-rule
+top was routed with those of 372c336 (before the pin-end keep-out of
+section 2), and the B top was routed with those of 9e68aeb on that
+commit-rule top. No ``make`` run of the respin targets has been made from
+one commit.
+
+1 Routing the touched nets alone
+=================================
+
+The first stage routed the whole partition again, as the base's timing and
+slew ECO stages do. Pin access alone took 15 minutes on one core, and the
+router then stopped::
+
+    [INFO DRT-0267] cpu time = 00:21:30, elapsed time = 00:15:26, memory = 1429.61 (MB)
+    [ERROR DRT-1231] Pin u_matrix/beam_p1\[0\]$_DFF_P_/SE does not have access point
+
+The route step now runs on the edited database with every other signal net
+made special for the route, its shapes copied into special wires and its
+own wire detached, so that the router treats it as an obstacle and cannot
+move it. The wires go back after the route, because the router clears the
+wires of every net that it writes back (the first try lost all 23,563).
+The access points that the base route stored are cleared first, since the
+router crashed writing its own over them. Pin access then covers the pins
+of the touched nets only (4 s), and the partition's four nets routed in
+about 4 minutes with no violation::
+
+    eco: 23574 nets held with 386048 shapes (19 s)
+    eco: 100 pin ends kept clear (23 s)
+    eco: detailed route done (319 s)
+    [INFO DRT-0199]   Number of violations = 0.
+
+The top's 45 nets of the commit rule took 18 minutes, with cores 13 and 14.
+
+2 M1 kept as in the base
+========================
+
+The first partition GDS failed the base-layer XOR on M1 with two polygons
+of 0.018 by 0.011 um (0.0004 um2)::
+
+    FAIL  layer 19/0 M1              742523         742524        0.000396             2
+
+A V1 via's M1 enclosure (0.018 by 0.022 um) can stand out of the end of a
+cell pin. One such via of the cut tie net had gone with its route, and the
+new route put one at the end of another spare pin. Two changes cured it.
+The route keeps new pin vias inside the pins, by the router's via-in-pin
+rule on M1 and by M1 boxes of a scratch special net just beyond both ends
+of every pin on a touched net (the rule alone still left one via out). The
+M1 enclosure of every pin via that the touched nets had in the start
+database is put back on the net that now owns that pin, as an M1 segment
+of the layer's width. Written as a rectangle, the same patch stopped the
+extractor on an assertion. After both changes the partition passes::
+
+    XOR PASS: 20 base layers identical (196 s)
+
+3 Results
+=========
+
+The gate counts of each change are given in the following table. Every
+taken cell was a spare whose inputs were all on tie cells, and the rewired
+cells had only an input moved to another net.
+
+=================== ========= ============ ================== ===============
+Change              Level     Spares taken Cells rewired      Limit
+=================== ========= ============ ================== ===============
+Commit rule         top       16           3                  30
+Saturation flag     partition 2            0                  30, with the top
+Saturation flag     top       27           8                  28
+=================== ========= ============ ================== ===============
+
+The commit rule takes 12 XNOR2 and four AND4 of the compare cluster. The
+equality qualifies the held sample where synthesis had folded the AND of
+the commit-pending flag and the held sample into its three loads (the
+flag's own update, the commit clock gate and the broadcast commit), so the
+three gates take it in place of the held sample. The partition's flag
+takes one spare inverter ahead of the ``spare_out[0]`` flop. At the top
+each flag takes a spare flop of the status cluster with an AND2 and a
+NOR2, or an AO21 and a NAND2 with joined inputs, and one inverter and two
+AND2 form the keep term from the core reset, the read clear of the error
+word and the partitions' reset.
+
+The checks of the respin gave the following results on these databases.
+
+=============================== ================ ================ ================
+Check                           Partition B      Top, commit rule Top B
+=============================== ================ ================ ================
+Cells added, removed, moved     0                0                0
+Clock tree (nets, pins)         321, 3124, same  577, 3975, same  577, 3975, same
+Base-layer XOR                  20 layers pass   M1 fails (14)    M1 fails (27)
+Setup at SS (flow, SPEF)        +50.1 ps         +30.1 ps         +30.1 ps
+Hold at SS, FF (flow, SPEF)     +33.3, +15.3 ps  +18.4, +4.6 ps   +18.4, +4.6 ps
+Worst ECO net setup at SS       +582.8 ps        +348.7 ps        +52.1 ps
+Worst ECO net hold at FF        +57.2 ps         +40.2 ps         +38.1 ps
+=============================== ================ ================ ================
+
+The worst ECO net of the B top is the inverted core reset (``net3048``),
+which the keep term taps and whose worst path is an existing one. Of the
+new nets, the keep term's path is the worst at +210.2 ps. The base gives
+the same setup and hold at both levels (partition +50.1 ps
+and +15.3 ps at FF, top +30.1 ps and +4.6 ps), so neither change reaches
+the worst paths.
+
+4 Failed or unchecked
+=====================
+
+The commit-rule top fails the base-layer XOR on M1, because it was routed
+before the pin-end keep-out of section 2 existed::
+
+    FAIL layer 19/0 M1            15106664       15106894        0.002646            14
+
+Every other base layer of it passes. The B top is built on that database,
+so it keeps those differences, and it fails M1 with 13 polygons more,
+although its own route had the keep-out and the enclosures put back::
+
+    FAIL layer 19/0 M1            15106664       15107202        0.005220            27
+
+Its partitions, which pass alone, are merged in its GDS, so the 13 come
+from the top's own flag route or from reading the commit-rule top through
+its DEF. They were not located in this run. Every other base layer of the
+B top passes. Both tops must be built again, and the B top's M1 must pass
+the XOR, before they are handed over.
+
+The following were not run or not met in this run:
+
+- No ``make`` run of the respin targets from one commit. The checks were
+  started by hand with the commands of ``flow/respin.mk``. The products
+  must be rebuilt by make on the final base.
+- The partition's abstract and timing views in the respin folder come from
+  the partition's previous route of the same change, whose database
+  differed only in the routing of its four ECO nets. The B top was built
+  with that abstract. They must be written again from the final partition.
+- The sign-off command was not run on any B database, so equivalence with
+  the patched RTL, DRC, LVS and antennas at sign-off are not checked here.
+  The router reported no violation and no antenna violation on any stage.
+- The flat timing of ``respin-timing`` passed the partition at SS and FF
+  (setup +50.1 and +315.1 ps, hold +33.3 and +15.3 ps, no slew or
+  capacitance violation, ECO nets +582.8 and +115.3 ps at SS) and the B
+  top at SS (setup +30.1 ps, hold +18.4 ps, 79 ECO nets timed, worst setup
+  +52.1 ps, worst hold +76.2 ps). At FF it failed the B top's hold at
+  -234.0 ps with setup +7.8 ps. The script times the ports against the
+  neighbours' latency of 595 ps at both corners, where the project's flat
+  timing scales it to the FF arrival, so its FF port figures are wrong and
+  the script must take that scaling before its FF result counts. The
+  flow's own FF figures of the B top, with the same SPEF, are setup
+  +216.0 ps and hold +4.6 ps. The project's flat timing on the respin
+  folder gave the B top at SS::
+
+      ports slow: neighbours' latency 595.0 ps, mean arrival here 559.8 ps
+      PASS setup worst slack 30.1 ps at slow
+      PASS hold worst slack 18.4 ps at slow
+
+  and at FF::
+
+      ports fast: neighbours' latency 354.0 ps, mean arrival here 333.1 ps
+      PASS setup worst slack 204.9 ps at fast
+      PASS hold worst slack 4.6 ps at fast
+
+  Its clock checks at FF had not ended when this record was written.
+- The SPEF of each stage comes from the final session, which reads the
+  database with the M1 patches. Its timing is the flow's, at SS and FF
+  with both corners loaded. The flat timing of ``respin-timing`` reads the
+  netlists and SPEF one corner at a time.
+- The spare inverter of the partition drives its net at 258.7 ps at SS,
+  under the 320 ps limit but above the routed margin of 256 ps that the
+  flow's slew repair aims for. No repair is allowed on a metal-only change.
+- The fault cases were run on the partition only, with these results::
+
+      caught respin_cell_moved.tcl: FAIL no cell added or moved (186758 cells; 0 added, 0 removed, 0 resized, 1 moved)
+      caught respin_clock_sink.tcl: FAIL clock tree unchanged (321 nets, 3124 pins)
+      caught respin_spares_over.tcl: FAIL fault case: 33 spare cells taken, at most 30, 0 cells rewired
+      FAIL layer 19/0 M1              742523         742541        0.000144             2
+
+  The cases are a spare gate moved by a
+  site, a spare flop moved to another leaf clock net, 31 more spare gates
+  taken, and an M1 box added to the GDS. Each failed where it says.

@@ -102,6 +102,8 @@ they lie.
     make mutant-proofs            # prove the mutant survivors unseen at the ports
     make respin-synth             # B stepping: patched copies, netlists
     make respin-bench             # B stepping testbench on the patched copy
+    make respin-bf_subarray respin-treherne_bf   # B stepping on the final databases
+    make respin-checks            # spares taken, cells, clock tree, XOR, timing
 
 `build/` holds every generated file and is never committed.
 
