@@ -131,23 +131,91 @@ signoff:
 
 .PHONY: signoff-bf_subarray signoff-treherne_bf
 
-# ---------------------------------------------------------------- hand-off views
-# GDS, LEF, Liberty by corner, netlist, SPEF and SDC of each level in one folder
-HANDOFF = $(BUILD_ROOT)/handoff
+# ---------------------------------------------------------------- top views
+# Abstract and timing views of a routed top, as the partition's are made.
+# The views SDC is the functional one with the clock ports left out of the
+# driving cell. A top SDC whose driving-cell line no longer matches fails
+# the rule, so that the model never takes the clock driver into its arcs.
+TOP_VIEW_CORNERS = slow typical fast
 
-handoff: signoff-bf_subarray final-treherne_bf gds-treherne_bf
-	mkdir -p $(HANDOFF)
-	cp $(BUILD_ROOT)/bf_subarray/6_final.gds $(HANDOFF)/bf_subarray.gds
-	cp $(BUILD_ROOT)/bf_subarray/bf_subarray.lef $(HANDOFF)/bf_subarray.lef
-	cp $(BUILD_ROOT)/bf_subarray/bf_subarray_slow.lib $(BUILD_ROOT)/bf_subarray/bf_subarray_typical.lib \
-	   $(BUILD_ROOT)/bf_subarray/bf_subarray_fast.lib $(HANDOFF)/
-	cp $(BUILD_ROOT)/bf_subarray/6_final.v $(HANDOFF)/bf_subarray.v
-	cp $(BUILD_ROOT)/bf_subarray/6_final.spef $(HANDOFF)/bf_subarray.spef
-	cp $(BUILD_ROOT)/treherne_bf/6_final.gds $(HANDOFF)/treherne_bf.gds
-	cp $(BUILD_ROOT)/treherne_bf/6_final.v $(HANDOFF)/treherne_bf.v
-	cp $(BUILD_ROOT)/treherne_bf/6_final.spef $(HANDOFF)/treherne_bf.spef
-	cp constraints/*.sdc $(HANDOFF)/
-	ls -l $(HANDOFF)
+# $(1) top folder, $(2) partition folder of the same revision
+define top_view_rules
+$(1)/treherne_bf.lef: $(1)/6_final.odb $(FLOW_DIR)/abstract.tcl
+	@mkdir -p $(1)/logs
+	$$(TOOL_ENV) LEVEL=treherne_bf BUILD_DIR=$(1) IN_DB=$$< OUT_DB=$$@ \
+	  taskset -c $$(CPUS) openroad -no_init -no_splash -exit -threads $$(THREADS) $(FLOW_DIR)/abstract.tcl \
+	  > $(1)/logs/abstract.log 2>&1 || { tail -n 20 $(1)/logs/abstract.log; exit 1; }
+
+$(1)/treherne_bf_views.sdc: constraints/treherne_bf.func.sdc
+	@mkdir -p $(1)
+	sed 's/^set_driving_cell \(.*\) \[all_inputs\]$$$$/set_driving_cell \1 [all_inputs -no_clocks]/' $$< > $$@
+	@grep -q '^set_driving_cell .*\[all_inputs -no_clocks\]$$$$' $$@ \
+	  || { echo "no driving-cell line on [all_inputs] in $$<, $$@ not written"; rm -f $$@; exit 1; }
+
+$(1)/treherne_bf_%.lib: $(1)/6_final.odb $(1)/treherne_bf_views.sdc $(FLOW_DIR)/views_top.tcl \
+    $(2)/bf_subarray_%.lib
+	@mkdir -p $(1)/logs
+	$$(TOOL_ENV) LEVEL=treherne_bf BUILD_DIR=$(1) IN_DB=$$< SPEF=$(1)/6_final.spef VIEW_CORNER=$$* \
+	  VIEW_SDC=$(1)/treherne_bf_views.sdc PARTITION_DIR=$(2) OUT_DB=$$@ \
+	  taskset -c $$(CPUS) openroad -no_init -no_splash -exit -threads $$(THREADS) $(FLOW_DIR)/views_top.tcl \
+	  > $(1)/logs/views_$$*.log 2>&1 || { tail -n 20 $(1)/logs/views_$$*.log; exit 1; }
+endef
+
+$(eval $(call top_view_rules,$(BUILD_ROOT)/treherne_bf,$(BUILD_ROOT)/bf_subarray))
+$(eval $(call top_view_rules,$(B_TOP),$(B_PARTITION)))
+
+views-treherne_bf: $(BUILD_ROOT)/treherne_bf/treherne_bf.lef \
+  $(foreach corner,$(TOP_VIEW_CORNERS),$(BUILD_ROOT)/treherne_bf/treherne_bf_$(corner).lib)
+
+.PHONY: views-treherne_bf
+
+# ---------------------------------------------------------------- hand-off views
+# Each revision in its own folder: GDS, abstract, Liberty by corner, netlist,
+# SPEF by corner and the SDC of each mode for both levels. The B stepping
+# changes no constraint, so both take the project's SDC.
+#
+# Each level is extracted once (final.tcl, eco_final.tcl), because ASAP7
+# has one set of extraction rules, and the corners differ only in their
+# libraries. That single SPEF goes under each corner's name.
+HANDOFF = $(BUILD_ROOT)/handoff
+HANDOFF_MODES = func shift
+
+# Netlist and SPEF are written by the final stage with its database.
+$(BUILD_ROOT)/%/6_final.v $(BUILD_ROOT)/%/6_final.spef: $(BUILD_ROOT)/%/6_final.odb
+	@test -f $@ || { echo "$@ missing, although $< exists; rebuild $<"; exit 1; }
+
+# $(1) level, $(2) level folder
+handoff_views = $(2)/6_final.gds $(2)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(2)/$(1)_$(corner).lib) \
+  $(2)/6_final.v $(2)/6_final.spef $(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc)
+
+# $(1) revision, $(2) partition folder, $(3) top folder
+define handoff_rules
+handoff-$(1): $(call handoff_views,bf_subarray,$(2)) $(call handoff_views,treherne_bf,$(3))
+	rm -rf $(HANDOFF)/$(1)
+	mkdir -p $(HANDOFF)/$(1)
+	for pair in bf_subarray:$(2) treherne_bf:$(3); do \
+	  level=$$$${pair%%:*}; folder=$$$${pair#*:}; \
+	  cp $$$$folder/6_final.gds $(HANDOFF)/$(1)/$$$$level.gds; \
+	  cp $$$$folder/$$$$level.lef $(HANDOFF)/$(1)/$$$$level.lef; \
+	  cp $$$$folder/6_final.v $(HANDOFF)/$(1)/$$$$level.v; \
+	  for corner in $(VIEW_CORNERS); do \
+	    cp $$$$folder/$$$${level}_$$$$corner.lib $(HANDOFF)/$(1)/$$$${level}_$$$$corner.lib; \
+	    cp $$$$folder/6_final.spef $(HANDOFF)/$(1)/$$$${level}_$$$$corner.spef; \
+	  done; \
+	  for mode in $(HANDOFF_MODES); do \
+	    cp constraints/$$$$level.$$$$mode.sdc $(HANDOFF)/$(1)/; \
+	  done; \
+	done
+	cd $(HANDOFF)/$(1) && sha256sum * > SHA256SUMS
+	ls -l $(HANDOFF)/$(1)
+
+.PHONY: handoff-$(1)
+endef
+
+$(eval $(call handoff_rules,base,$(BUILD_ROOT)/bf_subarray,$(BUILD_ROOT)/treherne_bf))
+$(eval $(call handoff_rules,b,$(B_PARTITION),$(B_TOP)))
+
+handoff: handoff-base handoff-b
 
 .PHONY: handoff
 
