@@ -180,8 +180,15 @@ views-treherne_bf: $(BUILD_ROOT)/treherne_bf/treherne_bf.lef \
 HANDOFF = $(BUILD_ROOT)/handoff
 HANDOFF_MODES = func shift
 
-# Netlist and SPEF are written by the final stage with its database.
-$(BUILD_ROOT)/%/6_final.v $(BUILD_ROOT)/%/6_final.spef: $(BUILD_ROOT)/%/6_final.odb
+# Netlist and SPEF are written by the final stage with its database. Each
+# has a rule of its own and is precious, so that a missing one never makes
+# make delete the other.
+.PRECIOUS: $(BUILD_ROOT)/%/6_final.v $(BUILD_ROOT)/%/6_final.spef
+
+$(BUILD_ROOT)/%/6_final.v: $(BUILD_ROOT)/%/6_final.odb
+	@test -f $@ || { echo "$@ missing, although $< exists; rebuild $<"; exit 1; }
+
+$(BUILD_ROOT)/%/6_final.spef: $(BUILD_ROOT)/%/6_final.odb
 	@test -f $@ || { echo "$@ missing, although $< exists; rebuild $<"; exit 1; }
 
 # $(1) level, $(2) level folder
