@@ -386,11 +386,15 @@ The SDC files read the sign-off command's clock-arrival procedures
 7.2 State of the views
 ----------------------
 
-The top's abstract and timing views are new. Neither has been through the
-sign-off command. The abstract was written from the signed-off top of
-commit 00eb8d1 as a trial (470.88 x 235.44 um, 477 pins, 14 pin stubs moved
-into their pins). The timing views of the top have not been checked against
-flat timing.
+The top's abstract and timing views are new, and neither has been read by
+the sign-off command. A trial wrote them from the signed-off top of commit
+00eb8d1 (run record "Abstract and timing views of the top"). The abstract
+is 470.88 x 235.44 um with 477 pins, and each corner's model holds the
+same 477 pins. The worst slacks of each model's session agree with the
+sign-off figures (setup +30.1 ps at SS, hold +4.6 ps at FF). The arcs of
+the top's model count from its clock pin, so the block's own clock tree
+lies inside them, and ``in_data[0]`` shows a setup of -214.7 ps and a hold
+of 330.7 ps at SS.
 
 8 B stepping
 ============

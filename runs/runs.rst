@@ -91,3 +91,4 @@ records below give cause, fix and figures:
 - Spine straps of the top's power grid
 - Long wires of the top planned before placement
 - B stepping, metal-only ECO stages
+- Abstract and timing views of the top

@@ -96,7 +96,8 @@ they lie.
     make views-bf_subarray gds-bf_subarray abstract-bf_subarray
     make final-treherne_bf gds-treherne_bf
     make signoff                  # both levels, signoff and every own check
-    make handoff                  # GDS, LEF, Liberty, netlist, SPEF, SDC
+    make views-treherne_bf        # the top's abstract and timing views
+    make handoff                  # base and B views in build/handoff/base and b
     make flat-timing-bf_subarray  # flat timing and clock limits in sta
     make scan-shift-bf_subarray   # shift a pattern through every chain
     make mutant-proofs            # prove the mutant survivors unseen at the ports
@@ -119,6 +120,6 @@ they lie.
 | flow/ | Yosys and OpenROAD stage scripts, settings, flow.mk |
 | scripts/ | Own checks and the layout picture |
 | signoff/ | Sign-off configurations, locked limits, pending items |
-| doc/ | Specification, interface specification, design review |
+| doc/ | Specification, interface specification, design review, integration guide |
 | runs/ | Run table, run records, layout pictures |
 | tests/cases/ | Bad inputs that the own checks must catch |
