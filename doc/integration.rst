@@ -86,19 +86,18 @@ Status link    West   32 to 50       M4     ``status_ready``,
 Ingress        West   54 to -8       M4     ``in_valid``, ``in_data[191:0]``
 Outputs        East   8 to -8        M4     ``out_valid[7:0]``,
                                             ``out_data[223:0]``
-Supply         Face   Over the die   M9     ``VDD``, ``VSS``
+Supply         Above  Over the die   M9     ``VDD``, ``VSS``
 ============== ====== ============== ====== ==================================
 
 Each subarray's 29 output pins (``out_valid[s]`` and
 ``out_data[28s+27:28s]``) stand together, the valid first and then the
 data from bit 0 up. From the south end of the east edge the order is
 subarray 4, 5, 6, 7, then 3, 2, 1, 0, so the upper row's outputs are on
-the upper half. A pin of a side edge is on M4 and a pin of the south edge
-on M5. Pins are spread evenly over their stretch.
-Clock and core reset are fixed on the M5 tracks at the middle of the south
-edge, because the core reset register and the clock root stand in the
-central column channel above them (design specification, sections 8.4 and
-9). Port functions and widths are given in the interface specification,
+the upper half. Pins are spread evenly over their stretch. Clock and core
+reset are fixed on the M5 tracks at the middle of the south edge, because
+the clock climbs the central column channel to the spine, and the core
+reset register stands where that channel meets the spine (design
+specification, sections 8.4 and 9). Port functions and widths are given in the interface specification,
 section 2.1.
 
 2.2 Partition
@@ -120,7 +119,7 @@ Spares         South  M5     ``spare_in[3:0]``, ``spare_out[3:0]``
 Test           South  M5     ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
 Subarray       North  M5     ``sa_valid``, ``sa_data[27:0]``
 output
-Supply         Face   M6     ``VDD``, ``VSS``, the partition's M6 straps
+Supply         Above  M6     ``VDD``, ``VSS``, the partition's M6 straps
 ============== ====== ====== ===============================================
 
 The top joins each partition's M6 supply pins from its M7 straps, and
@@ -157,8 +156,9 @@ The core scan ports take 45% of the core period, as the partition's ports
 do, and the timing reference ports 45% of the ``tref_clk`` period. In
 ``shift`` mode every port takes 45% of the 10 ns period on its own clock.
 Every ingress and status input goes straight into a register, and every
-output comes straight from one, so each budget leaves the port path about 500 ps after
-uncertainty and setup (design specification, section 11).
+output comes straight from one. Each budget therefore leaves the port path
+about 500 ps after uncertainty and setup (design specification, section
+11).
 
 Both resets are asynchronous at their pins. Their paths to the first
 synchronizer stage are bounded by one core period (941 ps) with no hold
@@ -188,7 +188,10 @@ Skew, partition (SS)                50.5 ps           80 ps
 =================================== ================= =================
 
 Insertion and skew are nominal arrivals from the extracted parasitics,
-without the on-chip variation derates.
+without the on-chip variation derates. The timer's own clock skew report
+also counts the clock gates' pins, the derates and the 28 ps uncertainty,
+and reads 170.6 ps at SS inside the partition (run record "Partition with
+spares, to GDS and views").
 
 3.3 How the ports were timed
 ----------------------------
@@ -368,6 +371,10 @@ File                             Made by
 *level*.shift.sdc
 ================================ ==============================================
 
+``make handoff`` builds every product that is missing, the B stepping's
+ECO stages among them, and fails on any view that it cannot make. Nothing
+is skipped.
+
 Each level is extracted once, after the final stage, with the kit's one
 set of extraction rules. The corners differ only in their cell libraries,
 so the same SPEF serves every corner, and the three SPEF files of a level
@@ -456,6 +463,15 @@ commit-rule top, which was routed before the pin-end keep-out. Both tops
 must be built again, and the B top's M1 must pass the XOR, before the B
 views are handed over (run record "B stepping, metal-only ECO stages").
 
+The same record lists what else stays open. The B partition's abstract and
+timing views came from an earlier route of the same change and must be
+written again from its final database. The partition's spare inverter
+drives its net at 258.7 ps at SS, under the 320 ps limit but above the
+routed margin of 256 ps, and a metal-only change allows no repair. Gate
+simulation, equivalence and the layout checks of the B configurations wait
+for the ECO databases (run record "B stepping: patched RTL, bench and
+four-state").
+
 9 Known limits
 ==============
 
@@ -490,16 +506,15 @@ the signed-off top, gave 0.961% on VSS, but no top has been built with it
 9.4 Rebuilt partition
 ---------------------
 
-The partition rebuilt at 52% utilization has not been signed off. Its
-sign-off run on the build of the run record "Partition at 52% of its
-core" failed two checks, and no run record holds that run yet. The slew
+The partition rebuilt at 52% utilization (run record "Partition at 52% of
+its core") has not been signed off. Its first sign-off run failed two
+checks, and no run record holds that run yet. The slew
 check found 20 pins of ``u_matrix`` over the 320 ps limit at SS (10 at
 TT, 12 at FF), the worst at 340.3 ps. The record check found the core
 area (9,681.4 um2), the die area (10,115 um2) and the setup slack
 (+24.9 ps) outside the figures recorded for the partition of commit
-00eb8d1. The partition's routed ECO
-stage now repairs slew on the routed extraction first, and it has not been
-run since.
+00eb8d1. The partition's routed ECO stage now repairs slew on the routed
+extraction first, and it has not been run since.
 
 9.5 Top with planned long wires
 -------------------------------
@@ -515,4 +530,8 @@ stayed above 320 ps, all on the scan links into ``u_subarray_4`` (worst
 -------------------
 
 Of the nine mutant survivors eight were proved unseen at the ports and one
-stays open, partition mutant 12 (run record "Mutant survivors answered").
+stays open, partition mutant 12, a spare flip-flop whose clock is held at
+0. The mutant check starts every run from all ones, where that flip-flop
+drives the same 0 as the design, and a test cannot choose the start. The
+proofs cover functional mode after a reset only (run record "Mutant
+survivors answered").
