@@ -136,8 +136,6 @@ signoff:
 # The views SDC is the functional one with the clock ports left out of the
 # driving cell. A top SDC whose driving-cell line no longer matches fails
 # the rule, so that the model never takes the clock driver into its arcs.
-TOP_VIEW_CORNERS = slow typical fast
-
 # $(1) top folder, $(2) partition folder of the same revision
 define top_view_rules
 $(1)/treherne_bf.lef: $(1)/6_final.odb $(FLOW_DIR)/abstract.tcl
@@ -165,7 +163,7 @@ $(eval $(call top_view_rules,$(BUILD_ROOT)/treherne_bf,$(BUILD_ROOT)/bf_subarray
 $(eval $(call top_view_rules,$(B_TOP),$(B_PARTITION)))
 
 views-treherne_bf: $(BUILD_ROOT)/treherne_bf/treherne_bf.lef \
-  $(foreach corner,$(TOP_VIEW_CORNERS),$(BUILD_ROOT)/treherne_bf/treherne_bf_$(corner).lib)
+  $(foreach corner,$(VIEW_CORNERS),$(BUILD_ROOT)/treherne_bf/treherne_bf_$(corner).lib)
 
 .PHONY: views-treherne_bf
 

@@ -378,7 +378,9 @@ is skipped.
 Each level is extracted once, after the final stage, with the kit's one
 set of extraction rules. The corners differ only in their cell libraries,
 so the same SPEF serves every corner, and the three SPEF files of a level
-are identical copies.
+are identical copies. The top's SPEF holds the top's own nets only. Each
+partition copy is timed from the partition's netlist and SPEF, or from its
+timing model.
 
 A timing view with several corners loaded takes the slow corner's
 clock-to-output into the fast view and hides hold misses, so each corner
