@@ -86,10 +86,32 @@ The top's outline follows from the partition: 462.24 x 231.12 um
 west strip is wider than its 20 um because the die's height is on the
 2.16 um grid of the partition rows and the width is twice the height.
 
-4 Not checked here
+4 Sign-off
+==========
+
+The sign-off command ran on this partition (``signoff run
+signoff/bf_subarray.toml -j 3``, beside other runs, so its check times are
+long). It passed 27 checks, the die-area goal among them, and failed two::
+
+    FAIL  electrical   7 of 13 items passed, 4797 s
+            fail slew/func/SS: 20 pins over; worst u_matrix/_11007_/B 0.3403 ns (at most 0.32), u_matrix/_11005_/B 0.3402 ns (at most 0.32)
+    PASS  goals        1 of 1 items passed, 0 s
+    FAIL  record       15 of 18 items passed, 0 s
+            fail die_area_um2: 10115, recorded as 10441 (within 209)
+    SIGNOFF FAIL bf_subarray (not signed off): 27 passed; failed: electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record now holds the figures of this run (``runs/signoff.csv``).
+Setup was +24.9 ps at SS and hold +10.8 ps at FF. The slew misses are on
+nets of the matrix, which the placement repair had sized for the
+estimated wires. The partition's ECO stage now repairs slew on the routed
+extraction, to 20% under the limit, before it repairs setup and hold
+(commit deb4653). Its run is in the run list. It inserted 3 buffers and
+resized one cell, and its detailed route of the 12 changed nets started
+from 2,119 markers and converged slowly.
+
+5 Not checked here
 ==================
 
-The sign-off run of the rebuilt partition is recorded in the run list.
 The hold buffers that the tree stage put on ``bc_data[70]`` were not
 needed once the tree was built. Why the hold repair at the tree and at
 global route saw a miss on that path was not found.

@@ -66,6 +66,16 @@ Top, long wires, M2 eased in strips    5_1_grt      +3.4      0       -5.6      
 Top, long wires, M2 eased in strips    5_2_route    +46.7     0       -4.5      n/a      0     86002         823a815
 B partition, saturation flag           6_final      +50.1     0       +15.3     n/a      0     5036          9e68aeb, tree
 B top, commit rule alone               6_final      +30.1     0       +4.6      n/a      0     85790         372c336, tree
+Partition at 52%                       5_1_grt      -60.5     -60.5   +14.3     0        n/a   5044          42ee914
+Partition at 52%                       5_2_route    -59.7     -59.7   +11.7     n/a      0     5044          42ee914
+Partition at 52%, routed ECO           6_final      +20.3     0       +11.6     n/a      0     5044          42ee914
+Partition at 52%, sign-off             6_final      +24.9     0       +10.8     n/a      0     5044          42ee914
+Top at 52%, first                      5_1_grt      -9.2      -11.5   -0.4      0        n/a   n/a           42ee914
+Top at 52%, first                      5_3_eco      +4.4      0       -0.6      n/a      8     n/a           42ee914
+Top at 52%, planned wires              5_1_grt      -7.9      -64.5   -8.0      0        n/a   83356         ad11ea2
+Top at 52%, planned wires              5_2_route    +63.1     0       -11.2     n/a      0     83356         ad11ea2
+Top at 52%, planned wires              5_3_eco      +66.1     0       +10.2     n/a      0     83355         ad11ea2
+Top at 52%, planned wires              6_final      +65.6     0       +12.6     n/a      0     83356         ad11ea2
 ====================================== ============ ========= ======= ========= ======== ===== ============= ================
 
 Area is the design area reported at the stage (cells, taps and SRAMs). The
@@ -91,4 +101,6 @@ records below give cause, fix and figures:
 - Spine straps of the top's power grid
 - Long wires of the top planned before placement
 - B stepping, metal-only ECO stages
+- Partition at 52% of its core
+- Top around the 52% partition
 - Abstract and timing views of the top

@@ -3,18 +3,18 @@ bf_subarray,bench_cycles,10576
 bf_subarray,bench_latency_cycles,19
 bf_subarray,bench_latency_spread_cycles,0
 bf_subarray,bench_throughput_msps,983.12
-bf_subarray,cell_area_um2,3314
-bf_subarray,core_area_um2,10000.4
-bf_subarray,die_area_um2,10440.8
+bf_subarray,cell_area_um2,3322.97
+bf_subarray,core_area_um2,9681.41
+bf_subarray,die_area_um2,10114.7
 bf_subarray,excepted_endpoints,0
 bf_subarray,exceptions,2
-bf_subarray,hold_slack_ns,0.012616
+bf_subarray,hold_slack_ns,0.010847
 bf_subarray,period_ns,0.941
-bf_subarray,power_mw,25.6418
-bf_subarray,setup_slack_ns,0.050087
+bf_subarray,power_mw,25.6683
+bf_subarray,setup_slack_ns,0.024936
 bf_subarray,synth_cells,19715
-bf_subarray,timed_endpoints,9694
-bf_subarray,wire_length_um,109580
+bf_subarray,timed_endpoints,9698
+bf_subarray,wire_length_um,110909
 treherne_bf,bench_cycles,10576
 treherne_bf,bench_latency_cycles,19
 treherne_bf,bench_latency_spread_cycles,0

@@ -10,32 +10,70 @@ of the hardened partition `bf_subarray`, with a metal-only B stepping to follow.
 
 ![Routed treherne_bf](runs/treherne_bf_final.png)
 
-The routed top (470.9 x 235.4 um): eight partitions drawn as their
-outlines, the broadcast stages in the spine at each column, ingress,
-status and the response FIFO in the west strip, the output pipes in the
-north and south strips and the east strip. Drawn by the commands of
-`make picture-treherne_bf` from the final database of the top rebuilt at
-commit 00eb8d1; `runs/bf_subarray_final.png` shows the partition.
+The routed top (462.2 x 231.1 um): eight partitions drawn as their
+outlines, the broadcast stages and spine repeaters in the spine, ingress,
+status and the response FIFO in the west strip, the output pipes and their
+repeaters spread along the north and south strips to the east strip.
+Drawn by the commands of `make picture-treherne_bf` from the final
+database of the top rebuilt at commit ad11ea2, which is not signed off;
+`runs/bf_subarray_final.png` shows the partition of commit ed9d9a6.
 
-**Status: signed off at both levels.** In a clean checkout of commit
-00eb8d1 with an empty build folder, both levels were rebuilt to GDS and the
-sign-off command gave SIGNOFF PASS for the partition (28 checks) and for the
-top (30 checks), and every one of the project's own checks passed: flat
-timing of the whole block at SS and FF, scan shift through every chain,
-four-state simulation, routed floorplan, utilization and spares, each with
-its fault cases caught. The steps of `make signoff` ran as separate make
-commands, and the checkout moved forward by one commit of records before
-the top's sign-off run (runs/clean_signoff_00eb8d1.rst). `signoff/pending`
-is empty. The figures that rest on the SRAMs' abstract, typical-only views
-(power, IR drop, SRAM timing) are estimates. RTL freeze is declared below.
+**Status: not signed off.** The locked limits now hold the outline that
+the specification's 52% utilization gives: a partition die of at most
+10,300 um2 and a block die of at most 108,500 um2. The databases that were
+signed off at commit 00eb8d1 (SIGNOFF PASS at both levels,
+runs/clean_signoff_00eb8d1.rst) miss both goals, at 10,440.8 and
+110,864 um2, and the partition was routed at 50.4%. Both levels were
+therefore rebuilt:
+
+- The partition of commit 42ee914 is sized from the growth measured on
+  the signed-off database and is routed at 52.1% on a die of 10,115 um2
+  (runs/bf_subarray_utilization.rst). Its sign-off run passed 27 checks and
+  failed two: slew, with 20 pins of the matrix over 320 ps at SS (worst
+  340.3 ps), and the record, whose figures changed with the outline. The
+  partition's ECO stage now repairs slew on the routed extraction (commit
+  deb4653); that partition is listed in the run list, and its sign-off has
+  not run.
+- The top of commit ad11ea2 around the 42ee914 partition, with the long
+  output and spine wires planned before placement and the spine VSS straps
+  joined, has a die of 106,833 um2, setup +65.6 ps at SS and hold +12.6 ps
+  at FF in the flow, no router marker and no pin over 320 ps
+  (runs/treherne_bf_outline.rst). It must be built again around the
+  repaired partition, and the sign-off command has not run on it.
+- The B stepping's patches, bench and ECO stages are in place
+  (runs/respin_logic.rst, runs/respin_eco.rst). Its stages were developed
+  on the 00eb8d1 databases, where the base-layer XOR still differs on M1
+  at the top, and no B database is signed off.
+
+The open items stand in `signoff/pending`. The next run is one `make
+signoff` from a clean checkout. The figures that rest on the SRAMs'
+abstract, typical-only views (power, IR drop, SRAM timing) are estimates.
+RTL freeze is declared below.
 
 ## Targets and results
 
-The partition figures come from the run "Partition with spares, to GDS and
-views" in `runs/runs.rst` (commit ed9d9a6), the top's from the sign-off
-steps on a clean checkout of commit 00eb8d1 unless a row names another run,
-the bench figures from
-`signoff run --only bench,coverage,mutants` on commit 21ab5d7.
+The first table gives the figures of the rebuilt outline. The second is
+that of the last signed-off databases (commit 00eb8d1), whose outline the
+limits no longer allow: its partition figures come from the run "Partition
+with spares, to GDS and views" in `runs/runs.rst` (commit ed9d9a6), the
+top's from the sign-off steps on a clean checkout of commit 00eb8d1 unless
+a row names another run, and the bench figures from `signoff run --only
+bench,coverage,mutants` on commit 21ab5d7.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Partition die area | at most 10,300 um2 | 10,114.7 um2 (98.58 x 102.60 um) | runs/bf_subarray_utilization.rst (42ee914) |
+| Partition utilization (routed) | 52%, within 1 point | 52.1% | same, `make check-routed-bf_subarray` |
+| Setup and hold, partition (sign-off, SPEF) | at least 0 | +24.9 ps at SS, +10.8 ps at FF | sign-off run of the 42ee914 partition |
+| Slew, partition | at most 320 ps | **20 pins over at SS, worst 340.3 ps**; slew repair added to the partition ECO at deb4653 | same, runs/bf_subarray_utilization.rst |
+| Block die area | at most 108,500 um2 | 106,833 um2 (462.24 x 231.12 um, 2.000) | runs/treherne_bf_outline.rst (ad11ea2) |
+| Channels | at most 12 um | 11.6 um columns, 11.9 um spine | same |
+| Top setup and hold, flow (SPEF) | at least 0 | +65.6 ps at SS, +12.6 ps at FF | same |
+| Slew, top, flow | at most 320 ps | 0 pins over, 8 above the 256 ps routed margin | same |
+| Block insertion and skew, flat (nominal, SS) | at most 595 ps, skew at most 100 ps | **latest sink 615.2 ps**, 4,430 of 21,123 sinks outside 495 to 595 ps; skew 78.4 ps; setup +65.6 ps, hold +30.2 ps flat at SS | same, `make flat-timing-treherne_bf` |
+| Spine straps | every M5 strap joined to both outer rails | 85 of 85 on each rail | same, `make check-straps-treherne_bf` |
+| Block cells (estimate about 214,000 placed; specification section 13: about 206,000 routed) | | 169,299 placed (8 x 20,141 + 8,171), 207,942 routed (8 x 23,946 + 16,374), 153,750 logic cells over all levels (`all_levels_cells`, 00eb8d1) | same, runs/bf_subarray_utilization.rst |
+| Sign-off, both levels | SIGNOFF PASS | **not signed off**: partition FAIL (slew, record), top not run | above |
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -44,7 +82,7 @@ the bench figures from
 | Partition clock insertion (nominal, SS) | at most 350 ps | 271.1 ps | same, `make flat-timing-bf_subarray` |
 | Partition clock skew (nominal, SS) | at most 80 ps | 50.5 ps (35.4 ps at FF) | same |
 | Partition routing | M2 to M6, no overflow, no violation | overflow 0, 0 router violations | same |
-| Partition utilization (routed) | 52% | 50.4% | `make check-routed-bf_subarray` |
+| Partition utilization (routed) | 52% | 50.4% (fails the 1-point band) | `make check-routed-bf_subarray` |
 | SLVT share, partition | at most 32% | 0.4% | same |
 | Spare cells, partition | at least 2% | 504 of 23,821 cells (2.12%), 18 clusters, 8 spare ports | `make check-spares-bf_subarray` |
 | Scan, partition | four chains, clocked spare flops on them | 576, 577, 577, 577 flops; shift simulation passes | `make scan-shift-bf_subarray` |
@@ -67,8 +105,8 @@ the bench figures from
 | Spare cells, top | at least 2% | 328 of 15,161 cells (2.16%), 6 clusters, 64 spare ports | `make check-spares-treherne_bf` (00eb8d1, clean) |
 | Scan, top | chains through every partition, own chain on tref_clk | 5 chains (5,266 to 5,275 flops on clk, 4 on tref_clk); shift simulation passes | `make scan-shift-treherne_bf` (00eb8d1, clean) |
 | Static IR drop, top | 2% per rail | 1.27% VSS, 0.82% VDD, with each partition's 25.6 mW (220.0 mW in all), estimate | clean sign-off steps (00eb8d1) |
-| Sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS** (28 checks; IR drop 0.84% against 1%, power 25.6 mW estimate) | runs/clean_signoff_00eb8d1.rst (00eb8d1), runs/bf_subarray_signoff.rst |
-| Sign-off, top | SIGNOFF PASS | **SIGNOFF PASS** (30 checks; DRC, LVS, IR, electrical, slack, clocks, record among them) | runs/clean_signoff_00eb8d1.rst (00eb8d1) |
+| Sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS** (28 checks; IR drop 0.84% against 1%, power 25.6 mW estimate), before the die-area goal was locked (10,440.8 um2 against 10,300) | runs/clean_signoff_00eb8d1.rst (00eb8d1), runs/bf_subarray_signoff.rst |
+| Sign-off, top | SIGNOFF PASS | **SIGNOFF PASS** (30 checks; DRC, LVS, IR, electrical, slack, clocks, record among them), before the die-area goal was locked (110,864 um2 against 108,500) | runs/clean_signoff_00eb8d1.rst (00eb8d1) |
 Clock insertion and skew are judged on nominal arrivals at every flip-flop
 and SRAM clock pin, without the OCV derates, as the specification's
 section 9 defines them.
