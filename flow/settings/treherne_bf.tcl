@@ -219,11 +219,14 @@ set cts_cluster_diameter    20
 set trunk_buffer            BUFx12_ASAP7_75t_$vt_primary
 set delay_buffer            BUFx4_ASAP7_75t_$vt_primary
 set max_clock_delay_buffers 24
-# Latencies at this stage read about 50 ps above the routed extraction
-# (599.6 against 546.5 ps for the latest register in the run of commit
-# 7b21f13), so the median aims at 585 here for about 540 routed, which
-# brings the port registers toward the 595 ps of the neighbours' trees.
-set target_latency_ps       585
+# Latencies at this stage once read about 50 ps above the routed
+# extraction (run of commit 7b21f13), and the median aimed at 585 ps. With
+# the planned long wires they no longer drop once routed: in the run of
+# commit ad11ea2 the median was 586.7 ps here and 584.2 ps routed, and the
+# latest sink, a partition register, 31 ps after it at 615.2 ps. The
+# median now aims at 560 ps, so that the latest sink stays under 595 ps
+# with a few ps to spare.
+set target_latency_ps       560
 # A clock gate with more registers than this gets its own branch in its
 # zone, since its deeper tree puts its registers about 60 ps after the
 # other gates' at SS.
