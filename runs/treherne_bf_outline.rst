@@ -76,6 +76,14 @@ All 85 M5 straps of each rail over the spine reach both outer rails
     PASS VSS straps joined to the outer rails: 85 M5 straps cross the spine (73 cut to it, 12 running through), pitch 5.400 um, 0 not joined to both
     RESULT PASS
 
+The spare check and the routed floorplan check pass. The top's spares are
+328 of 16,366 cells, 2.00%, at the edge of the 2% that the specification
+asks, because the planned repeaters added cells to the top::
+
+    PASS spare share 2.00% (328 spare cells, 62 flops, 36 ties, 16366 standard cells)
+    PASS SLVT share 1.0% of 16366 cells (at most 32.0%)
+    RESULT PASS
+
 The figures of the top before and after are compared in the following
 table. "Before" is the signed-off top of commit 00eb8d1.
 
@@ -110,9 +118,9 @@ balances the partitions' pins to the same median, and the routed ECO
 takes head delay out only in the top's own zones. The 52% partition's
 registers lie 183.1 to 245.8 ps from its clock pin, so its latest
 registers end up about 20 ps past the limit, where the signed-off top's
-latest sink was at 592.3 ps. The tree's target must follow the latest
-sink, partition registers included, rather than the median. That change
-has not been made or run.
+latest sink was at 592.3 ps. The tree stage's median
+now aims at 560 ps (commit cd2483f), which at the same spread puts the
+latest sink about 590 ps. That change has not been run.
 
 5 Not checked here
 ==================
@@ -121,5 +129,6 @@ The sign-off command did not run on this top, because the partition it
 was built around failed its own sign-off on slew (20 pins of the matrix
 over 320 ps at SS, worst 340.3 ps), and the partition's ECO stage that
 repairs them changes the partition's abstract and views, so that the top
-must be built again. The project's own checks that ran on this top are
-listed in the run list.
+must be built again. Of the project's own checks, the flat timing, the
+strap check, the spares and the routed floorplan ran on this top; the scan
+shift simulation did not.
