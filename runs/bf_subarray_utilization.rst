@@ -105,9 +105,24 @@ Setup was +24.9 ps at SS and hold +10.8 ps at FF. The slew misses are on
 nets of the matrix, which the placement repair had sized for the
 estimated wires. The partition's ECO stage now repairs slew on the routed
 extraction, to 20% under the limit, before it repairs setup and hold
-(commit deb4653). Its run is in the run list. It inserted 3 buffers and
-resized one cell, and its detailed route of the 12 changed nets started
-from 2,119 markers and converged slowly.
+(commit deb4653). Rebuilt from the routed stage, the ECO inserted 3
+buffers and resized one cell, and its detailed route of the 12 changed
+nets started from 2,119 markers and ended with none after about 80
+minutes on three and then eight cores::
+
+    eco: 3 cells added, 0 removed, 12 nets changed, 9 of them routed before
+    corner     setup (ps)     TNS (ps)    hold (ps)
+    slow             69.5          0.0         38.1
+    fast            287.6          0.0         10.8
+
+The sign-off command's electrical group alone then passed on that
+partition, with the worst slew at 251.9 ps at SS, and the routed
+utilization stays at 52.1%::
+
+    PASS  electrical   13 of 13 items passed, 102 s
+          slew/func/SS: 0 pins over; worst u_matrix/place841/A 0.2519 ns (at most 0.32)
+
+The full sign-off run of this partition has not run.
 
 5 Not checked here
 ==================

@@ -70,6 +70,7 @@ Partition at 52%                       5_1_grt      -60.5     -60.5   +14.3     
 Partition at 52%                       5_2_route    -59.7     -59.7   +11.7     n/a      0     5044          42ee914
 Partition at 52%, routed ECO           6_final      +20.3     0       +11.6     n/a      0     5044          42ee914
 Partition at 52%, sign-off             6_final      +24.9     0       +10.8     n/a      0     5044          42ee914
+Partition at 52%, slew in routed ECO   6_final      +69.5     0       +10.8     n/a      0     n/a           deb4653
 Top at 52%, first                      5_1_grt      -9.2      -11.5   -0.4      0        n/a   n/a           42ee914
 Top at 52%, first                      5_3_eco      +4.4      0       -0.6      n/a      8     n/a           42ee914
 Top at 52%, planned wires              5_1_grt      -7.9      -64.5   -8.0      0        n/a   83356         ad11ea2

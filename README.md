@@ -65,7 +65,7 @@ bench,coverage,mutants` on commit 21ab5d7.
 | Partition die area | at most 10,300 um2 | 10,114.7 um2 (98.58 x 102.60 um) | runs/bf_subarray_utilization.rst (42ee914) |
 | Partition utilization (routed) | 52%, within 1 point | 52.1% | same, `make check-routed-bf_subarray` |
 | Setup and hold, partition (sign-off, SPEF) | at least 0 | +24.9 ps at SS, +10.8 ps at FF | sign-off run of the 42ee914 partition |
-| Slew, partition | at most 320 ps | **20 pins over at SS, worst 340.3 ps**; slew repair added to the partition ECO at deb4653 | same, runs/bf_subarray_utilization.rst |
+| Slew, partition | at most 320 ps | 20 pins over at SS (worst 340.3 ps) in the sign-off run of 42ee914; with the slew repair of the partition ECO (deb4653) 0 pins over, worst 251.9 ps, in the electrical group alone | same, runs/bf_subarray_utilization.rst |
 | Block die area | at most 108,500 um2 | 106,833 um2 (462.24 x 231.12 um, 2.000) | runs/treherne_bf_outline.rst (ad11ea2) |
 | Channels | at most 12 um | 11.6 um columns, 11.9 um spine | same |
 | Top setup and hold, flow (SPEF) | at least 0 | +65.6 ps at SS, +12.6 ps at FF | same |
