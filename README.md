@@ -32,7 +32,8 @@ therefore rebuilt:
   failed two: slew, with 20 pins of the matrix over 320 ps at SS (worst
   340.3 ps), and the record, whose figures changed with the outline. The
   partition's ECO stage now repairs slew on the routed extraction (commit
-  deb4653); that partition is listed in the run list, and its sign-off has
+  deb4653). Rebuilt so, the partition passes the sign-off command's
+  electrical group alone (worst slew 251.9 ps), and its full sign-off has
   not run.
 - The top of commit ad11ea2 around the 42ee914 partition, with the long
   output and spine wires planned before placement and the spine VSS straps
