@@ -122,6 +122,15 @@ utilization stays at 52.1%::
     PASS  electrical   13 of 13 items passed, 102 s
           slew/func/SS: 0 pins over; worst u_matrix/place841/A 0.2519 ns (at most 0.32)
 
+The slack, corners and routing groups passed too, with setup +77.4 ps
+and hold +9.4 ps, and no router marker. The goals group was asked for
+without the size group that measures the die, so it had no figure and
+failed; that says nothing of the die::
+
+    PASS  slack        36 of 36 items passed, 118 s
+    PASS  routing      6 of 6 items passed, 230 s
+    figures: wire_length_um=1.1083e+05 period_ns=0.941 setup_slack_ns=0.077412 hold_slack_ns=0.009443
+
 The full sign-off run of this partition has not run.
 
 5 Not checked here
