@@ -106,13 +106,17 @@ test: check-bench check-mutants mutant-proofs check-early check-floorplan check-
 
 # ---------------------------------------------------------------- sign-off
 # Rebuilds both levels to GDS with their views, runs the sign-off command on
-# each level and then the project's own checks. A failing step does not stop
-# the rest, and the target fails at the end if any did.
+# each level and then the project's own checks. Steps run side by side as
+# their inputs allow (the partition's sign-off beside the top's flow), and a
+# failing step does not stop the rest. The target fails at the end if any
+# step did, and make names each failed step on a line of its own.
 SIGNOFF_STEPS = \
   signoff-bf_subarray signoff-treherne_bf check-four-state check-four-state-test \
   scan-shift-bf_subarray scan-shift-treherne_bf scan-shift-test \
   flat-timing-bf_subarray flat-timing-treherne_bf flat-timing-test \
-  check-routed-bf_subarray check-floorplan-treherne_bf-routed check-spares-bf_subarray check-spares-treherne_bf check-spares-test
+  check-routed-bf_subarray check-floorplan-treherne_bf-routed check-spares-bf_subarray check-spares-treherne_bf check-spares-test \
+  check-straps-treherne_bf check-straps-test
+SIGNOFF_PARALLEL ?= 3
 
 signoff-bf_subarray: final-bf_subarray gds-bf_subarray views-bf_subarray abstract-bf_subarray
 	$(SIGNOFF) run signoff/bf_subarray.toml -j $(JOBS)
@@ -121,12 +125,10 @@ signoff-treherne_bf: final-treherne_bf gds-treherne_bf
 	$(SIGNOFF) run signoff/treherne_bf.toml -j $(JOBS)
 
 signoff:
-	@failed=""; \
-	 for step in $(SIGNOFF_STEPS); do \
-	   echo "== $$step"; \
-	   $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	 done; \
-	 if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	@start=$$(date +%s); \
+	 $(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) --output-sync=target $(SIGNOFF_STEPS) && status=0 || status=$$?; \
+	 echo "make signoff: $$(( $$(date +%s) - start )) s"; \
+	 if [ $$status -ne 0 ]; then echo "make signoff: failed, see the 'make: ***' lines above"; exit 1; fi; \
 	 echo "make signoff: every step passed"
 
 .PHONY: signoff-bf_subarray signoff-treherne_bf

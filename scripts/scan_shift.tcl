@@ -8,6 +8,9 @@
 set db_file   $::env(DB)
 set build_dir $::env(BUILD_DIR)
 set sim_dir   $build_dir/scan_sim
+if {[info exists ::env(FAULT)] && $::env(FAULT) ne ""} {
+  append sim_dir _[file rootname [file tail $::env(FAULT)]]
+}
 set kit_dir   $::env(FLOW_HOME)/platforms/asap7
 file mkdir $sim_dir
 set failures 0
