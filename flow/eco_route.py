@@ -80,14 +80,35 @@ for lib in design.getDb().getLibs():
                 for index in range(access_classes):
                     mpin.clearPinAccess(index)
 
-# The router's via-in-pin rule still left a V1 via whose M1 enclosure
-# stood out of a pin's end. A special net of M1 boxes just beyond both ends
-# of every pin on a touched net keeps such vias out, and goes after the
-# route.
+# The router's via-in-pin rule still left V1 vias whose M1 enclosure
+# (0.018 by 0.022 um) stood out of a pin, at the end of an upright bar or
+# across a flat bar of 0.018 um. A special net of M1 boxes in a ring just
+# outside every pin on a touched net keeps such vias out, so that a new pin
+# via lies on an upright bar or reaches the pin on M2. The ring goes after
+# the route.
 m1 = design.getDb().getTech().findLayer("M1")
 reach = m1.getWidth() * 2
 FLIPS = {"R0": (1, 1), "MX": (1, -1), "MY": (-1, 1), "R180": (-1, -1)}
-keepout = odb.dbNet_create(block, "eco_pin_end_keepout")
+
+
+def subtract(piece, cut):
+    x1, y1, x2, y2 = piece
+    a1, b1, a2, b2 = cut
+    if a1 >= x2 or a2 <= x1 or b1 >= y2 or b2 <= y1:
+        return [piece]
+    left = []
+    if b1 > y1:
+        left.append((x1, y1, x2, b1))
+    if b2 < y2:
+        left.append((x1, b2, x2, y2))
+    if a1 > x1:
+        left.append((x1, max(y1, b1), a1, min(y2, b2)))
+    if a2 < x2:
+        left.append((a2, max(y1, b1), x2, min(y2, b2)))
+    return left
+
+
+keepout = odb.dbNet_create(block, "eco_pin_keepout")
 keepout.setSpecial()
 keepout_wire = odb.dbSWire_create(keepout, "ROUTED")
 ends = 0
@@ -96,23 +117,26 @@ for name in touched:
         transform = iterm.getInst().getTransform()
         offset = transform.getOffset()
         flip_x, flip_y = FLIPS[str(transform.getOrient())]
+        rects = []
         for mpin in iterm.getMTerm().getMPins():
             for box in mpin.getGeometry():
                 if box.getTechLayer() is None or box.getTechLayer().getName() != "M1":
                     continue
                 xs = sorted(offset[0] + flip_x * x for x in (box.xMin(), box.xMax()))
                 ys = sorted(offset[1] + flip_y * y for y in (box.yMin(), box.yMax()))
-                rect = odb.Rect(xs[0], ys[0], xs[1], ys[1])
-                if rect.dy() >= rect.dx():
-                    boxes = [(rect.xMin(), rect.yMax() + 1, rect.xMax(), rect.yMax() + reach),
-                             (rect.xMin(), rect.yMin() - reach, rect.xMax(), rect.yMin() - 1)]
-                else:
-                    boxes = [(rect.xMax() + 1, rect.yMin(), rect.xMax() + reach, rect.yMax()),
-                             (rect.xMin() - reach, rect.yMin(), rect.xMin() - 1, rect.yMax())]
-                for x1, y1, x2, y2 in boxes:
-                    odb.dbSBox_create(keepout_wire, m1, x1, y1, x2, y2, "NONE")
-                    ends += 1
-note(f"{ends} pin ends kept clear")
+                rects.append((xs[0], ys[0], xs[1], ys[1]))
+        pieces = []
+        for x1, y1, x2, y2 in rects:
+            pieces += [(x1, y2 + 1, x2, y2 + reach), (x1, y1 - reach, x2, y1 - 1),
+                       (x2 + 1, y1 - reach, x2 + reach, y2 + reach),
+                       (x1 - reach, y1 - reach, x1 - 1, y2 + reach)]
+        for x1, y1, x2, y2 in rects:
+            grown = (x1 - 1, y1 - 1, x2 + 1, y2 + 1)
+            pieces = [part for piece in pieces for part in subtract(piece, grown)]
+        for x1, y1, x2, y2 in pieces:
+            odb.dbSBox_create(keepout_wire, m1, x1, y1, x2, y2, "NONE")
+            ends += 1
+note(f"{ends} M1 boxes keep new pin vias inside the pins")
 
 # ----------------------------------------------------------------------------
 # Route
