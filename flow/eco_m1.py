@@ -57,6 +57,28 @@ for name in touched:
                     enclosures.append((x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax()))
 note(f"{len(enclosures)} M1 via enclosures of the touched nets kept")
 
+# The route lands on the base's vias where it can, and those need nothing.
+routed = set()
+for name in touched:
+    net = block.findNet(name)
+    if net is None or net.getWire() is None:
+        continue
+    paths.begin(net.getWire())
+    while paths.getNextPath(path):
+        while paths.getNextShape(path_shape):
+            shape = path_shape.shape
+            if not shape.isVia():
+                continue
+            via = shape.getTechVia() or shape.getVia()
+            for box in via.getBoxes():
+                layer = box.getTechLayer()
+                if layer is not None and layer.getName() == "M1":
+                    x = path_shape.point.getX()
+                    y = path_shape.point.getY()
+                    routed.add((x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax()))
+enclosures = [box for box in enclosures if box not in routed]
+note(f"{len(enclosures)} of them not on a via of the route")
+
 # Each kept enclosure goes back on the net of the pin under it, as M1
 # alone in that net's wire. DEF holds special wires of special nets
 # only, so a special wire would not reach the GDS.

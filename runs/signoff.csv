@@ -8,10 +8,10 @@ bf_subarray,core_area_um2,9681.41
 bf_subarray,die_area_um2,10114.7
 bf_subarray,excepted_endpoints,0
 bf_subarray,exceptions,2
-bf_subarray,hold_slack_ns,0.010847
+bf_subarray,hold_slack_ns,0.009443
 bf_subarray,period_ns,0.941
 bf_subarray,power_mw,25.6683
-bf_subarray,setup_slack_ns,0.024936
+bf_subarray,setup_slack_ns,0.077412
 bf_subarray,synth_cells,19715
 bf_subarray,timed_endpoints,9698
 bf_subarray,wire_length_um,110909

@@ -11,7 +11,9 @@ gds   = "build/respin/bf_subarray/6_final.gds"
 
 # ---------------------------------------------------------------- frozen base
 # The respin may add no cell, move none and leave the clock tree alone, so
-# every layer up to M1 stays that of the base.
+# every layer up to M1 stays that of the base. The command counts each new
+# V1 via as a change of M1, also one whose M1 enclosure lies inside the
+# cell's pin, where the GDS of M1 is unchanged (make respin-xor).
 [frozen]
 start  = "build/bf_subarray/6_final.odb"
 keep   = ["placement", "base_layers", "clock_tree", "ports", "pins", "outline"]
