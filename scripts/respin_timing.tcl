@@ -65,6 +65,48 @@ if {[info exists ::env(FAULT)] && $::env(FAULT) ne ""} {
 }
 
 # ----------------------------------------------------------------------------
+# Neighbours' latency at the fast corner
+# ----------------------------------------------------------------------------
+# As in the flat timing of the base: the neighbours' 595 ps at SS scale at
+# FF as this tree does, by the mean register arrival at FF over that at SS.
+# The slow run leaves its mean for the fast one.
+proc mean_arrival {} {
+  sta::worst_slack_cmd max
+  set total 0.0
+  set count 0
+  foreach pin [sta::all_registers -clock_pins] {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {[dict exists $times clk]} {
+      set total [expr {$total + 1e12 * [lindex [dict values [dict get $times clk]] 0]}]
+      incr count
+    }
+  }
+  return [expr {$total / $count}]
+}
+
+if {$level eq "treherne_bf"} {
+  file mkdir $build_root/logs
+  set mean_file $build_root/logs/${level}_slow.mean
+  set mean [mean_arrival]
+  if {$corner eq "slow"} {
+    set handle [open $mean_file w]
+    puts $handle $mean
+    close $handle
+  } else {
+    if {![file exists $mean_file]} {
+      error "no $mean_file: run the slow corner first"
+    }
+    set handle [open $mean_file]
+    set slow_mean [string trim [read $handle]]
+    close $handle
+    set ::outside_latency [expr {595.0 * $mean / $slow_mean}]
+    set_clock_latency $::outside_latency [get_clocks clk_outside]
+  }
+  puts [format "ports %s: neighbours' latency %.1f ps, mean arrival here %.1f ps" \
+    $corner $::outside_latency $mean]
+}
+
+# ----------------------------------------------------------------------------
 # Whole level
 # ----------------------------------------------------------------------------
 report_parasitic_annotation
