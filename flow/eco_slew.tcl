@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/route_eco.tcl
 set stage_corners $stage_corners_late
 set ::clock_tree_built 1
 load_stage
@@ -312,8 +313,7 @@ dict for {name net} $changed {
 }
 puts "eco: [dict size $changed] nets changed, $rerouted of them routed before"
 
-global_route -end_incremental
-detailed_route -output_drc $report_dir/5_4_eco_slew_drc.rpt -droute_end_iter 64 -verbose 1
+route_eco $report_dir/5_4_eco_slew_drc.rpt
 check_antennas -report_file $report_dir/5_4_eco_slew_antenna.rpt
 
 # Saved ahead of extraction, which drops the router's patches

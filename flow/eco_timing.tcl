@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/route_eco.tcl
 set stage_corners $stage_corners_late
 set ::clock_tree_built 1
 load_stage
@@ -193,8 +194,7 @@ dict for {name net} $changed {
 set added [expr {[dict size [instance_state]] - [dict size $instances_before]}]
 puts "eco: $added cells added, [dict size $changed] nets changed, $rerouted of them routed before"
 
-global_route -end_incremental
-detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+route_eco $report_dir/5_3_eco_drc.rpt
 check_antennas -report_file $report_dir/5_3_eco_antenna.rpt
 
 # Saved ahead of extraction, which drops the router's patches

@@ -119,6 +119,8 @@ EXTRA_2_1_floorplan.odb_treherne_bf = $(PARTITION_VIEWS)
 $(foreach product,2_3_long_wires.odb 3_1_place_global.odb 3_2_spares.odb 3_3_place_resized.odb 3_place.odb 4_2_cts.odb \
   5_1_grt.odb 5_2_route.odb 5_3_eco.odb 5_4_eco_slew.odb 6_final.odb,$(eval EXTRA_$(product)_treherne_bf = $(PARTITION_VIEWS)))
 EXTRA_4_1_scan.odb_treherne_bf += $(PARTITION_VIEWS)
+EXTRA_5_3_eco.odb_treherne_bf += $(FLOW_DIR)/route_eco.tcl
+EXTRA_5_4_eco_slew.odb_treherne_bf += $(FLOW_DIR)/route_eco.tcl
 
 # $(1) level
 define synth_rules
