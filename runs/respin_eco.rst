@@ -186,3 +186,67 @@ The following were not run or not met in this run:
   The cases are a spare gate moved by a
   site, a spare flop moved to another leaf clock net, 31 more spare gates
   taken, and an M1 box added to the GDS. Each failed where it says.
+
+5 M1 of the tops, and the B partition on the final base
+=======================================================
+
+The seven M1 polygons that the commit-rule top still had with the pin-end
+keep-out (0.0013 um2) were located by an M1 XOR of the two GDS files and a
+query of the routed wires there. All were respin-only slivers of 0.018 um
+width, 0.004 to 0.011 um tall, at new V1 vias. Five stood on the tie nets
+of the compare cluster, which the stage routes again after their loads are
+cut, and two on flop pins of ``cp_offset`` and ``sample_count``::
+
+    respin (19.593, 107.78) spare_c04_tie_low_2_net VIA VIA12 [19.584, 107.764, 19.602, 107.786]
+    base M1 there:   (19.57,107.757; ... 19.584,107.775; 19.62,107.775; 19.62,107.757)
+
+Each via stood across a flat pin bar of 0.018 um, which its 0.022 um tall
+enclosure overhangs whatever its place, where the old keep-out boxes sat
+only beyond the ends of the bars. The keep-out now rings the whole M1
+outline of every pin on a touched net (commit dea2ffc), so a new pin via
+lies on an upright bar or reaches the pin on M2. The M1 patch step also
+skips an enclosure that the route rebuilt as the same via (56 of 206 on
+the commit-rule top). ``make respin-xor`` and ``make respin-checks`` on the
+00eb8d1 databases then gave::
+
+    == bf_subarray   XOR PASS: 20 base layers identical (40 s)
+    == commit_rule   PASS layer 19/0 M1  15106664  15106888  0.000000  0
+    == treherne_bf   PASS layer 19/0 M1  15106664  15107196  0.000000  0
+    PASS commit rule: 16 spare cells taken, at most 30, 3 cells rewired
+    PASS saturation flag, top: 27 spare cells taken, at most 28, 8 cells rewired
+
+The respin timing script read the B top's FF hold as -234.1 ps, because it
+timed the ports against the neighbours' 595 ps at FF too. It now scales
+that latency by the tree's mean arrival, as the base's flat timing does,
+and reads +4.6 ps at FF with 79 ECO nets timed (worst hold +31.0 ps).
+
+An attempt to make the route land on the base's own V1 vias (V1 keep-out
+boxes over each pin but for the base via's cut) failed: the router's access
+points did not include the base spots, and 11 V1 shorts against the boxes
+stayed to the last iteration. It was taken out again.
+
+The partition stage then ran on the base partition of the clean run of
+f00aa52 (section 6 of the record "Sign-off steps from a clean checkout,
+f00aa52"), and the B sign-off configuration ran on it in full::
+
+    FAIL  frozen       6 of 7 items passed, 240 s
+            fail layer/M1: 4 changes: net1370 (wire new at 21.033 1.933), saturation_event (VIA12 new at 55.431 97.425), saturation_event_n (VIA12 new at 55.539 97.317), spare_c00_tie_low_1_net (VIA12 new at 53.703 98.469)
+    FAIL  routing      5 of 6 items passed, 1105 s
+            fail rules/Corner_Spacing/M3: 1 in .../routing/violations.txt: saturation_event_n and u_allpass.g_rail[0].u_rail/_1357_ at 41.499 97.139 um
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL bf_subarray_b (not signed off): 27 passed; failed: frozen, routing, record
+
+Equivalence with the patched RTL resynthesized, the RTL check, gate
+simulation, bench, coverage, mutants, DRC, LVS, timing (setup +74.1 ps,
+hold +10.0 ps) and IR drop pass. The base-layer XOR of this partition
+passes on all 20 layers, and the change takes two spares with no cell
+added or moved and the clock tree unchanged (322 nets, 3,122 pins).
+
+The frozen check counts each new V1 via as a change of M1, also where its
+enclosure lies inside the pin and the M1 of the GDS is unchanged, and a
+spare's output pin can only be reached through a new via. That item stands
+in ``signoff/pending`` as a fault of the command, with the XOR in its
+place. The corner-spacing marker is a true miss of the ECO route: the
+router holds every other net as a special net and did not report it. It
+stands in ``signoff/pending`` and needs a route that checks against the
+held nets. No B top was built on the final base in this session.
