@@ -261,7 +261,7 @@ check-straps-treherne_bf: $(STRAPS_DB)
 	@mkdir -p $(BUILD_ROOT)/treherne_bf/logs
 	@DB=$< $(CHECK_STRAPS) > $(BUILD_ROOT)/treherne_bf/logs/check_straps.log 2>&1 && status=0 || status=$$?; \
 	 grep -hE "^(PASS|FAIL|RESULT|applying)" $(BUILD_ROOT)/treherne_bf/logs/check_straps.log; \
-	 grep -h " SHORT " $(BUILD_ROOT)/treherne_bf/logs/check_straps.log | head -n 20; \
+	 grep -h " SHORT " $(BUILD_ROOT)/treherne_bf/logs/check_straps.log | head -n 20 || true; \
 	 if [ $$status -ne 0 ]; then echo "check-straps-treherne_bf FAILED, see $(BUILD_ROOT)/treherne_bf/logs/check_straps.log"; exit 1; fi
 
 check-straps-test: $(STRAPS_DB)

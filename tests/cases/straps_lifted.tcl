@@ -14,18 +14,26 @@ foreach inst [$block getInsts] {
 set spine_bottom [tcl::mathfunc::min {*}$tops]
 set spine_top    [tcl::mathfunc::max {*}$bottoms]
 
-# The strap's lower end moves up by two rows, past its own rail.
-set lift [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
-set lifted ""
+# The strap nearest the die's centre line has its lower end moved up by four
+# rows, past its own rail.
+set lift   [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set centre [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+set chosen ""
 foreach wire [[$block findNet VSS] getSWires] {
   foreach box [$wire getWires] {
-    if {$lifted eq "" && ![$box isVia] && [[$box getTechLayer] getName] eq "M5"
+    if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"
         && [$box yMin] >= $spine_bottom && [$box yMax] <= $spine_top} {
-      set lifted [list [$box xMin] [expr {[$box yMin] + $lift}] [$box xMax] [$box yMax]]
-      set layer  [$box getTechLayer]
-      odb::dbSBox_destroy $box
-      odb::dbSBox_create $wire $layer {*}$lifted STRIPE
+      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $centre)}]
+      if {$chosen eq "" || $distance < $best} {
+        set chosen [list $wire $box]
+        set best   $distance
+      }
     }
   }
 }
+lassign $chosen wire box
+set lifted [list [$box xMin] [expr {[$box yMin] + $lift}] [$box xMax] [$box yMax]]
+set layer  [$box getTechLayer]
+odb::dbSBox_destroy $box
+odb::dbSBox_create $wire $layer {*}$lifted STRIPE
 puts "lifted the VSS strap at $lifted"
