@@ -575,16 +575,16 @@ given in the following table.
 ============= ============ ======= =============================================
 Level         Cluster      Cells   Contents
 ============= ============ ======= =============================================
-Partition     Each of 18   28      2 flip-flops, 4 NAND2, 4 NOR2, 2 AND2,
+Partition     Each of 19   28      2 flip-flops, 4 NAND2, 4 NOR2, 2 AND2,
                                    2 OR2, NAND3, NOR3, XOR2, XNOR2, AO21, OA21,
                                    AOI21, OAI21, AOI22, 3 inverters, 2 buffers
-Top           Compare      64      12 XNOR2, 6 XOR2, 10 NAND2, 6 NOR2,
+Top           Compare      76      12 XNOR2, 6 XOR2, 14 NAND2, 10 NOR2,
                                    4 NAND3, 2 NOR3, 4 AND4, 4 AND2, 2 AO21,
-                                   2 OA21, 8 inverters, 4 buffers
-Top           Status       48      14 flip-flops, 7 AND2, 7 OR2, 5 AO21,
-                                   5 OA21, 4 NAND2, 4 NOR2, 2 inverters
-Top           Spine, 4     54      12 flip-flops, 26 strong buffers,
-                                   4 inverters, 4 NAND2, 4 NOR2, 4 AO21
+                                   2 OA21, 12 inverters, 4 buffers
+Top           Status       60      14 flip-flops, 10 AND2, 10 OR2, 7 AO21,
+                                   7 OA21, 6 NAND2, 4 NOR2, 2 inverters
+Top           Spine, 4     60      12 flip-flops, 26 strong buffers,
+                                   6 inverters, 6 NAND2, 6 NOR2, 4 AO21
 ============= ============ ======= =============================================
 
 Each gate input is tied through a tie cell of its cluster, on a wire of M2

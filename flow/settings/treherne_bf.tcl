@@ -135,15 +135,15 @@ set register_spread_um   1.0
 # ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
-# The top's own logic comes to about 14,500 cells once routed, most of them
-# hold and clock buffers, so 2% is 290 spares. The compare cluster (64)
-# holds the 12-bit equality and its AND into the commit condition, the
-# status cluster (48) the eight status flops with their gates, and each of
-# the four spine clusters (54) flops and strong buffers for a hop of one
-# column pitch. Together they give 328 (2.2%). A first layout with 180
-# spares came to 1.24% once its hold buffers were in. Gates are LVT,
-# because a spine hop of one column pitch is a long wire.
-set spare_minimum       300
+# The top's own logic came to 16,448 cells once routed (clean run of
+# f00aa52), most of them hold and clock buffers, so 2% is 329 spares. The
+# compare cluster (76) holds the 12-bit equality and its AND into the
+# commit condition, the status cluster (60) the eight status flops with
+# their gates, and each of the four spine clusters (60) flops and strong
+# buffers for a hop of one column pitch. Together they give 376 (2.3%).
+# The 328 spares of the earlier mix came to 1.99% in that run. Gates are
+# LVT, because a spine hop of one column pitch is a long wire.
+set spare_minimum       360
 set spare_clock         clk
 set spare_vt            L
 set spare_tie_fanout    16
@@ -153,24 +153,24 @@ set spare_mixes {
   compare {
     XNOR2x1  12
     XOR2x1   6
-    NAND2x1  10
-    NOR2x1   6
+    NAND2x1  14
+    NOR2x1   10
     NAND3x1  4
     NOR3x1   2
     AND4x1   4
     AND2x2   4
     AO21x1   2
     OA21x2   2
-    INVx1    8
+    INVx1    12
     BUFx2    4
   }
   status {
     DFFHQNx1 14
-    AND2x2   7
-    OR2x2    7
-    AO21x1   5
-    OA21x2   5
-    NAND2x1  4
+    AND2x2   10
+    OR2x2    10
+    AO21x1   7
+    OA21x2   7
+    NAND2x1  6
     NOR2x1   4
     INVx1    2
   }
@@ -179,9 +179,9 @@ set spare_mixes {
     BUFx4    6
     BUFx8    10
     BUFx12   10
-    INVx2    4
-    NAND2x1  4
-    NOR2x1   4
+    INVx2    6
+    NAND2x1  6
+    NOR2x1   6
     AO21x1   4
   }
 }
