@@ -77,6 +77,10 @@ Top at 52%, planned wires              5_1_grt      -7.9      -64.5   -8.0      
 Top at 52%, planned wires              5_2_route    +63.1     0       -11.2     n/a      0     83356         ad11ea2
 Top at 52%, planned wires              5_3_eco      +66.1     0       +10.2     n/a      0     83355         ad11ea2
 Top at 52%, planned wires              6_final      +65.6     0       +12.6     n/a      0     83356         ad11ea2
+Clean make signoff, partition          6_final      +77.4     0       +9.4      n/a      0     5009          f00aa52
+Clean make signoff, top                5_3_eco      n/a       n/a     n/a       n/a      stop  n/a           f00aa52
+Resumed make signoff, top              5_3_eco      +49.8     0       +12.1     n/a      13    n/a           57ca160
+Resumed make signoff, top              6_final      +47.2     0       +12.1     n/a      0     83363         57ca160
 ====================================== ============ ========= ======= ========= ======== ===== ============= ================
 
 Area is the design area reported at the stage (cells, taps and SRAMs). The
@@ -105,3 +109,5 @@ records below give cause, fix and figures:
 - Partition at 52% of its core
 - Top around the 52% partition
 - Abstract and timing views of the top
+- B stepping: the partition on the clean base (section 5 of the ECO stages record)
+- Sign-off steps from a clean checkout, f00aa52

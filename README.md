@@ -15,66 +15,75 @@ outlines, the broadcast stages and spine repeaters in the spine, ingress,
 status and the response FIFO in the west strip, the output pipes and their
 repeaters spread along the north and south strips to the east strip.
 Drawn by the commands of `make picture-treherne_bf` from the final
-database of the top rebuilt at commit ad11ea2, which is not signed off;
+database of the top of the sign-off steps of commit f00aa52, resumed at
+57ca160 (runs/clean_signoff_f00aa52.rst), which is not signed off;
 `runs/bf_subarray_final.png` shows the partition of commit ed9d9a6.
 
-**Status: not signed off.** The locked limits now hold the outline that
-the specification's 52% utilization gives: a partition die of at most
-10,300 um2 and a block die of at most 108,500 um2. The databases that were
-signed off at commit 00eb8d1 (SIGNOFF PASS at both levels,
-runs/clean_signoff_00eb8d1.rst) miss both goals, at 10,440.8 and
-110,864 um2, and the partition was routed at 50.4%. Both levels were
-therefore rebuilt:
+**Status: not signed off.** The locked limits hold the outline that the
+specification's 52% utilization gives: a partition die of at most
+10,300 um2 and a block die of at most 108,500 um2. The databases signed off
+at commit 00eb8d1 (runs/clean_signoff_00eb8d1.rst) miss both, so both
+levels were rebuilt at the new outline, in `make signoff` from a clean
+checkout of commit f00aa52 (runs/clean_signoff_f00aa52.rst):
 
-- The partition of commit 42ee914 is sized from the growth measured on
-  the signed-off database and is routed at 52.1% on a die of 10,115 um2
-  (runs/bf_subarray_utilization.rst). Its sign-off run passed 27 checks and
-  failed two: slew, with 20 pins of the matrix over 320 ps at SS (worst
-  340.3 ps), and the record, whose figures changed with the outline. The
-  partition's ECO stage now repairs slew on the routed extraction (commit
-  deb4653). Rebuilt so, the partition passes the sign-off command's
-  electrical group alone (worst slew 251.9 ps), and its full sign-off has
-  not run.
-- The top of commit ad11ea2 around the 42ee914 partition, with the long
-  output and spine wires planned before placement and the spine VSS straps
-  joined, has a die of 106,833 um2, setup +65.6 ps at SS and hold +12.6 ps
-  at FF in the flow, no router marker and no pin over 320 ps
-  (runs/treherne_bf_outline.rst). It must be built again around the
-  repaired partition, and the sign-off command has not run on it.
-- The B stepping's patches, bench and ECO stages are in place
-  (runs/respin_logic.rst, runs/respin_eco.rst). Its stages were developed
-  on the 00eb8d1 databases, where the base-layer XOR still differs on M1
-  at the top, and no B database is signed off.
+- The partition, routed at 52.1% on a die of 10,114.7 um2, gives
+  **SIGNOFF PASS** (29 checks, die-area goal and record included), and
+  every own check of the partition passes.
+- The top's routed ECO stopped in the router (DRT-1231 on a pin that it
+  had not touched). With the retry of commit 57ca160 the same command,
+  started again in the same build, finished the top: die 106,833 um2,
+  setup +47.2 ps at SS and hold +12.1 ps at FF in the flow, 0 router
+  markers, flat insertion 584.9 ps against 595 ps with every sink in the
+  band, 85 of 85 spine straps joined, and scan shift through all five
+  chains. Its spare share is 1.99% against 2% (328 of 16,448 cells); the
+  top's mix is raised to 376 spares, not yet routed. The top's sign-off
+  result is given below.
+- The B stepping (runs/respin_eco.rst): on the development databases both
+  changes now pass the base-layer XOR at both levels. On the clean base
+  the B partition passes 27 sign-off checks, the XOR and its own checks,
+  and fails frozen (the command counts new V1 vias as M1 changes, a
+  `tool:` row), one M3 corner-spacing marker and the record. No B top is
+  built on the clean base, and nothing of B is signed off.
 
-The open items stand in `signoff/pending`. The next run is one `make
-signoff` from a clean checkout. The figures that rest on the SRAMs'
-abstract, typical-only views (power, IR drop, SRAM timing) are estimates.
-RTL freeze is declared below.
+No single clean run of one commit has passed yet, so no commit is named as
+the base revision of the respin. The open items stand in
+`signoff/pending`. The figures that rest on the SRAMs' abstract,
+typical-only views (power, IR drop, SRAM timing) are estimates. RTL
+freeze is declared below.
 
 ## Targets and results
 
-The first table gives the figures of the rebuilt outline. The second is
-that of the last signed-off databases (commit 00eb8d1), whose outline the
-limits no longer allow: its partition figures come from the run "Partition
-with spares, to GDS and views" in `runs/runs.rst` (commit ed9d9a6), the
-top's from the sign-off steps on a clean checkout of commit 00eb8d1 unless
-a row names another run, and the bench figures from `signoff run --only
-bench,coverage,mutants` on commit 21ab5d7.
+The first table gives the figures of the new outline from the sign-off
+steps of commit f00aa52, resumed at 57ca160, unless a row names another
+run. The second is that of the last signed-off databases (commit 00eb8d1),
+whose outline the limits no longer allow: its partition figures come from
+the run "Partition with spares, to GDS and views" in `runs/runs.rst`
+(commit ed9d9a6), the top's from the sign-off steps on a clean checkout of
+commit 00eb8d1 unless a row names another run, and the bench figures from
+`signoff run --only bench,coverage,mutants` on commit 21ab5d7.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Partition die area | at most 10,300 um2 | 10,114.7 um2 (98.58 x 102.60 um) | runs/bf_subarray_utilization.rst (42ee914) |
+| Sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | runs/clean_signoff_f00aa52.rst |
+| Partition die area | at most 10,300 um2 | 10,114.7 um2 (98.58 x 102.60 um) | same |
 | Partition utilization (routed) | 52%, within 1 point | 52.1% | same, `make check-routed-bf_subarray` |
-| Setup and hold, partition (sign-off, SPEF) | at least 0 | +24.9 ps at SS, +10.8 ps at FF | sign-off run of the 42ee914 partition |
-| Slew, partition | at most 320 ps | 20 pins over at SS (worst 340.3 ps) in the sign-off run of 42ee914; with the slew repair of the partition ECO (deb4653) 0 pins over, worst 251.9 ps, in the electrical group alone | same, runs/bf_subarray_utilization.rst |
-| Block die area | at most 108,500 um2 | 106,833 um2 (462.24 x 231.12 um, 2.000) | runs/treherne_bf_outline.rst (ad11ea2) |
-| Channels | at most 12 um | 11.6 um columns, 11.9 um spine | same |
-| Top setup and hold, flow (SPEF) | at least 0 | +65.6 ps at SS, +12.6 ps at FF | same |
-| Slew, top, flow | at most 320 ps | 0 pins over, 8 above the 256 ps routed margin | same |
-| Block insertion and skew, flat (nominal, SS) | at most 595 ps, skew at most 100 ps | **latest sink 615.2 ps**, 4,430 of 21,123 sinks outside 495 to 595 ps; skew 78.4 ps; setup +65.6 ps, hold +30.2 ps flat at SS | same, `make flat-timing-treherne_bf` |
+| Setup and hold, partition (sign-off, SPEF) | at least 0 | +77.4 ps at SS, +9.4 ps at FF | same |
+| Partition insertion and skew (nominal, SS) | at most 350 ps, 80 ps | 266.5 ps, 54.4 ps | same, `make flat-timing-bf_subarray` |
+| Static IR drop, partition | 1% per rail | 0.83% (estimate) | same |
+| Spare cells, partition | at least 2% | 532 of 20,190 cells after scan (2.63%), 19 clusters | same, `make check-spares-bf_subarray` |
+| Block die area | at most 108,500 um2 | 106,833 um2 (462.24 x 231.12 um, 2.000) | same |
+| Channels | at most 12 um | 11.6 um columns, 11.9 um spine | runs/treherne_bf_outline.rst (ad11ea2) |
+| Top setup and hold, flow (SPEF) | at least 0 | +47.2 ps at SS, +12.1 ps at FF | runs/clean_signoff_f00aa52.rst |
+| Flat timing of the whole block | at least 0 | setup +47.2 ps, hold +32.3 ps at SS; setup +258.8 ps, hold +7.9 ps at FF | same, `make flat-timing-treherne_bf` |
+| Block insertion and skew (nominal, SS) | at most 595 ps, 100 ps | 584.9 ps, 77.8 ps, 0 of 21,123 sinks outside 495 to 595 ps | same |
 | Spine straps | every M5 strap joined to both outer rails | 85 of 85 on each rail | same, `make check-straps-treherne_bf` |
-| Block cells (estimate about 214,000 placed; specification section 13: about 206,000 routed) | | 169,299 placed (8 x 20,141 + 8,171), 207,942 routed (8 x 23,946 + 16,374), 153,750 logic cells over all levels (`all_levels_cells`, 00eb8d1) | same, runs/bf_subarray_utilization.rst |
-| Sign-off, both levels | SIGNOFF PASS | **not signed off**: partition FAIL (slew, record), top not run | above |
+| Spare cells, top | at least 2% | **1.99%** (328 of 16,448 cells); mix raised to 376, not yet routed | same, `make check-spares-treherne_bf` |
+| Scan, top | chains through every partition, own chain on tref_clk | 5 chains (5,274 to 5,283 flops on clk, 4 on tref_clk), 0 errors | same, `make scan-shift-treherne_bf` |
+| Block cells (estimate about 214,000 placed; specification section 13: about 206,000 routed) | | 169,299 placed (8 x 20,141 + 8,171), 207,942 routed (8 x 23,946 + 16,374), 153,750 logic cells over all levels (`all_levels_cells`, 00eb8d1) | runs/treherne_bf_outline.rst (ad11ea2), runs/bf_subarray_utilization.rst |
+| Sign-off, top | SIGNOFF PASS | TOP_SIGNOFF | runs/clean_signoff_f00aa52.rst |
+| B stepping, base-layer XOR | every layer through M1 identical | 20 of 20 layers at both levels on the development base; 20 of 20 for the B partition on the clean base | runs/respin_eco.rst |
+| B stepping, gates per change | at most 30 spare gates | commit rule 16, saturation flag 2 + 27 | same |
+| Sign-off, B partition | SIGNOFF PASS | **not signed off**: 27 passed; frozen (`tool:`), routing (1 marker) and record fail | same |
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
