@@ -6,7 +6,9 @@
 # writes BUILD_DIR/6_0_route.odb.
 
 import os
+import re
 import subprocess
+import sys
 import time
 
 import odb
@@ -138,6 +140,22 @@ for name in touched:
             ends += 1
 note(f"{ends} M1 boxes keep new pin vias inside the pins")
 
+# Markers that the check below found on an earlier attempt of this stage
+# are kept clear, each grown by the layer's spacing.
+markers_file = f"{build_dir}/6_0_route.markers"
+attempts = 0
+if os.path.exists(markers_file):
+    for line in open(markers_file).read().splitlines():
+        if line == "attempt":
+            attempts += 1
+            continue
+        layer_name, x1, y1, x2, y2 = line.split()
+        layer = design.getDb().getTech().findLayer(layer_name)
+        margin = layer.getSpacing()
+        odb.dbSBox_create(keepout_wire, layer, int(x1) - margin, int(y1) - margin,
+                          int(x2) + margin, int(y2) + margin, "NONE")
+    note(f"attempt {attempts + 1}, markers of earlier attempts kept clear")
+
 # ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------
@@ -181,5 +199,63 @@ unrouted = [name for name in touched if block.findNet(name).getWire() is None
             and len(block.findNet(name).getITerms()) + len(block.findNet(name).getBTerms()) > 1]
 if unrouted:
     raise SystemExit(f"eco: nets left unrouted: {' '.join(sorted(unrouted))}")
+
 design.writeDb(f"{build_dir}/6_0_route.odb")
 note(f"{len(touched)} nets routed")
+
+# ----------------------------------------------------------------------------
+# Check against the held nets
+# ----------------------------------------------------------------------------
+# The router sees the held nets as special wires and misses some rules
+# against them (a corner spacing on M3 was found only at sign-off). The
+# routed database is checked in a session of its own, with every net back
+# in place, around each routed net. A marker on a routed net ends the
+# attempt with status 3, and make routes again from the edited database
+# with the marker kept clear.
+units = block.getDbUnitsPerMicron()
+commands = [f"read_db {build_dir}/6_0_route.odb"]
+reports = []
+for name in sorted(touched):
+    net = block.findNet(name)
+    if net.getWire() is None:
+        continue
+    points = []
+    paths.begin(net.getWire())
+    while paths.getNextPath(path):
+        while paths.getNextShape(path_shape):
+            points.append((path_shape.point.getX(), path_shape.point.getY()))
+    xs = [point[0] for point in points]
+    ys = [point[1] for point in points]
+    report = f"{build_dir}/reports/6_0_route_check_{len(reports)}.rpt"
+    reports.append(report)
+    commands.append(f"drt::check_drc -box {{{min(xs) - units} {min(ys) - units} "
+                    f"{max(xs) + units} {max(ys) + units}}} -output_file {report}")
+with open(f"{build_dir}/logs/6_0_route_check.tcl", "w") as handle:
+    handle.write("\n".join(commands) + "\n")
+for report in reports:
+    if os.path.exists(report):
+        os.remove(report)
+subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", os.environ["THREADS"],
+                f"{build_dir}/logs/6_0_route_check.tcl"], check=True,
+               stdout=open(f"{build_dir}/logs/6_0_route_check.log", "w"), stderr=subprocess.STDOUT)
+found = []
+for report in reports:
+    text = open(report).read()
+    for kind, sources, x1, y1, x2, y2, layer_name in re.findall(
+            r"violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) on Layer (\S+)", text):
+        nets = {source[4:] for source in sources.split() if source.startswith("net:")}
+        if nets & touched:
+            box = tuple(int(round(float(value) * units)) for value in (x1, y1, x2, y2))
+            if (layer_name, box) not in [(item[0], item[1]) for item in found]:
+                found.append((layer_name, box, kind, " ".join(sorted(nets))))
+for layer_name, box, kind, nets in found:
+    note(f"marker {kind} on {layer_name} at {box[0] / units:.3f} {box[1] / units:.3f}: {nets}")
+if found:
+    if attempts >= 3:
+        raise SystemExit(f"eco: {len(found)} markers on routed nets after {attempts + 1} attempts")
+    with open(markers_file, "a") as handle:
+        handle.write("attempt\n")
+        for layer_name, box, kind, nets in found:
+            handle.write(f"{layer_name} {box[0]} {box[1]} {box[2]} {box[3]}\n")
+    sys.exit(3)
+note(f"no marker on the routed nets in {len(reports)} checked boxes")

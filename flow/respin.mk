@@ -22,7 +22,8 @@ ECO_SCRIPTS = $(FLOW_DIR)/eco_spares.tcl $(FLOW_DIR)/eco_route.py $(FLOW_DIR)/ec
 # ECO stage runner
 # ----------------------------------------------------------------------------
 # The edit session rewires the spares and saves the database with the
-# touched nets unrouted. The route session routes those nets alone, the
+# touched nets unrouted. The route session routes those nets alone, and
+# runs again with its markers kept clear if its check finds any. The
 # base's M1 via enclosures go back on them, and the final session writes
 # the products.
 ECO_ENV = $(TOOL_ENV) ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_CPUS=$(ROUTE_CPUS) CPUS=$(CPUS)
@@ -43,8 +44,16 @@ define run_eco
 	@cp $(3) $(2)/logs/6_0_edit.tcl
 	$(call eco_step,$(2),6_0_edit,$(ECO_ENV) LEVEL=$(1) BUILD_DIR=$(2) IN_DB=$(4) IN_DEF=$(6) \
 	  OUT_DB=$(2)/6_0_edit.odb PARTITION_DIR=$(5) $(ECO_TOOL) $(2)/logs/6_0_edit.tcl)
-	$(call eco_step,$(2),6_0_route,$(ECO_ENV) LEVEL=$(1) BUILD_DIR=$(2) \
-	  taskset -c $(CPUS) openroad -python -no_splash -exit $(FLOW_DIR)/eco_route.py)
+	@rm -f $(2)/6_0_route.markers
+	@echo "  6_0_route"
+	@for attempt in 1 2 3 4; do \
+	   $(ECO_ENV) LEVEL=$(1) BUILD_DIR=$(2) taskset -c $(CPUS) openroad -python -no_splash -exit \
+	     $(FLOW_DIR)/eco_route.py > $(2)/logs/6_0_route_$$attempt.log 2>&1 && status=0 || status=$$?; \
+	   grep -h "^eco:" $(2)/logs/6_0_route_$$attempt.log || true; \
+	   cp $(2)/logs/6_0_route_$$attempt.log $(2)/logs/6_0_route.log; \
+	   if [ $$status -ne 3 ]; then break; fi; \
+	 done; \
+	 if [ $$status -ne 0 ]; then tail -n 30 $(2)/logs/6_0_route.log; echo "failed, see $(2)/logs/6_0_route.log"; exit 1; fi
 	$(call eco_step,$(2),6_0_m1,$(ECO_ENV) BUILD_DIR=$(2) START_DB=$(4) \
 	  taskset -c $(CPUS) openroad -python -no_splash -exit $(FLOW_DIR)/eco_m1.py)
 	$(call eco_step,$(2),6_final,$(ECO_ENV) LEVEL=$(1) BUILD_DIR=$(2) IN_DB=$(2)/6_0_m1.odb \
