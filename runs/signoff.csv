@@ -19,16 +19,16 @@ treherne_bf,bench_cycles,10576
 treherne_bf,bench_latency_cycles,19
 treherne_bf,bench_latency_spread_cycles,0
 treherne_bf,bench_throughput_msps,983.12
-treherne_bf,cell_area_um2,2008.35
-treherne_bf,core_area_um2,109343
-treherne_bf,die_area_um2,110864
+treherne_bf,cell_area_um2,2194.14
+treherne_bf,core_area_um2,105340
+treherne_bf,die_area_um2,106833
 treherne_bf,excepted_endpoints,12
 treherne_bf,exceptions,10
-treherne_bf,hold_slack_ns,0.004634
+treherne_bf,hold_slack_ns,0.012084
 treherne_bf,max_delays_ns,10.941
 treherne_bf,period_ns,0.941
-treherne_bf,power_mw,220.018
-treherne_bf,setup_slack_ns,0.03014
+treherne_bf,power_mw,221.566
+treherne_bf,setup_slack_ns,0.047178
 treherne_bf,synth_cells,5582
 treherne_bf,timed_endpoints,14266
-treherne_bf,wire_length_um,227305
+treherne_bf,wire_length_um,226951
