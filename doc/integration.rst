@@ -34,11 +34,16 @@ partition and 30 for the top (run record "Sign-off steps from a clean
 checkout"). Every figure in this guide comes from that sign-off unless it
 names another run.
 
-The databases that the flow builds today are not signed off. The partition
-is now sized to 52% routed utilization, and the top plans its long wires
-before placement (sections 9.4 and 9.5). The B stepping's databases have
-not been through the sign-off command (section 8.3). Views made from any of
-these databases are for integration trials only.
+The databases that the flow builds today are sized to 52% routed
+utilization, and the top plans its long wires before placement (sections
+9.4 and 9.5). Built so from a clean checkout of commit f00aa52, the
+partition gives SIGNOFF PASS with 29 checks, and the top passes flat
+timing, the spine straps and scan shift but misses its spare share by one
+cell (run record "Sign-off steps from a clean checkout, f00aa52"). That
+run was resumed at commit 57ca160 after the top's ECO stopped in the
+router, so it is not the single clean run that signs the block off. The B
+stepping is not signed off (section 8.3). Views made from these databases
+are for integration trials only.
 
 1.2 Outline
 -----------
@@ -55,8 +60,9 @@ Level            Size (um)         Area (um2)    Run
 ================ ================= ============= =================================
 
 The rebuilt partition is 98.58 x 102.60 um (10,114.7 um2), and the top
-that follows from it would be 462.24 x 231.12 um (106,833 um2). That top
-outline has not been built (run record "Partition at 52% of its core").
+that follows from it is 462.24 x 231.12 um (106,833 um2), within the
+limits of 10,300 and 108,500 um2 (run record "Sign-off steps from a clean
+checkout, f00aa52").
 The top routes signals on M2 to M7 and carries power on M7 to M9 (design
 specification, section 8.3).
 
@@ -454,25 +460,22 @@ Saturation flag     Top       27           28
 8.3 State of the B stepping
 ---------------------------
 
-The B databases come from a development run whose steps were started one
-by one, and no make run of the respin targets has been made from one
-commit. The sign-off command has not run on any B database. The flow's
-timing of the B top matches the base's (setup +30.1 ps at SS, hold
-+4.6 ps at FF). The project's flat timing passed it with setup +30.1 ps
-and hold +18.4 ps at SS, and setup +204.9 ps and hold +4.6 ps at FF. The B
-top fails the base-layer XOR on M1 by 27 polygons, 14 of them from the
-commit-rule top, which was routed before the pin-end keep-out. Both tops
-must be built again, and the B top's M1 must pass the XOR, before the B
-views are handed over (run record "B stepping, metal-only ECO stages").
+No B database is signed off, and no B view is handed over yet. On the
+development databases of commit 00eb8d1, one make run of the respin
+targets built the B partition, the commit-rule top and the B top, and all
+three pass the base-layer XOR on every layer through M1, with 16 spare
+cells for the commit rule and 2 + 27 for the saturation flag. Their flat
+timing at SS and FF matches the base's (B top: setup +30.1 ps and hold
++18.4 ps at SS, hold +4.6 ps at FF).
 
-The same record lists what else stays open. The B partition's abstract and
-timing views came from an earlier route of the same change and must be
-written again from its final database. The partition's spare inverter
-drives its net at 258.7 ps at SS, under the 320 ps limit but above the
-routed margin of 256 ps, and a metal-only change allows no repair. Gate
-simulation, equivalence and the layout checks of the B configurations wait
-for the ECO databases (run record "B stepping: patched RTL, bench and
-four-state").
+On the partition of the clean base (run record "Sign-off steps from a
+clean checkout, f00aa52"), the B partition passes the XOR, equivalence
+with the patched RTL resynthesized, the bench, gate simulation, DRC, LVS,
+timing and IR drop. The sign-off command's frozen check counts each new V1
+via as a change of M1, even where its enclosure lies inside the pin and the
+GDS of M1 is unchanged, so that item stays open as a fault of the command,
+with the XOR in its place. The B tops have not been built on the clean
+base (run record "B stepping, metal-only ECO stages", section 5).
 
 9 Known limits
 ==============
