@@ -128,14 +128,51 @@ rows, and was seen to fail on this top::
     lifted the VSS strap at 230520 112716 230640 122724
     FAIL VSS straps joined to the outer rails: ... 1 not joined to both
 
-3 Not run or open
+3 Top sign-off
+==============
+
+The second command ran the sign-off command on the top (-j 7, 1 h 9 min,
+most of it DRC) and ended after 7,270 s::
+
+    FAIL  clocks       14 of 16 items passed, 559 s
+            fail slew/func/TT: 67.534 ps (at most 60), u_reset_sync.subarray_pipe_n[0]$_DFF_P_/CLK; 1 of 2639 pins over
+    PASS  drc          3 of 3 items passed, 3488 s
+    PASS  goals        4 of 4 items passed, 0 s
+    FAIL  record       16 of 19 items passed, 0 s
+            fail die_area_um2: 1.0683e+05, recorded as 1.1086e+05 (within 2.22e+03)
+    SIGNOFF FAIL treherne_bf (not signed off): 28 passed; failed: clocks, record
+
+Every other group passes, among them slack, corners, electrical, routing,
+grid, IR drop, LVS, DRC and the die-area goal. The record row still held
+the 00eb8d1 top's figures. It was renewed from a run of the placement,
+slack, routing, power, exceptions and constrained checks with
+``--record`` on this top, all of which passed (setup +47.2 ps, hold
++12.1 ps, power 221.6 mW, estimate).
+
+The clock slew miss is one register of the reset pipe to the partitions.
+Its leaf net (``clknet_1_0__leaf_clock_zone_column_2_south_free``) has
+three sinks, and its BUFx12 stands at the south edge, 81 um below the
+register in the column channel. The tree script does not yet keep such a
+register near its leaf buffer. The miss stands in ``signoff/pending``
+with its figure.
+
+4 Spare mix tried at placement
+==============================
+
+The raised top mix (376 spares) was run from synthesis to global routing
+on the same partition in a separate build. The clusters placed legally,
+the spare check passed at placement (376 spares, 62 flops, 43 ties), and
+the clock tree stage gave setup +23.7 ps at SS against +14.2 ps with the
+earlier mix, with the same hold. At global route it gave -17.0 ps at SS
+(TNS -170.7 ps) against -5.3 ps (TNS -6.3 ps), which the routed ECO
+stages took to +47.2 ps in this run. It has not been routed, so whether
+the larger mix costs routed slack is not known.
+
+5 Not run or open
 =================
 
-- The top's sign-off run of the second command had not ended when this
-  record was written (section 4).
-- The top's record row still holds the 00eb8d1 top's figures, so its
-  record check fails in this run. A run of the placement, routing, slack,
-  power, constrained and exceptions checks with ``--record`` on this top
-  renews the row.
 - Neither command was a single clean run of one commit. The next one must
-  be, at a commit that holds the renewed rows and the raised top spares.
+  be, at a commit that holds the renewed rows, the raised top spares and
+  a fix of the clock slew miss.
+- The top's spare share (1.99%) and clock slew (67.5 ps at TT) miss their
+  limits on this top.

@@ -246,7 +246,30 @@ The frozen check counts each new V1 via as a change of M1, also where its
 enclosure lies inside the pin and the M1 of the GDS is unchanged, and a
 spare's output pin can only be reached through a new via. That item stands
 in ``signoff/pending`` as a fault of the command, with the XOR in its
-place. The corner-spacing marker is a true miss of the ECO route: the
-router holds every other net as a special net and did not report it. It
-stands in ``signoff/pending`` and needs a route that checks against the
-held nets. No B top was built on the final base in this session.
+place.
+
+The corner-spacing marker was a true miss of the ECO route: the router
+holds every other net as a special net, and did not report the rule
+against it. OpenROAD's own ``drt::check_drc`` in a session of its own, on
+the routed database with every net in place, finds it. The route step now
+runs that check around each routed net, and when a marker lies on a routed
+net it routes again from the edited database with the marker kept clear
+(commit 00648d3, up to four attempts). On the B partition the marker moved
+by one track on the second attempt and was gone on the third::
+
+    eco: marker Corner Spacing on M3 at 41.490 97.138: saturation_event_n u_allpass.g_rail\[0\].u_rail/_1357_
+    eco: attempt 2, markers of earlier attempts kept clear
+    eco: marker Corner Spacing on M3 at 41.454 97.138: saturation_event_n u_allpass.g_rail\[0\].u_rail/_1357_
+    eco: no marker on the routed nets in 3 checked boxes
+
+The B configuration then ran in full with ``--record``::
+
+    PASS  routing      6 of 6 items passed, 412 s
+    FAIL  frozen       6 of 7 items passed, 144 s
+    SIGNOFF FAIL bf_subarray_b (not signed off): 28 passed; failed: frozen; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup is +74.1 ps at SS and hold +10.0 ps at FF. That partition was built
+with the route script of commit 00648d3 but for its attempt limit, which
+was three and did not bind. With the ``tool:`` row for frozen the
+verdict is open, not passed. No B top was built on the final base in this
+session.

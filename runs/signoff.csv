@@ -15,6 +15,22 @@ bf_subarray,setup_slack_ns,0.077412
 bf_subarray,synth_cells,19715
 bf_subarray,timed_endpoints,9698
 bf_subarray,wire_length_um,110909
+bf_subarray_b,bench_cycles,10576
+bf_subarray_b,bench_latency_cycles,19
+bf_subarray_b,bench_latency_spread_cycles,0
+bf_subarray_b,bench_throughput_msps,983.12
+bf_subarray_b,cell_area_um2,3323.95
+bf_subarray_b,core_area_um2,9681.41
+bf_subarray_b,die_area_um2,10114.7
+bf_subarray_b,excepted_endpoints,0
+bf_subarray_b,exceptions,2
+bf_subarray_b,hold_slack_ns,0.01
+bf_subarray_b,period_ns,0.941
+bf_subarray_b,power_mw,25.6954
+bf_subarray_b,setup_slack_ns,0.07405
+bf_subarray_b,synth_cells,19716
+bf_subarray_b,timed_endpoints,9700
+bf_subarray_b,wire_length_um,110967
 treherne_bf,bench_cycles,10576
 treherne_bf,bench_latency_cycles,19
 treherne_bf,bench_latency_spread_cycles,0

@@ -35,15 +35,18 @@ checkout of commit f00aa52 (runs/clean_signoff_f00aa52.rst):
   setup +47.2 ps at SS and hold +12.1 ps at FF in the flow, 0 router
   markers, flat insertion 584.9 ps against 595 ps with every sink in the
   band, 85 of 85 spine straps joined, and scan shift through all five
-  chains. Its spare share is 1.99% against 2% (328 of 16,448 cells); the
-  top's mix is raised to 376 spares, not yet routed. The top's sign-off
-  result is given below.
+  chains. Its sign-off run passed 28 checks, DRC, LVS, IR drop and the
+  die-area goal among them, and failed two: the clock slew of one
+  reset-pipe register (67.5 ps at TT against 60 ps) and the record, whose
+  row is now renewed. Its spare share is 1.99% against 2% (328 of 16,448
+  cells); the top's mix is raised to 376 spares, not yet routed.
 - The B stepping (runs/respin_eco.rst): on the development databases both
   changes now pass the base-layer XOR at both levels. On the clean base
-  the B partition passes 27 sign-off checks, the XOR and its own checks,
-  and fails frozen (the command counts new V1 vias as M1 changes, a
-  `tool:` row), one M3 corner-spacing marker and the record. No B top is
-  built on the clean base, and nothing of B is signed off.
+  the B partition passes 28 sign-off checks, the XOR and its own checks,
+  and fails only frozen, where the command counts new V1 vias as M1
+  changes (a `tool:` row). The ECO route now checks its nets against the
+  held nets and routes again, which cleared an M3 corner-spacing marker.
+  No B top is built on the clean base, and nothing of B is signed off.
 
 No single clean run of one commit has passed yet, so no commit is named as
 the base revision of the respin. The open items stand in
@@ -80,10 +83,10 @@ commit 00eb8d1 unless a row names another run, and the bench figures from
 | Spare cells, top | at least 2% | **1.99%** (328 of 16,448 cells); mix raised to 376, not yet routed | same, `make check-spares-treherne_bf` |
 | Scan, top | chains through every partition, own chain on tref_clk | 5 chains (5,274 to 5,283 flops on clk, 4 on tref_clk), 0 errors | same, `make scan-shift-treherne_bf` |
 | Block cells (estimate about 214,000 placed; specification section 13: about 206,000 routed) | | 169,299 placed (8 x 20,141 + 8,171), 207,942 routed (8 x 23,946 + 16,374), 153,750 logic cells over all levels (`all_levels_cells`, 00eb8d1) | runs/treherne_bf_outline.rst (ad11ea2), runs/bf_subarray_utilization.rst |
-| Sign-off, top | SIGNOFF PASS | TOP_SIGNOFF | runs/clean_signoff_f00aa52.rst |
+| Sign-off, top | SIGNOFF PASS | **not signed off**: 28 passed; clocks (clock slew 67.5 ps at TT against 60 ps on one reset-pipe register) and record (then renewed) fail; DRC, LVS, IR, slack, electrical and the die-area goal pass | runs/clean_signoff_f00aa52.rst |
 | B stepping, base-layer XOR | every layer through M1 identical | 20 of 20 layers at both levels on the development base; 20 of 20 for the B partition on the clean base | runs/respin_eco.rst |
 | B stepping, gates per change | at most 30 spare gates | commit rule 16, saturation flag 2 + 27 | same |
-| Sign-off, B partition | SIGNOFF PASS | **not signed off**: 27 passed; frozen (`tool:`), routing (1 marker) and record fail | same |
+| Sign-off, B partition | SIGNOFF PASS | **not signed off**: 28 passed; frozen fails (`tool:` row, new V1 vias counted as M1), XOR passes | same |
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
