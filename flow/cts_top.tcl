@@ -117,13 +117,21 @@ set east_edge [tcl::mathfunc::max {*}$partition_xs]
 set spine_low  [tcl::mathfunc::min {*}[lmap iterm $partition_pins {[[$iterm getInst] getBBox] yMax}]]
 set spine_high [tcl::mathfunc::max {*}[lmap iterm $partition_pins {[[$iterm getInst] getBBox] yMin}]]
 
+# A register in a column channel takes the spine's band when it lies nearer
+# the spine than the die edge. A reset pipe register 26 um below the spine
+# had shared a leaf with the south strip's registers, 81 um away, and
+# broke the clock slew limit at TT.
+set row_low  [tcl::mathfunc::min {*}[lmap iterm $partition_pins {[[$iterm getInst] getBBox] yMin}]]
+set row_high [tcl::mathfunc::max {*}[lmap iterm $partition_pins {[[$iterm getInst] getBBox] yMax}]]
+
 # Zone by column (or west and east of the partitions) and by band: north
 # of the spine, the spine itself, or south of it
 proc zone_of {x y} {
-  global columns west_edge east_edge spine_low spine_high
-  if {$y > $spine_high} {
+  global columns west_edge east_edge spine_low spine_high row_low row_high
+  set channel [expr {$x >= $west_edge && $x <= $east_edge}]
+  if {$y > $spine_high && !($channel && $y < ($spine_high + $row_high) / 2)} {
     set band north
-  } elseif {$y < $spine_low} {
+  } elseif {$y < $spine_low && !($channel && $y > ($row_low + $spine_low) / 2)} {
     set band south
   } else {
     set band spine

@@ -153,8 +153,13 @@ The clock slew miss is one register of the reset pipe to the partitions.
 Its leaf net (``clknet_1_0__leaf_clock_zone_column_2_south_free``) has
 three sinks, and its BUFx12 stands at the south edge, 81 um below the
 register in the column channel. The tree script does not yet keep such a
-register near its leaf buffer. The miss stands in ``signoff/pending``
-with its figure.
+register near its leaf buffer. The tree script now puts a register of a
+column channel that lies nearer the spine than the die edge in the
+spine's zone. Run to the tree stage in the build of section 4, the
+register then hangs on the column-2 spine zone's leaf, whose BUFx12 stands
+28 um away (9 sinks, 36.7 um tall), with setup +4.7 ps at SS and hold
++28.4 ps at FF at that stage. That has not been routed, and the miss
+stands in ``signoff/pending`` with its figure.
 
 4 Spare mix tried at placement
 ==============================
