@@ -480,8 +480,8 @@ column. The top's own registers and clock gates are grouped into zones by
 column (the west and east strips count with the first and last column) and
 by band (north strip, spine, south strip). A register in a column channel
 counts with the spine when it lies nearer the spine than the die edge.
-Each zone hangs on its column
-buffer through a strong head buffer, and splits at the middle of its sinks
+Each zone hangs on its column buffer through a strong head buffer, and
+splits at the middle of its sinks
 into a branch for its clock gates, one for its wide clock gates (a
 broadcast stage of 192 registers behind one gate) and one for its ungated
 registers. The tree builder completes each branch and each gated net. Delay
