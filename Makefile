@@ -105,8 +105,9 @@ flat-timing-test: $(BUILD_ROOT)/bf_subarray/6_final.odb
 test: check-bench check-mutants mutant-proofs check-early check-floorplan check-four-state check-four-state-test
 
 # ---------------------------------------------------------------- sign-off
-# Rebuilds both levels to GDS with their views, runs the sign-off command on
-# each level and then the project's own checks. Steps run side by side as
+# Rebuilds both levels to GDS with their views, then the B stepping on them,
+# runs the sign-off command on each level of both revisions and then the
+# project's own checks. Steps run side by side as
 # their inputs allow (the partition's sign-off beside the top's flow), and a
 # failing step does not stop the rest. The target fails at the end if any
 # step did, and make names each failed step on a line of its own.
@@ -115,14 +116,34 @@ SIGNOFF_STEPS = \
   scan-shift-bf_subarray scan-shift-treherne_bf scan-shift-test \
   flat-timing-bf_subarray flat-timing-treherne_bf flat-timing-test \
   check-routed-bf_subarray check-floorplan-treherne_bf-routed check-spares-bf_subarray check-spares-treherne_bf check-spares-test \
-  check-straps-treherne_bf check-straps-test
+  check-straps-treherne_bf check-straps-test \
+  signoff-bf_subarray_b signoff-treherne_bf_b signoff-treherne_bf_commit_rule \
+  respin-checks respin-four-state respin-four-state-test
 SIGNOFF_PARALLEL ?= 3
 
+# RELEASE=1 runs the command with the release bars at every level.
+SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release)
+
 signoff-bf_subarray: final-bf_subarray gds-bf_subarray views-bf_subarray abstract-bf_subarray
-	$(SIGNOFF) run signoff/bf_subarray.toml -j $(JOBS)
+	$(SIGNOFF) run signoff/bf_subarray.toml -j $(JOBS) $(SIGNOFF_FLAGS)
 
 signoff-treherne_bf: final-treherne_bf gds-treherne_bf
-	$(SIGNOFF) run signoff/treherne_bf.toml -j $(JOBS)
+	$(SIGNOFF) run signoff/treherne_bf.toml -j $(JOBS) $(SIGNOFF_FLAGS)
+
+# B stepping on the base just built. The B top reads the B partition's
+# report, which is written while the base top is still in its flow.
+signoff-bf_subarray_b: respin-bf_subarray respin-synth
+	$(SIGNOFF) run signoff/bf_subarray_b.toml -j $(JOBS) $(SIGNOFF_FLAGS)
+
+signoff-treherne_bf_b: respin-treherne_bf respin-synth
+	$(SIGNOFF) run signoff/treherne_bf_b.toml -j $(JOBS) $(SIGNOFF_FLAGS)
+
+# The commit rule alone: its top against the RTL with that patch only
+signoff-treherne_bf_commit_rule: respin-commit_rule respin-synth
+	$(SIGNOFF) run signoff/treherne_bf_b.toml -j $(JOBS) -D stage=_commit_rule \
+	  -D source=build/respin/commit_rule/src -D top=build/respin/commit_rule/treherne_bf \
+	  -D partition=build/bf_subarray -D partition_run=build/signoff/bf_subarray \
+	  --only equiv,frozen --out build/signoff/treherne_bf_b_commit_rule
 
 signoff:
 	@start=$$(date +%s); \
@@ -131,7 +152,7 @@ signoff:
 	 if [ $$status -ne 0 ]; then echo "make signoff: failed, see the 'make: ***' lines above"; exit 1; fi; \
 	 echo "make signoff: every step passed"
 
-.PHONY: signoff-bf_subarray signoff-treherne_bf
+.PHONY: signoff-bf_subarray signoff-treherne_bf signoff-bf_subarray_b signoff-treherne_bf_b signoff-treherne_bf_commit_rule
 
 # ---------------------------------------------------------------- top views
 # Abstract and timing views of a routed top, as the partition's are made.
