@@ -273,3 +273,48 @@ with the route script of commit 00648d3 but for its attempt limit, which
 was three and did not bind. With the ``tool:`` row for frozen the
 verdict is open, not passed. No B top was built on the final base in this
 session.
+
+6 The commit-rule top on the clean top of f00aa52
+==================================================
+
+The commit-rule stage ran for the first time on a top of the new outline,
+the routed top of the clean run of f00aa52 (resumed at 57ca160), with the
+B partition of section 5 beside it. That top carries the earlier spare
+mix of 328 cells, so the top's spare settings of 57ca160 were put back in
+the working copy for this run only. The stage did not finish.
+
+The edit first stopped because repair had split the held sample's net
+with a buffer, so the commit-beat gates sat on two copies of it::
+
+    eco: commit beat at _6565_/A1 (_3078_)
+    eco: commit beat at _6570_/A1 (net2373)
+    Error: 6_0_edit.tcl, 63 eco: the commit beat's gates take the held sample from different nets
+
+Both copies carry the register's polarity, so the equality now takes the
+first (commit e850f2e), and the edit took its 16 spares in cluster
+``spare_c04``, 4.7 um from the scheduler's median, and touched 46 nets.
+
+The route then left corner-spacing markers (0.020 um on M2 and M3) between
+routed and held nets, all in the crowded cluster by the scheduler, and no
+version of the route cleared them within its attempts. Each attempt takes
+about 10 minutes on this top, most of it the check.
+
+================================ ============= ============= =============
+Route of the touched nets        Attempt 1     Attempt 2     Attempt 3
+================================ ============= ============= =============
+Markers kept clear (e850f2e)     7 markers     3 markers     router left 3
+                                                             of its own
+Held neighbour joins the route   7 markers     3 markers     5 markers
+Routed nets at twice the spacing router at 59 after its first iterations
+================================ ============= ============= =============
+
+With the markers kept clear, the keep-outs crowded the pin access of the
+cluster, and the router itself ended its third attempt with 3 violations.
+Routing each held neighbour at a marker together with the touched nets
+moved the markers to new neighbours. A non-default rule of twice the
+layer's spacing on the routed nets did not route at all near the pins.
+The second and third variants were not committed. The router applies the
+corner-spacing rule between its own wires only, so the held wires need a
+form that it checks, or the ECO's wires a path that avoids the cluster's
+pin rows. This stage is open, and no B top has been built on a top of the
+new outline.
