@@ -146,7 +146,8 @@ they lie.
     make final-bf_subarray        # partition to its final database
     make views-bf_subarray gds-bf_subarray abstract-bf_subarray
     make final-treherne_bf gds-treherne_bf
-    make signoff                  # both levels, signoff and every own check
+    make signoff                  # both levels and the B stepping, signoff and every own check
+    make signoff RELEASE=1        # the same with the release bars
     make views-treherne_bf        # the top's abstract and timing views
     make handoff                  # base and B views in build/handoff/base and b
     make flat-timing-bf_subarray  # flat timing and clock limits in sta
