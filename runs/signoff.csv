@@ -40,11 +40,11 @@ treherne_bf,core_area_um2,105340
 treherne_bf,die_area_um2,106833
 treherne_bf,excepted_endpoints,12
 treherne_bf,exceptions,10
-treherne_bf,hold_slack_ns,0.012084
+treherne_bf,hold_slack_ns,0.014089
 treherne_bf,max_delays_ns,10.941
 treherne_bf,period_ns,0.941
 treherne_bf,power_mw,221.566
-treherne_bf,setup_slack_ns,0.047178
+treherne_bf,setup_slack_ns,0.01837
 treherne_bf,synth_cells,5582
 treherne_bf,timed_endpoints,14266
 treherne_bf,wire_length_um,226951
