@@ -81,6 +81,11 @@ Clean make signoff, partition          6_final      +77.4     0       +9.4      
 Clean make signoff, top                5_3_eco      n/a       n/a     n/a       n/a      stop  n/a           f00aa52
 Resumed make signoff, top              5_3_eco      +49.8     0       +12.1     n/a      13    n/a           57ca160
 Resumed make signoff, top              6_final      +47.2     0       +12.1     n/a      0     83363         57ca160
+Clean make signoff, partition          6_final      +77.4     0       +9.4      n/a      0     5009          77ba4c8
+Clean make signoff, top                5_1_grt      -29.3     -768.1  -4.6      0        n/a   83355         77ba4c8
+Clean make signoff, top                5_2_route    +12.3     0       +3.9      n/a      0     83355         77ba4c8
+Clean make signoff, top                5_3_eco      +18.2     0       +13.0     n/a      0     83357         77ba4c8
+Clean make signoff, top                6_final      +18.4     0       +14.1     n/a      0     83358         77ba4c8
 ====================================== ============ ========= ======= ========= ======== ===== ============= ================
 
 Area is the design area reported at the stage (cells, taps and SRAMs). The
@@ -111,3 +116,4 @@ records below give cause, fix and figures:
 - Abstract and timing views of the top
 - B stepping: the partition on the clean base (section 5 of the ECO stages record)
 - Sign-off steps from a clean checkout, f00aa52
+- Sign-off steps from a clean checkout, 77ba4c8

@@ -15,50 +15,48 @@ outlines, the broadcast stages and spine repeaters in the spine, ingress,
 status and the response FIFO in the west strip, the output pipes and their
 repeaters spread along the north and south strips to the east strip.
 Drawn by the commands of `make picture-treherne_bf` from the final
-database of the top of the sign-off steps of commit f00aa52, resumed at
-57ca160 (runs/clean_signoff_f00aa52.rst), which is not signed off;
-`runs/bf_subarray_final.png` shows the partition of commit ed9d9a6.
+database of the top of the sign-off steps of commit 77ba4c8
+(runs/clean_signoff_77ba4c8.rst), which is not signed off;
+`runs/bf_subarray_final.png` shows the partition of the same run.
 
 **Status: not signed off.** The locked limits hold the outline that the
 specification's 52% utilization gives: a partition die of at most
-10,300 um2 and a block die of at most 108,500 um2. The databases signed off
-at commit 00eb8d1 (runs/clean_signoff_00eb8d1.rst) miss both, so both
-levels were rebuilt at the new outline, in `make signoff` from a clean
-checkout of commit f00aa52 (runs/clean_signoff_f00aa52.rst):
+10,300 um2 and a block die of at most 108,500 um2. Both levels were rebuilt
+at that outline, and `make signoff` ran as one command from a clean
+checkout of commit 77ba4c8 (runs/clean_signoff_77ba4c8.rst):
 
 - The partition, routed at 52.1% on a die of 10,114.7 um2, gives
   **SIGNOFF PASS** (29 checks, die-area goal and record included), and
   every own check of the partition passes.
-- The top's routed ECO stopped in the router (DRT-1231 on a pin that it
-  had not touched). With the retry of commit 57ca160 the same command,
-  started again in the same build, finished the top: die 106,833 um2,
-  setup +47.2 ps at SS and hold +12.1 ps at FF in the flow, 0 router
-  markers, flat insertion 584.9 ps against 595 ps with every sink in the
-  band, 85 of 85 spine straps joined, and scan shift through all five
-  chains. Its sign-off run passed 28 checks, DRC, LVS, IR drop and the
-  die-area goal among them, and failed two: the clock slew of one
-  reset-pipe register (67.5 ps at TT against 60 ps) and the record, whose
-  row is now renewed. Its spare share is 1.99% against 2% (328 of 16,448
-  cells); the top's mix is raised to 376 spares, not yet routed.
+- The top (die 106,833 um2) passed 28 sign-off checks, DRC, LVS, IR drop,
+  slack, electrical and the four goals among them, and every own check:
+  flat setup +18.4 ps and hold +31.3 ps at SS, hold +10.7 ps at FF,
+  insertion 589.0 ps with every sink in the band, skew 86.3 ps, spares
+  2.30%, 85 of 85 spine straps joined, five scan chains shifted. It
+  failed two records of the earlier run: a pending row for a clock slew
+  that now passes, and the record's setup figure, which moved from
+  +47.2 ps to +18.4 ps. The row is removed and the record renewed from
+  these databases, after the run.
 - The B stepping (runs/respin_eco.rst): on the development databases both
-  changes now pass the base-layer XOR at both levels. On the clean base
-  the B partition passes 28 sign-off checks, the XOR and its own checks,
-  and fails only frozen, where the command counts new V1 vias as M1
-  changes (a `tool:` row). The ECO route now checks its nets against the
-  held nets and routes again, which cleared an M3 corner-spacing marker.
-  No B top is built on the clean base, and nothing of B is signed off.
+  changes pass the base-layer XOR at both levels. On the clean base the B
+  partition passes 28 sign-off checks, the XOR and its own checks, and
+  fails only frozen, where the command counts new V1 vias as M1 changes
+  (a `tool:` row, tried again with signoff 1.6d). On the tops of the new
+  outline, the commit-rule stage does not route: its route leaves
+  corner-spacing markers against held wires in the crowded spare cluster
+  by the scheduler. No B top is built on the clean base, and nothing of B
+  is signed off.
 
-No single clean run of one commit has passed yet, so no commit is named as
-the base revision of the respin. The open items stand in
-`signoff/pending`. The figures that rest on the SRAMs' abstract,
+No single clean run of one commit has passed both levels yet, so no
+commit is named as the base revision of the respin. The open items stand
+in `signoff/pending`. The figures that rest on the SRAMs' abstract,
 typical-only views (power, IR drop, SRAM timing) are estimates. RTL
 freeze is declared below.
 
 ## Targets and results
 
 The first table gives the figures of the new outline from the sign-off
-steps of commit f00aa52, resumed at 57ca160, unless a row names another
-run. The second is that of the last signed-off databases (commit 00eb8d1),
+steps of commit 77ba4c8, unless a row names another run. The second is that of the last signed-off databases (commit 00eb8d1),
 whose outline the limits no longer allow: its partition figures come from
 the run "Partition with spares, to GDS and views" in `runs/runs.rst`
 (commit ed9d9a6), the top's from the sign-off steps on a clean checkout of
@@ -67,7 +65,7 @@ commit 00eb8d1 unless a row names another run, and the bench figures from
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | runs/clean_signoff_f00aa52.rst |
+| Sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | runs/clean_signoff_77ba4c8.rst |
 | Partition die area | at most 10,300 um2 | 10,114.7 um2 (98.58 x 102.60 um) | same |
 | Partition utilization (routed) | 52%, within 1 point | 52.1% | same, `make check-routed-bf_subarray` |
 | Setup and hold, partition (sign-off, SPEF) | at least 0 | +77.4 ps at SS, +9.4 ps at FF | same |
@@ -76,14 +74,14 @@ commit 00eb8d1 unless a row names another run, and the bench figures from
 | Spare cells, partition | at least 2% | 532 of 20,190 cells after scan (2.63%), 19 clusters | same, `make check-spares-bf_subarray` |
 | Block die area | at most 108,500 um2 | 106,833 um2 (462.24 x 231.12 um, 2.000) | same |
 | Channels | at most 12 um | 11.6 um columns, 11.9 um spine | runs/treherne_bf_outline.rst (ad11ea2) |
-| Top setup and hold, flow (SPEF) | at least 0 | +47.2 ps at SS, +12.1 ps at FF | runs/clean_signoff_f00aa52.rst |
-| Flat timing of the whole block | at least 0 | setup +47.2 ps, hold +32.3 ps at SS; setup +258.8 ps, hold +7.9 ps at FF | same, `make flat-timing-treherne_bf` |
-| Block insertion and skew (nominal, SS) | at most 595 ps, 100 ps | 584.9 ps, 77.8 ps, 0 of 21,123 sinks outside 495 to 595 ps | same |
+| Top setup and hold, sign-off (SPEF, partitions by their views) | at least 0 | +18.4 ps at SS, +14.1 ps at FF | runs/clean_signoff_77ba4c8.rst |
+| Flat timing of the whole block | at least 0 | setup +18.4 ps, hold +31.3 ps at SS; setup +262.7 ps, hold +10.7 ps at FF | same, `make flat-timing-treherne_bf` |
+| Block insertion and skew (nominal, SS) | at most 595 ps, 100 ps | 589.0 ps, 86.3 ps, 0 of 21,123 sinks outside 495 to 595 ps | same |
 | Spine straps | every M5 strap joined to both outer rails | 85 of 85 on each rail | same, `make check-straps-treherne_bf` |
-| Spare cells, top | at least 2% | **1.99%** (328 of 16,448 cells); mix raised to 376, not yet routed | same, `make check-spares-treherne_bf` |
+| Spare cells, top | at least 2% | 2.30% (376 of 16,376 cells), 6 clusters, 64 spare ports | same, `make check-spares-treherne_bf` |
 | Scan, top | chains through every partition, own chain on tref_clk | 5 chains (5,274 to 5,283 flops on clk, 4 on tref_clk), 0 errors | same, `make scan-shift-treherne_bf` |
-| Block cells (estimate about 214,000 placed; specification section 13: about 206,000 routed) | | 169,299 placed (8 x 20,141 + 8,171), 207,942 routed (8 x 23,946 + 16,374), 153,750 logic cells over all levels (`all_levels_cells`, 00eb8d1) | runs/treherne_bf_outline.rst (ad11ea2), runs/bf_subarray_utilization.rst |
-| Sign-off, top | SIGNOFF PASS | **not signed off**: 28 passed; clocks (clock slew 67.5 ps at TT against 60 ps on one reset-pipe register) and record (then renewed) fail; DRC, LVS, IR, slack, electrical and the die-area goal pass | runs/clean_signoff_f00aa52.rst |
+| Block cells (estimate about 214,000 placed; specification section 13: about 206,000 routed) | | 169,299 placed (8 x 20,141 + 8,171), 207,968 routed (8 x 23,949 + 16,376, 77ba4c8), 153,750 logic cells over all levels (`all_levels_cells`, 00eb8d1) | runs/treherne_bf_outline.rst (ad11ea2), runs/bf_subarray_utilization.rst |
+| Sign-off, top | SIGNOFF PASS | **not signed off** in the clean run: 28 passed; clocks (a stale pending row of a slew that now passes) and record (setup moved from +47.2 to +18.4 ps) fail, both renewed after the run; DRC, LVS, IR, slack, electrical and the goals pass | runs/clean_signoff_77ba4c8.rst |
 | B stepping, base-layer XOR | every layer through M1 identical | 20 of 20 layers at both levels on the development base; 20 of 20 for the B partition on the clean base | runs/respin_eco.rst |
 | B stepping, gates per change | at most 30 spare gates | commit rule 16, saturation flag 2 + 27 | same |
 | Sign-off, B partition | SIGNOFF PASS | **not signed off**: 28 passed; frozen fails (`tool:` row, new V1 vias counted as M1), XOR passes | same |
