@@ -52,13 +52,32 @@ M5 and the two supply pins on M9. At SS the model gives ``in_data[0]`` a
 setup of -214.7 ps and a hold of 330.7 ps against ``clk``, because its arcs
 count from the clock pin and the top's tree lies inside them.
 
-4 Not checked
+4 Hand-off of the clean run of 77ba4c8
+=======================================
+
+``make handoff-base THREADS=4 CPUS=10-14`` ran in the checkout of the clean
+run of 77ba4c8 (runs/clean_signoff_77ba4c8.rst), on its final databases,
+in 178 s. It wrote the top's abstract and its three timing views, one
+OpenROAD session a corner, and copied 23 files with their checksums into
+``build/handoff/base``: GDS, LEF, netlist, Liberty and SPEF at SS, TT and
+FF for both levels, and the SDC of both modes. The fast view keeps its own
+clock-to-output. The first rise delay of ``out_data[0]`` in each view is
+as follows.
+
+====== ===================
+Corner out_data[0] rise
+====== ===================
+SS     708.5 ps
+TT     522.4 ps
+FF     414.6 ps
+====== ===================
+
+5 Not checked
 =============
 
 The following were not run or not checked:
 
-- ``make handoff`` was not run on real databases. Its copy step ran on
-  placeholder files, and the rules were checked with ``make -n``.
+- ``make handoff-b`` was not run, since no B top has been built.
 - The top's views have not been read by the sign-off command, and the
   models were not compared with flat timing beyond the worst slacks above.
 - The B views were not written, because no B database has been built by
