@@ -82,5 +82,3 @@ The following were not run or not checked:
   models were not compared with flat timing beyond the worst slacks above.
 - The B views were not written, because no B database has been built by
   make.
-- The views of the rebuilt partition and of the top with planned long
-  wires were not written, since neither is signed off.
