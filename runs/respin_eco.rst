@@ -316,5 +316,24 @@ layer's spacing on the routed nets did not route at all near the pins.
 The second and third variants were not committed. The router applies the
 corner-spacing rule between its own wires only, so the held wires need a
 form that it checks, or the ECO's wires a path that avoids the cluster's
-pin rows. This stage is open, and no B top has been built on a top of the
-new outline.
+pin rows.
+
+The stage of commit e850f2e then ran on the top of the clean run of
+77ba4c8, whose spare mix matches the settings. It took the same cluster,
+4.9 um from the scheduler's median, and the same 16 spares and 46 nets.
+Its first route attempt did not converge in the router itself: after 46
+of its 64 iterations, 40 minutes on two cores beside the top's sign-off,
+it still held 3 to 7 shorts on M2, and it was stopped::
+
+    Viol/Layer          M2
+    Short                3
+
+The router's log gives no place for the shorts, and the run was stopped
+before it wrote its report, so their places were not read. The likely
+cause, not yet checked, is that a new wire must reach a spare's pin
+through M2 tracks that held wires of the base already fill, since in the
+base those pins are open or tied and the base route used the tracks above
+them freely. If so, the cluster's pins need M2 access kept free in the
+base route, or the held nets that cross them routed again with the
+touched nets. This stage is open, and no B top has been built on a top of
+the new outline.
