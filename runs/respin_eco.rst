@@ -322,7 +322,7 @@ The stage of commit e850f2e then ran on the top of the clean run of
 77ba4c8, whose spare mix matches the settings. It took the same cluster,
 4.9 um from the scheduler's median, and the same 16 spares and 46 nets.
 Its first route attempt did not converge in the router itself: after 46
-of its 64 iterations, 40 minutes on two cores beside the top's sign-off,
+of its 64 iterations, 83 minutes on two cores beside the top's sign-off,
 it still held 3 to 7 shorts on M2, and it was stopped::
 
     Viol/Layer          M2
