@@ -136,7 +136,30 @@ among them) and the bench, coverage and mutants. Its figures::
 
     figures: die_area_um2=1.0683e+05 core_area_um2=1.0534e+05 cell_area_um2=2189 wire_length_um=2.2687e+05 power_mw=221.53 period_ns=0.941 setup_slack_ns=0.01837 hold_slack_ns=0.014089 timed_endpoints=14266
 
-4 Not done
+4 The same databases after the records
+======================================
+
+The top's sign-off ran again at commit 619ab53, in a clone whose build
+folder linked the run's partition and top folders, at -j 7 in 3,540 s.
+The clock and setup items that had failed now passed::
+
+    PASS  clocks       16 of 16 items passed, 518 s
+    PASS  drc          3 of 3 items passed, 3540 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail bf_subarray: no run of its own has judged this GDS; see 'signoff help levels'
+    FAIL  record       18 of 19 items passed, 0 s
+            fail power_mw: 16.192, recorded as 221.57 (within 4.43)
+    SIGNOFF FAIL treherne_bf (not signed off): 28 passed; failed: levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+That clone's build folder lacked the partition's own sign-off report, so
+the command found no run that judged the partition's GDS, and counted each
+partition by its Liberty power alone (16.2 mW for the block against
+221.5 mW). Both failures, and the IR drop that passed on that low power,
+come from the missing link, not from the design. The run was not repeated
+in this session, so the top's SIGNOFF PASS on these databases is not
+shown.
+
+5 Not done
 ==========
 
 - The single clean run that passes both levels is still to be made, at a

@@ -36,7 +36,10 @@ checkout of commit 77ba4c8 (runs/clean_signoff_77ba4c8.rst):
   failed two records of the earlier run: a pending row for a clock slew
   that now passes, and the record's setup figure, which moved from
   +47.2 ps to +18.4 ps. The row is removed and the record renewed from
-  these databases, after the run.
+  these databases, after the run. A second sign-off run of the top on the
+  same databases passed clocks and DRC, but its build lacked the
+  partition's report, so it failed levels and the power record, and was
+  not repeated.
 - The B stepping (runs/respin_eco.rst): on the development databases both
   changes pass the base-layer XOR at both levels. On the clean base the B
   partition passes 28 sign-off checks, the XOR and its own checks, and
