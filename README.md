@@ -45,9 +45,10 @@ checkout of commit 77ba4c8 (runs/clean_signoff_77ba4c8.rst):
   partition passes 28 sign-off checks, the XOR and its own checks, and
   fails only frozen, where the command counts new V1 vias as M1 changes
   (a `tool:` row, tried again with signoff 1.6d). On the tops of the new
-  outline, the commit-rule stage does not route: its route leaves
-  corner-spacing markers against held wires in the crowded spare cluster
-  by the scheduler. No B top is built on the clean base, and nothing of B
+  outline, the commit-rule stage does not route: in the crowded spare
+  cluster by the scheduler its route left corner-spacing markers against
+  held wires on the top of f00aa52, and shorts on M2 inside the router on
+  the top of 77ba4c8. No B top is built on the clean base, and nothing of B
   is signed off.
 
 No single clean run of one commit has passed both levels yet, so no
