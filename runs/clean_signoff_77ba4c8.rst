@@ -156,7 +156,7 @@ the command found no run that judged the partition's GDS, and counted each
 partition by its Liberty power alone (16.2 mW for the block against
 221.5 mW). Both failures, and the IR drop that passed on that low power,
 come from the missing link, not from the design. The run was not repeated
-in this session, so the top's SIGNOFF PASS on these databases is not
+after it, so the top's SIGNOFF PASS on these databases is not
 shown.
 
 5 Not done

@@ -271,8 +271,8 @@ The B configuration then ran in full with ``--record``::
 Setup is +74.1 ps at SS and hold +10.0 ps at FF. That partition was built
 with the route script of commit 00648d3 but for its attempt limit, which
 was three and did not bind. With the ``tool:`` row for frozen the
-verdict is open, not passed. No B top was built on the final base in this
-session.
+verdict is open, not passed. No B top was built on that base at that
+point.
 
 6 The commit-rule top on the clean top of f00aa52
 ==================================================
