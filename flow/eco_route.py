@@ -172,12 +172,15 @@ global_route -verbose
 note("global route done")
 
 # The router alone may use a second core. New pin vias stay inside the M1
-# pins, so that they add nothing to the base's M1.
+# pins, so that they add nothing to the base's M1. An ECO that routes
+# clean does so by the fourth iteration, and one whose shorts against the
+# held wires stand after that stays stuck for hours in the stubborn-tile
+# passes, so the route ends after eight and the check below judges it.
 subprocess.run(["taskset", "-a", "-pc", os.environ["ROUTE_CPUS"], str(os.getpid())],
                check=True, stdout=subprocess.DEVNULL)
 design.evalTclString(f"""
 set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc {build_dir}/reports/6_0_route_drc.rpt -droute_end_iter 64 -verbose 1 \\
+detailed_route -output_drc {build_dir}/reports/6_0_route_drc.rpt -droute_end_iter 8 -verbose 1 \\
   -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1
 set_thread_count $::env(THREADS)
 check_antennas -report_file {build_dir}/reports/6_0_route_antenna.rpt
