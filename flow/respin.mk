@@ -76,7 +76,9 @@ endef
 # ----------------------------------------------------------------------------
 # Partition: saturation flag
 # ----------------------------------------------------------------------------
-$(B_PARTITION)/6_final.inputs: FORCE
+# The base's products are prerequisites too, so that a clean build makes
+# them before the stamp reads them.
+$(B_PARTITION)/6_final.inputs: $(BASE_PARTITION)/6_final.odb FORCE
 	$(call write_stamp,$@,$(FLOW_DIR)/eco_saturation_flag.tcl $(ECO_SCRIPTS) $(SETTINGS_bf_subarray) \
 	  constraints/bf_subarray.func.sdc $(BASE_PARTITION)/6_final.odb)
 
@@ -107,10 +109,12 @@ respin-bf_subarray: $(B_PARTITION)/6_final.gds $(B_PARTITION_VIEWS)
 # ----------------------------------------------------------------------------
 # The commit rule alone runs on the base top with the base partition. The
 # flags follow on its database, with the B partition in every copy.
-$(COMMIT_TOP)/6_final.inputs: FORCE
+BASE_PARTITION_VIEWS = $(BASE_PARTITION)/bf_subarray.lef \
+  $(foreach corner,slow typical fast,$(BASE_PARTITION)/bf_subarray_$(corner).lib)
+
+$(COMMIT_TOP)/6_final.inputs: $(RESPIN_BASE)/treherne_bf/6_final.odb $(BASE_PARTITION_VIEWS) FORCE
 	$(call write_stamp,$@,$(FLOW_DIR)/eco_commit_rule.tcl $(ECO_SCRIPTS) $(SETTINGS_treherne_bf) \
-	  constraints/treherne_bf.func.sdc $(RESPIN_BASE)/treherne_bf/6_final.odb \
-	  $(BASE_PARTITION)/bf_subarray.lef $(foreach corner,slow typical fast,$(BASE_PARTITION)/bf_subarray_$(corner).lib))
+	  constraints/treherne_bf.func.sdc $(RESPIN_BASE)/treherne_bf/6_final.odb $(BASE_PARTITION_VIEWS))
 
 $(COMMIT_TOP)/6_final.odb: $(COMMIT_TOP)/6_final.inputs
 	$(call run_eco,treherne_bf,$(COMMIT_TOP),$(FLOW_DIR)/eco_commit_rule.tcl,$(RESPIN_BASE)/treherne_bf/6_final.odb,$(BASE_PARTITION))
