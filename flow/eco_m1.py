@@ -22,7 +22,7 @@ tech = Tech()
 design = Design(tech)
 design.readDb(f"{build_dir}/6_0_route.odb")
 block = design.getBlock()
-touched = set(open(f"{build_dir}/6_0_edit.nets").read().split())
+touched = set(open(f"{build_dir}/6_0_route.nets").read().split())
 
 # ----------------------------------------------------------------------------
 # Pin vias of the start

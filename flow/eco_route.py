@@ -3,7 +3,8 @@
 # ============================================================================
 # Run as openroad -python with FLOW_DIR, LEVEL, BUILD_DIR, THREADS,
 # ROUTE_THREADS, ROUTE_CPUS and CPUS. Reads BUILD_DIR/6_0_edit.odb and
-# writes BUILD_DIR/6_0_route.odb.
+# writes BUILD_DIR/6_0_route.odb, with the names of the nets whose wires
+# it changed in BUILD_DIR/6_0_route.nets.
 
 import os
 import re
@@ -27,6 +28,313 @@ design = Design(tech)
 design.readDb(f"{build_dir}/6_0_edit.odb")
 block = design.getBlock()
 touched = set(open(f"{build_dir}/6_0_edit.nets").read().split())
+rewired = set(touched)
+
+# Markers that the check at the end found on earlier attempts of this
+# stage, with the attempt and the nets of each
+markers_file = f"{build_dir}/6_0_route.markers"
+attempts = 0
+markers = []
+if os.path.exists(markers_file):
+    for line in open(markers_file).read().splitlines():
+        if line == "attempt":
+            attempts += 1
+            continue
+        fields = line.split()
+        markers.append((attempts, fields[0], tuple(int(value) for value in fields[1:5]), fields[5:]))
+
+# ----------------------------------------------------------------------------
+# Nets that only lost pins
+# ----------------------------------------------------------------------------
+# A tie net that gave some spare inputs to the change keeps the others. It
+# gets its start wire back without the vias on the inputs it lost and the
+# wire that led to them alone, and is then held like any other net. Routed
+# again, such a net found no via inside some of the pins it kept, since
+# the start reached them by vias whose M1 stands out of the pin's end, and
+# the tracks over the pins were held by other nets.
+start_db = odb.dbDatabase.create()
+odb.read_db(start_db, os.environ["START_DB"])
+start_block = start_db.getChip().getBlock()
+FLIPS = {"R0": (1, 1), "MX": (1, -1), "MY": (-1, 1), "R180": (-1, -1)}
+DECODER = odb.dbWireDecoder
+
+
+def pin_rects(iterm):
+    """The pin's shapes on M1 and M2 as (layer, x1, y1, x2, y2)."""
+    transform = iterm.getInst().getTransform()
+    offset = transform.getOffset()
+    flip_x, flip_y = FLIPS[str(transform.getOrient())]
+    rects = []
+    for mpin in iterm.getMTerm().getMPins():
+        for box in mpin.getGeometry():
+            if box.getTechLayer() is None or box.getTechLayer().getName() not in ("M1", "M2"):
+                continue
+            xs = sorted(offset[0] + flip_x * x for x in (box.xMin(), box.xMax()))
+            ys = sorted(offset[1] + flip_y * y for y in (box.yMin(), box.yMax()))
+            rects.append((box.getTechLayer().getName(), xs[0], ys[0], xs[1], ys[1]))
+    return rects
+
+
+def wire_items(wire):
+    """Segments, vias and patches of a wire, or None if it has junctions or rules."""
+    items = []
+    decoder = DECODER()
+    decoder.begin(wire)
+    layer = None
+    last = None
+    while True:
+        code = decoder.next()
+        if code == DECODER.END_DECODE:
+            return items
+        if code == DECODER.PATH:
+            layer = decoder.getLayer()
+            last = None
+        elif code in (DECODER.POINT, DECODER.POINT_EXT):
+            if code == DECODER.POINT:
+                point, extension = tuple(decoder.getPoint()), None
+            else:
+                x, y, extension = decoder.getPoint_ext()
+                point = (x, y)
+            if last is not None and point != last[0]:
+                items.append(("segment", layer.getName(), last[0], point, last[1], extension))
+            last = (point, extension)
+        elif code in (DECODER.TECH_VIA, DECODER.VIA):
+            via = decoder.getTechVia() if code == DECODER.TECH_VIA else decoder.getVia()
+            bottom = via.getBottomLayer()
+            top = via.getTopLayer()
+            items.append(("via", layer.getName(), last[0], via.getName(), code == DECODER.TECH_VIA,
+                          bottom.getName(), top.getName()))
+            layer = top if layer.getName() == bottom.getName() else bottom
+            last = (last[0], None)
+        elif code == DECODER.RECT:
+            # The decoder returns a patch's offsets by reference only, so
+            # they are read from the wire's operands.
+            index = decoder.getJunctionId()
+            items.append(("patch", layer.getName(), last[0], tuple(wire.getData(index + k) for k in range(4))))
+        elif code == DECODER.ITERM:
+            continue
+        else:
+            return None
+
+
+def touches(item, layer_name, point):
+    if item[0] == "segment":
+        _, layer, (x1, y1), (x2, y2) = item[:4]
+        return (layer == layer_name and min(x1, x2) <= point[0] <= max(x1, x2)
+                and min(y1, y2) <= point[1] <= max(y1, y2))
+    if item[0] == "via":
+        return item[2] == point and layer_name in (item[5], item[6])
+    return False
+
+
+def on_rect(layer_name, point, rect):
+    return rect[0] == layer_name and rect[1] <= point[0] <= rect[3] and rect[2] <= point[1] <= rect[4]
+
+
+def meets_rect(item, rect):
+    """Whether an item's centre line or via lands on a pin shape."""
+    if item[0] == "via":
+        return on_rect(item[5], item[2], rect) or on_rect(item[6], item[2], rect)
+    if item[0] == "segment":
+        (x1, y1), (x2, y2) = item[2], item[3]
+        return (item[1] == rect[0] and min(x1, x2) <= rect[3] and max(x1, x2) >= rect[1]
+                and min(y1, y2) <= rect[4] and max(y1, y2) >= rect[2])
+    return False
+
+
+def trim(items, lost_rects, kept_rects):
+    """Drops what lands on the lost pins, then the wire that led there alone."""
+    loose = []
+    kept = []
+    for item in items:
+        if any(meets_rect(item, rect) for rect in lost_rects):
+            if item[0] == "via":
+                loose += [(item[5], item[2]), (item[6], item[2])]
+            elif item[0] == "segment":
+                loose += [(item[1], item[2]), (item[1], item[3])]
+        else:
+            kept.append(item)
+    while loose:
+        layer_name, point = loose.pop()
+        if any(on_rect(layer_name, point, rect) for rect in kept_rects):
+            continue
+        near = [item for item in kept if touches(item, layer_name, point)]
+        if len(near) != 1:
+            continue
+        item = near[0]
+        if item[0] == "segment":
+            if point not in (item[2], item[3]):
+                continue
+            kept.remove(item)
+            loose.append((layer_name, item[3] if point == item[2] else item[2]))
+        else:
+            kept.remove(item)
+            loose.append((item[6] if layer_name == item[5] else item[5], point))
+    return [item for item in kept if item[0] != "patch"
+            or any(touches(other, item[1], item[2]) for other in kept)]
+
+
+def joined(items, pin_groups):
+    """Whether the items join every pin, each given by its shapes."""
+    nodes = list(items) + pin_groups
+    parent = list(range(len(nodes)))
+
+    def root(index):
+        while parent[index] != index:
+            parent[index] = parent[parent[index]]
+            index = parent[index]
+        return index
+
+    def meet(first, second):
+        if isinstance(first, list):
+            first, second = second, first
+        if isinstance(first, list):
+            return False
+        if isinstance(second, list):
+            return any(meets_rect(first, rect) for rect in second)
+        if first[0] == "patch" or second[0] == "patch":
+            return False
+        if first[0] == "via":
+            first, second = second, first
+        if second[0] == "via":
+            return any(touches(first, layer, second[2]) for layer in (second[5], second[6]))
+        return any(touches(first, first[1], point) for point in (second[2], second[3])) or any(
+            touches(second, second[1], point) for point in (first[2], first[3]))
+
+    for i in range(len(nodes)):
+        for j in range(i + 1, len(nodes)):
+            if root(i) != root(j) and meet(nodes[i], nodes[j]):
+                parent[root(i)] = root(j)
+    return len({root(len(items) + k) for k in range(len(pin_groups))}) <= 1
+
+
+db_tech = design.getDb().getTech()
+trimmed = []
+for name in sorted(touched):
+    net = block.findNet(name)
+    start_net = start_block.findNet(name)
+    if net is None or start_net is None or start_net.getWire() is None or net.getBTerms():
+        continue
+    pins = {(iterm.getInst().getName(), iterm.getMTerm().getName()) for iterm in net.getITerms()}
+    start_pins = {(iterm.getInst().getName(), iterm.getMTerm().getName()): iterm
+                  for iterm in start_net.getITerms()}
+    if not pins or not pins < set(start_pins):
+        continue
+    items = wire_items(start_net.getWire())
+    if items is None:
+        note(f"{name} lost pins but its start wire has junctions or rules, routed again")
+        continue
+    lost_rects = []
+    for key in set(start_pins) - pins:
+        lost_rects += pin_rects(start_pins[key])
+    pin_groups = [pin_rects(start_pins[key]) for key in pins]
+    kept = trim(items, lost_rects, [rect for group in pin_groups for rect in group])
+    if any(meets_rect(item, rect) for item in kept for rect in lost_rects) or not joined(kept, pin_groups):
+        note(f"{name} lost pins and its start wire cannot be cut back, routed again")
+        continue
+    if net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
+    trimmed.append(name)
+    note(f"{name} keeps its start wire less {len(items) - len(kept)} of {len(items)} shapes "
+         f"to {len(start_pins) - len(pins)} lost pins")
+    if not kept:
+        continue
+    encoder = odb.dbWireEncoder()
+    encoder.begin(odb.dbWire_create(net))
+    for item in kept:
+        encoder.newPath(db_tech.findLayer(item[1]), "ROUTED")
+        if item[0] == "segment":
+            for point, extension in ((item[2], item[4]), (item[3], item[5])):
+                if extension is None:
+                    encoder.addPoint(*point)
+                else:
+                    encoder.addPoint(*point, extension)
+        elif item[0] == "via":
+            encoder.addPoint(*item[2])
+            if item[4]:
+                encoder.addTechVia(db_tech.findVia(item[3]))
+            else:
+                encoder.addVia(block.findVia(item[3]))
+        else:
+            encoder.addPoint(*item[2])
+            encoder.addRect(*item[3])
+    encoder.end()
+touched -= set(trimmed)
+
+# ----------------------------------------------------------------------------
+# Nets over the pins to route
+# ----------------------------------------------------------------------------
+# In a spare cluster the base's tie trunks and passing nets can fill every
+# M2 track over a spare's pin, and a held net never moves. A net whose M2
+# wire crosses a pin that joins a new net is routed again as well, whole,
+# if it stays within 25 um of those pins. The clock tree's nets and longer
+# nets stay held, since a rerouted long net met held wires far from the
+# change.
+pin_boxes = []
+for name in touched:
+    start_net = start_block.findNet(name)
+    start_pins = set()
+    if start_net is not None:
+        start_pins = {(iterm.getInst().getName(), iterm.getMTerm().getName()) for iterm in start_net.getITerms()}
+    for iterm in block.findNet(name).getITerms():
+        if (iterm.getInst().getName(), iterm.getMTerm().getName()) not in start_pins:
+            pin_boxes += [rect for rect in pin_rects(iterm) if rect[0] == "M1"]
+released = []
+kept_over = []
+reach_out = 25 * block.getDbUnitsPerMicron()
+if pin_boxes:
+    area = (min(rect[1] for rect in pin_boxes), min(rect[2] for rect in pin_boxes),
+            max(rect[3] for rect in pin_boxes), max(rect[4] for rect in pin_boxes))
+    scan = odb.dbWirePathItr()
+    scan_path = odb.dbWirePath()
+    scan_shape = odb.dbWirePathShape()
+    for net in block.getNets():
+        if net.getName() in touched or net.isSpecial() or net.getWire() is None \
+                or net.getSigType() == "CLOCK" or net.getName().startswith("clknet") \
+                or any(iterm.getMTerm().getSigType() == "CLOCK" for iterm in net.getITerms()):
+            continue
+        crossing = False
+        local = True
+        scan.begin(net.getWire())
+        while scan.getNextPath(scan_path):
+            while scan.getNextShape(scan_shape):
+                shape = scan_shape.shape
+                wire_box = shape.getBox()
+                if wire_box.xMin() < area[0] - reach_out or wire_box.xMax() > area[2] + reach_out \
+                        or wire_box.yMin() < area[1] - reach_out or wire_box.yMax() > area[3] + reach_out:
+                    local = False
+                if shape.isVia() or shape.getTechLayer().getName() != "M2":
+                    continue
+                if any(wire_box.xMin() < rect[3] and wire_box.xMax() > rect[1] and wire_box.yMin() < rect[4]
+                       and wire_box.yMax() > rect[2] for rect in pin_boxes):
+                    crossing = True
+        if crossing and local:
+            released.append(net.getName())
+        elif crossing:
+            kept_over.append(net.getName())
+# A marker that stands again where an earlier attempt had one is not
+# cleared by keeping it clear, since a pin's access fixes the routed wire
+# there. The held nets in it are routed again too.
+standing = set()
+for attempt, layer_name, box, nets in markers:
+    if attempt != attempts:
+        continue
+    for earlier, earlier_layer, earlier_box, _ in markers:
+        if earlier < attempt and earlier_layer == layer_name and earlier_box[0] <= box[2] + 100 \
+                and earlier_box[2] >= box[0] - 100 and earlier_box[1] <= box[3] + 100 \
+                and earlier_box[3] >= box[1] - 100:
+            standing.update(nets)
+for name in sorted(standing - touched - set(released)):
+    net = block.findNet(name)
+    if net is not None and net.getWire() is not None and not net.isSpecial() \
+            and net.getSigType() != "CLOCK" and not name.startswith("clknet"):
+        released.append(name)
+for name in released:
+    odb.dbWire_destroy(block.findNet(name).getWire())
+    touched.add(name)
+    rewired.add(name)
+note(f"{len(released)} nets over the pins to route are routed again: {' '.join(sorted(released))}")
+note(f"{len(kept_over)} nets over them reach further than 25 um and stay held: {' '.join(sorted(kept_over))}")
 
 # ----------------------------------------------------------------------------
 # Held wiring
@@ -90,7 +398,6 @@ for lib in design.getDb().getLibs():
 # the route.
 m1 = design.getDb().getTech().findLayer("M1")
 reach = m1.getWidth() * 2
-FLIPS = {"R0": (1, 1), "MX": (1, -1), "MY": (-1, 1), "R180": (-1, -1)}
 
 
 def subtract(piece, cut):
@@ -140,20 +447,13 @@ for name in touched:
             ends += 1
 note(f"{ends} M1 boxes keep new pin vias inside the pins")
 
-# Markers that the check below found on an earlier attempt of this stage
-# are kept clear, each grown by the layer's spacing.
-markers_file = f"{build_dir}/6_0_route.markers"
-attempts = 0
-if os.path.exists(markers_file):
-    for line in open(markers_file).read().splitlines():
-        if line == "attempt":
-            attempts += 1
-            continue
-        layer_name, x1, y1, x2, y2 = line.split()
-        layer = design.getDb().getTech().findLayer(layer_name)
-        margin = layer.getSpacing()
-        odb.dbSBox_create(keepout_wire, layer, int(x1) - margin, int(y1) - margin,
-                          int(x2) + margin, int(y2) + margin, "NONE")
+# Markers of earlier attempts are kept clear, each grown by the layer's
+# spacing.
+for attempt, layer_name, (x1, y1, x2, y2), nets in markers:
+    layer = design.getDb().getTech().findLayer(layer_name)
+    margin = layer.getSpacing()
+    odb.dbSBox_create(keepout_wire, layer, x1 - margin, y1 - margin, x2 + margin, y2 + margin, "NONE")
+if markers:
     note(f"attempt {attempts + 1}, markers of earlier attempts kept clear")
 
 # ----------------------------------------------------------------------------
@@ -204,6 +504,8 @@ if unrouted:
     raise SystemExit(f"eco: nets left unrouted: {' '.join(sorted(unrouted))}")
 
 design.writeDb(f"{build_dir}/6_0_route.odb")
+with open(f"{build_dir}/6_0_route.nets", "w") as handle:
+    handle.write("\n".join(sorted(rewired)) + "\n")
 note(f"{len(touched)} nets routed")
 
 # ----------------------------------------------------------------------------
@@ -218,21 +520,33 @@ note(f"{len(touched)} nets routed")
 units = block.getDbUnitsPerMicron()
 commands = [f"read_db {build_dir}/6_0_route.odb"]
 reports = []
+# The boxes are runs of 20 um tiles along each row of tiles that the
+# routed shapes cross, since a box around a net that spans the die took
+# minutes to check.
+tile = 20 * units
+tiles = set()
 for name in sorted(touched):
     net = block.findNet(name)
     if net.getWire() is None:
         continue
-    points = []
     paths.begin(net.getWire())
     while paths.getNextPath(path):
         while paths.getNextShape(path_shape):
-            points.append((path_shape.point.getX(), path_shape.point.getY()))
-    xs = [point[0] for point in points]
-    ys = [point[1] for point in points]
+            box = path_shape.shape.getBox()
+            for column in range(box.xMin() // tile, box.xMax() // tile + 1):
+                for row in range(box.yMin() // tile, box.yMax() // tile + 1):
+                    tiles.add((row, column))
+runs = []
+for row, column in sorted(tiles):
+    if runs and runs[-1][0] == row and runs[-1][2] == column - 1:
+        runs[-1][2] = column
+    else:
+        runs.append([row, column, column])
+for row, first, last in runs:
     report = f"{build_dir}/reports/6_0_route_check_{len(reports)}.rpt"
     reports.append(report)
-    commands.append(f"drt::check_drc -box {{{min(xs) - units} {min(ys) - units} "
-                    f"{max(xs) + units} {max(ys) + units}}} -output_file {report}")
+    commands.append(f"drt::check_drc -box {{{first * tile - units} {row * tile - units} "
+                    f"{(last + 1) * tile + units} {(row + 1) * tile + units}}} -output_file {report}")
 with open(f"{build_dir}/logs/6_0_route_check.tcl", "w") as handle:
     handle.write("\n".join(commands) + "\n")
 for report in reports:
@@ -254,11 +568,11 @@ for report in reports:
 for layer_name, box, kind, nets in found:
     note(f"marker {kind} on {layer_name} at {box[0] / units:.3f} {box[1] / units:.3f}: {nets}")
 if found:
-    if attempts >= 3:
+    if attempts >= 5:
         raise SystemExit(f"eco: {len(found)} markers on routed nets after {attempts + 1} attempts")
     with open(markers_file, "a") as handle:
         handle.write("attempt\n")
         for layer_name, box, kind, nets in found:
-            handle.write(f"{layer_name} {box[0]} {box[1]} {box[2]} {box[3]}\n")
+            handle.write(f"{layer_name} {box[0]} {box[1]} {box[2]} {box[3]} {nets}\n")
     sys.exit(3)
 note(f"no marker on the routed nets in {len(reports)} checked boxes")

@@ -46,8 +46,8 @@ define run_eco
 	  OUT_DB=$(2)/6_0_edit.odb PARTITION_DIR=$(5) $(ECO_TOOL) $(2)/logs/6_0_edit.tcl)
 	@rm -f $(2)/6_0_route.markers
 	@echo "  6_0_route"
-	@for attempt in 1 2 3 4; do \
-	   $(ECO_ENV) LEVEL=$(1) BUILD_DIR=$(2) taskset -c $(CPUS) openroad -python -no_splash -exit \
+	@for attempt in 1 2 3 4 5 6; do \
+	   $(ECO_ENV) LEVEL=$(1) BUILD_DIR=$(2) START_DB=$(4) taskset -c $(CPUS) openroad -python -no_splash -exit \
 	     $(FLOW_DIR)/eco_route.py > $(2)/logs/6_0_route_$$attempt.log 2>&1 && status=0 || status=$$?; \
 	   grep -h "^eco:" $(2)/logs/6_0_route_$$attempt.log || true; \
 	   cp $(2)/logs/6_0_route_$$attempt.log $(2)/logs/6_0_route.log; \

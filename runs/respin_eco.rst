@@ -337,3 +337,87 @@ them freely. If so, the cluster's pins need M2 access kept free in the
 base route, or the held nets that cross them routed again with the
 touched nets. This stage is open, and no B top has been built on a top of
 the new outline.
+
+7 The commit-rule route traced on the top of 77ba4c8
+======================================================
+
+The stopped attempt of section 6 was run again from its edited database
+with the route's iterations bounded at eight, so that the router wrote its
+report. The three shorts it could not clear lie on one M2 track, between
+the tie net ``spare_c04_tie_low_7_net`` and the held net ``net2372``::
+
+    violation type: Short
+        srcs: net:net2372 net:spare_c04_tie_low_7_net
+        bbox = (14.4310, 81.9180) - (14.6390, 81.9360) on Layer M2
+
+The tie net had given the four inputs of one AND4 to the change and kept
+the inputs of four NAND3 spares. The edit rerouted it whole, like every
+touched net. Its base route reached the NAND3 pins by V1 vias on the track
+at y = 81.891 um, whose M1 enclosures stand out of the lower end of the
+pins. The route's via-in-pin rule refuses such vias, so the only track
+left over those pins was the one above, which the held ``net2372`` fills.
+Dropping the via-in-pin rule and leaving the base's via spots open in the
+M1 ring made it worse (65 violations after eight iterations), because the
+router then placed pin vias against the ring everywhere.
+
+The route now changes three things (the first two in ``flow/eco_route.py``):
+
+- A touched net that only lost pins, such as a tie net, gets its base wire
+  back less the vias on the lost pins and the wire that led to them alone,
+  and is held. A wire that would still touch a lost pin, or no longer join
+  every kept pin, is routed again whole instead. Five of the six such nets
+  of the commit rule were cut back this way.
+- The base's tie trunks and passing nets filled every M2 track over some
+  spare pins (the AND4 that ends the equality had one free track for five
+  pins). A held net whose M2 wire crosses a pin that joins a new net, and
+  that stays within 25 um of those pins, is routed again whole with the
+  touched nets (22 nets here). The clock tree's nets and the one longer
+  net (the scan enable) stay held.
+- The check after the route now covers the routed shapes in runs of 20 um
+  tiles, since a box around a net that spans the die took minutes.
+
+The names of every net whose wire changed go to ``6_0_route.nets``, from
+which the M1 step puts back the base's via enclosures.
+
+With these, the router itself ended with no violation. The check then
+found corner-spacing and end-of-line markers between routed and held
+wires, which the router does not see against the held wires. Kept clear
+attempt by attempt, they fell as follows:
+
+==================================== ===== ===== ===== ===== ===== =====
+Markers after each attempt            1     2     3     4     5     6
+==================================== ===== ===== ===== ===== ===== =====
+Every crossing net routed again       14    10    5     8
+Crossing nets within 25 um            10    10    3     1
+Same, standing markers' nets joined   10    10    10    4     3     2
+==================================== ===== ===== ===== ===== ===== =====
+
+The last marker of the second row stood at the same place in every
+attempt (``_0537_`` and ``_1569_`` on M2 at 17.596, 82.512 um), since a pin
+access fixes the routed wire there, and a check of the base at that place
+found nothing. In the third row a marker that stands again where an
+earlier one stood brings the held nets in it into the route, and the
+stage allows six attempts. That moved the markers on to new neighbours
+(``_0535_``, ``_2976_`` and a clock net beside ``_0537_``) and did not
+converge either. The committed stage is that of the third row, and it
+fails::
+
+    eco: marker Corner Spacing on M2 at 17.555 82.440: _0535_ _1569_ (737 s)
+    eco: marker Corner Spacing on M2 at 17.555 82.404: _1569_ _2976_ (737 s)
+    eco: 2 markers on routed nets after 6 attempts
+
+Each attempt takes 9 to 12 minutes on two cores. The cause that remains
+is the router's blindness to corner spacing and end of line against the
+held wires, which are special wires during the route. Holding them as
+ordinary nets with fixed wires instead was tried once and did not route:
+the router then needs an access point inside every pin of the block, and
+stopped on pins without one (DRT-1231 on clock buffers and hold buffers),
+as did a repair pass with every net ordinary. What is left to try is a
+base whose spare clusters keep their M2 tracks free (tie trunks routed
+away from the spares' pins), which needs a new base run, or a check that
+moves a standing routed wire by hand.
+
+These runs used the base of the clean run of 77ba4c8 (the commit-rule
+stage on it, in a build of its own). The B partition, routed by the same
+script with every crossing net routed again, gave no marker at its third
+attempt.
