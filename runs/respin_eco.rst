@@ -418,6 +418,15 @@ away from the spares' pins), which needs a new base run, or a check that
 moves a standing routed wire by hand.
 
 These runs used the base of the clean run of 77ba4c8 (the commit-rule
-stage on it, in a build of its own). The B partition, routed by the same
-script with every crossing net routed again, gave no marker at its third
-attempt.
+stage on it, in a build of its own). The B partition, routed by the
+committed script on the same base, gave no marker at its third attempt
+(one crossing net, ``_0791_``, routed again), and its GDS passes the XOR::
+
+    XOR PASS: 20 base layers identical (52 s)
+
+The command's frozen check of that partition now lists 7 changes of M1
+where it listed 4 (the ``tool:`` row of the pending list), the new ones
+being the pin vias of the crossing net and the base enclosures put back
+on it. Its other frozen items (placement, base layers, clock tree, ports,
+pins, outline) pass with 0 changes. The command's other checks were not
+run on this partition.

@@ -86,6 +86,12 @@ Clean make signoff, top                5_1_grt      -29.3     -768.1  -4.6      
 Clean make signoff, top                5_2_route    +12.3     0       +3.9      n/a      0     83355         77ba4c8
 Clean make signoff, top                5_3_eco      +18.2     0       +13.0     n/a      0     83357         77ba4c8
 Clean make signoff, top                6_final      +18.4     0       +14.1     n/a      0     83358         77ba4c8
+Clean make signoff, partition          6_final      +77.4     0       +9.4      n/a      0     5009          004b604
+Clean make signoff, top                5_1_grt      -29.3     -768.1  -4.6      0        n/a   83355         004b604
+Clean make signoff, top                5_2_route    +9.9      0       +3.9      n/a      0     83355         004b604
+Clean make signoff, top                5_3_eco      +16.1     0       +12.7     n/a      0     83357         004b604
+Clean make signoff, top                6_final      +15.7     0       +13.8     n/a      0     83358         004b604
+Commit-rule route, top of 77ba4c8      6_0_route    n/a       n/a     n/a       n/a      2     n/a           f348e75
 ====================================== ============ ========= ======= ========= ======== ===== ============= ================
 
 Area is the design area reported at the stage (cells, taps and SRAMs). The
@@ -117,3 +123,5 @@ records below give cause, fix and figures:
 - B stepping: the partition on the clean base (section 5 of the ECO stages record)
 - Sign-off steps from a clean checkout, f00aa52
 - Sign-off steps from a clean checkout, 77ba4c8
+- Sign-off steps from a clean checkout, 004b604
+- B stepping: the commit-rule route traced (section 7 of the ECO stages record)

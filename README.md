@@ -15,52 +15,47 @@ outlines, the broadcast stages and spine repeaters in the spine, ingress,
 status and the response FIFO in the west strip, the output pipes and their
 repeaters spread along the north and south strips to the east strip.
 Drawn by the commands of `make picture-treherne_bf` from the final
-database of the top of the sign-off steps of commit 77ba4c8
-(runs/clean_signoff_77ba4c8.rst), which is not signed off;
+database of the top of the sign-off steps of commit 004b604
+(runs/clean_signoff_004b604.rst), which gave SIGNOFF PASS;
 `runs/bf_subarray_final.png` shows the partition of the same run.
 
-**Status: not signed off.** The locked limits hold the outline that the
-specification's 52% utilization gives: a partition die of at most
-10,300 um2 and a block die of at most 108,500 um2. Both levels were rebuilt
-at that outline, and `make signoff` ran as one command from a clean
-checkout of commit 77ba4c8 (runs/clean_signoff_77ba4c8.rst):
+**Status: the base revision is signed off; the B stepping is not.** The
+locked limits hold the outline that the specification's 52% utilization
+gives: a partition die of at most 10,300 um2 and a block die of at most
+108,500 um2. `make signoff` ran as one command from a clean checkout of
+commit 004b604 with an empty build folder
+(runs/clean_signoff_004b604.rst):
 
 - The partition, routed at 52.1% on a die of 10,114.7 um2, gives
   **SIGNOFF PASS** (29 checks, die-area goal and record included), and
   every own check of the partition passes.
-- The top (die 106,833 um2) passed 28 sign-off checks, DRC, LVS, IR drop,
-  slack, electrical and the four goals among them, and every own check:
-  flat setup +18.4 ps and hold +31.3 ps at SS, hold +10.7 ps at FF,
-  insertion 589.0 ps with every sink in the band, skew 86.3 ps, spares
-  2.30%, 85 of 85 spine straps joined, five scan chains shifted. It
-  failed two records of the earlier run: a pending row for a clock slew
-  that now passes, and the record's setup figure, which moved from
-  +47.2 ps to +18.4 ps. The row is removed and the record renewed from
-  these databases, after the run. A second sign-off run of the top on the
-  same databases passed clocks and DRC, but its build lacked the
-  partition's report, so it failed levels and the power record, and was
-  not repeated.
-- The B stepping (runs/respin_eco.rst): on the development databases both
-  changes pass the base-layer XOR at both levels. On the clean base the B
-  partition passes 28 sign-off checks, the XOR and its own checks, and
-  fails only frozen, where the command counts new V1 vias as M1 changes
-  (a `tool:` row, tried again with signoff 1.6d). On the tops of the new
-  outline, the commit-rule stage does not route: in the crowded spare
-  cluster by the scheduler its route left corner-spacing markers against
-  held wires on the top of f00aa52, and shorts on M2 inside the router on
-  the top of 77ba4c8. No B top is built on the clean base, and nothing of B
-  is signed off.
+- The top (die 106,833 um2) gives **SIGNOFF PASS** (30 checks, DRC, LVS,
+  IR drop, slack, electrical, clocks, the four goals and the record among
+  them), and every own check passes: flat setup +15.7 ps and hold
+  +31.0 ps at SS, hold +10.5 ps at FF, insertion 588.9 ps with every sink
+  in the band, skew 86.0 ps, spares 2.30%, 85 of 85 spine straps joined,
+  five scan chains shifted.
+- Commit 004b604 is the **base revision** of the respin.
+- The B stepping (runs/respin_eco.rst), built by the same command on that
+  base, is not signed off. The B partition passes 29 sign-off checks and
+  its XOR, and stays open on frozen, where the command counts new V1 vias
+  as M1 changes (a `tool:` row, tried again with signoff 1.6d). The
+  commit-rule stage of the top does not route: in the crowded spare
+  cluster by the scheduler the base's tie trunks and passing nets fill the
+  M2 tracks over the spares' pins. The route now cuts back the tie nets
+  and reroutes the crossing nets, and the router ends clean, but 2
+  corner-spacing markers against held wires remain after six attempts. No
+  B top is built on the clean base, and the command as a whole fails on
+  that stage.
 
-No single clean run of one commit has passed both levels yet, so no
-commit is named as the base revision of the respin. The open items stand
-in `signoff/pending`. The figures that rest on the SRAMs' abstract,
-typical-only views (power, IR drop, SRAM timing) are estimates. RTL
-freeze is declared below.
+The open items stand in `signoff/pending`. The figures that rest on the
+SRAMs' abstract, typical-only views (power, IR drop, SRAM timing) are
+estimates. RTL freeze is declared below.
 
 ## Targets and results
 
 The first table gives the figures of the new outline from the sign-off
-steps of commit 77ba4c8, unless a row names another run. The second is that of the last signed-off databases (commit 00eb8d1),
+steps of commit 004b604, unless a row names another run. The second is that of the last signed-off databases (commit 00eb8d1),
 whose outline the limits no longer allow: its partition figures come from
 the run "Partition with spares, to GDS and views" in `runs/runs.rst`
 (commit ed9d9a6), the top's from the sign-off steps on a clean checkout of
@@ -69,7 +64,7 @@ commit 00eb8d1 unless a row names another run, and the bench figures from
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | runs/clean_signoff_77ba4c8.rst |
+| Sign-off, partition | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | runs/clean_signoff_004b604.rst |
 | Partition die area | at most 10,300 um2 | 10,114.7 um2 (98.58 x 102.60 um) | same |
 | Partition utilization (routed) | 52%, within 1 point | 52.1% | same, `make check-routed-bf_subarray` |
 | Setup and hold, partition (sign-off, SPEF) | at least 0 | +77.4 ps at SS, +9.4 ps at FF | same |
@@ -78,17 +73,18 @@ commit 00eb8d1 unless a row names another run, and the bench figures from
 | Spare cells, partition | at least 2% | 532 of 20,190 cells after scan (2.63%), 19 clusters | same, `make check-spares-bf_subarray` |
 | Block die area | at most 108,500 um2 | 106,833 um2 (462.24 x 231.12 um, 2.000) | same |
 | Channels | at most 12 um | 11.6 um columns, 11.9 um spine | runs/treherne_bf_outline.rst (ad11ea2) |
-| Top setup and hold, sign-off (SPEF, partitions by their views) | at least 0 | +18.4 ps at SS, +14.1 ps at FF | runs/clean_signoff_77ba4c8.rst |
-| Flat timing of the whole block | at least 0 | setup +18.4 ps, hold +31.3 ps at SS; setup +262.7 ps, hold +10.7 ps at FF | same, `make flat-timing-treherne_bf` |
-| Block insertion and skew (nominal, SS) | at most 595 ps, 100 ps | 589.0 ps, 86.3 ps, 0 of 21,123 sinks outside 495 to 595 ps | same |
+| Top setup and hold, sign-off (SPEF, partitions by their views) | at least 0 | +15.7 ps at SS, +13.8 ps at FF | runs/clean_signoff_004b604.rst |
+| Flat timing of the whole block | at least 0 | setup +15.7 ps, hold +31.0 ps at SS; setup +261.9 ps, hold +10.5 ps at FF | same, `make flat-timing-treherne_bf` |
+| Block insertion and skew (nominal, SS) | at most 595 ps, 100 ps | 588.9 ps, 86.0 ps, 0 of 21,123 sinks outside 495 to 595 ps | same |
 | Spine straps | every M5 strap joined to both outer rails | 85 of 85 on each rail | same, `make check-straps-treherne_bf` |
 | Spare cells, top | at least 2% | 2.30% (376 of 16,376 cells), 6 clusters, 64 spare ports | same, `make check-spares-treherne_bf` |
 | Scan, top | chains through every partition, own chain on tref_clk | 5 chains (5,274 to 5,283 flops on clk, 4 on tref_clk), 0 errors | same, `make scan-shift-treherne_bf` |
-| Block cells (estimate about 214,000 placed; specification section 13: about 206,000 routed) | | 169,299 placed (8 x 20,141 + 8,171), 207,968 routed (8 x 23,949 + 16,376, 77ba4c8), 153,750 logic cells over all levels (`all_levels_cells`, 00eb8d1) | runs/treherne_bf_outline.rst (ad11ea2), runs/bf_subarray_utilization.rst |
-| Sign-off, top | SIGNOFF PASS | **not signed off** in the clean run: 28 passed; clocks (a stale pending row of a slew that now passes) and record (setup moved from +47.2 to +18.4 ps) fail, both renewed after the run; DRC, LVS, IR, slack, electrical and the goals pass | runs/clean_signoff_77ba4c8.rst |
+| Block cells (estimate about 214,000 placed; specification section 13: about 206,000 routed) | | 169,299 placed (8 x 20,141 + 8,171), 207,968 routed (8 x 23,949 + 16,376, 004b604), 153,750 logic cells over all levels (`all_levels_cells`, 00eb8d1) | runs/treherne_bf_outline.rst (ad11ea2), runs/bf_subarray_utilization.rst |
+| Sign-off, top | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks (DRC, LVS, IR, slack, electrical, clocks, goals and record among them) | runs/clean_signoff_004b604.rst |
 | B stepping, base-layer XOR | every layer through M1 identical | 20 of 20 layers at both levels on the development base; 20 of 20 for the B partition on the clean base | runs/respin_eco.rst |
 | B stepping, gates per change | at most 30 spare gates | commit rule 16, saturation flag 2 + 27 | same |
-| Sign-off, B partition | SIGNOFF PASS | **not signed off**: 28 passed; frozen fails (`tool:` row, new V1 vias counted as M1), XOR passes | same |
+| Sign-off, B partition | SIGNOFF PASS | **SIGNOFF OPEN** in the clean run: 29 passed, frozen open on its `tool:` row (new V1 vias counted as M1); XOR passes | runs/clean_signoff_004b604.rst |
+| Commit-rule route of the top | routed clean | router clean, 2 corner-spacing markers against held wires after 6 attempts (base of 77ba4c8); no B top built | runs/respin_eco.rst |
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
