@@ -84,7 +84,7 @@ the test or run that covers them.
        drives ``spare_out[0]`` from a spare flip-flop beside its output
        stage, so the net exists, is buffered and is timed in the base.
      - Base timing of the ``spare_out`` paths in the sign-off runs of both
-       levels (runs record ``clean_signoff_00eb8d1``), with the spare port
+       levels (runs record ``clean_signoff_004b604``), with the spare port
        paths constrained and met, and the ECO nets' slack in the respin's
        run record ``respin_eco``
    * - 6
@@ -161,9 +161,9 @@ the test or run that covers them.
        ports are also timed flat against outside clocks with 595 ps of
        latency.
      - ``make flat-timing-treherne_bf`` in the clean sign-off steps (runs
-       record ``clean_signoff_00eb8d1``): every one of 21,107 sinks between
-       529.2 and 592.3 ps at SS, and the ports timed flat against outside
-       clocks at 595 ps
+       record ``clean_signoff_004b604``): every one of 21,123 sinks between
+       495 and 595 ps at SS (latest 588.9 ps, skew 86.0 ps), and the ports
+       timed flat against outside clocks at 595 ps
    * - 14
      - ``tref_rst_n`` alone, released while ``tref_strobe`` is still high,
        lets the capture register fall and rise again, so the core sees a

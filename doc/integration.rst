@@ -28,27 +28,25 @@ one pin list and one set of constraints (section 8).
 1.1 Sign-off state
 ------------------
 
-The last signed-off databases are those of commit 00eb8d1. Both levels were
-rebuilt from an empty build folder and gave SIGNOFF PASS, 28 checks for the
-partition and 30 for the top (run record "Sign-off steps from a clean
-checkout"). Every figure in this guide comes from that sign-off unless it
-names another run.
+The signed-off databases of the base revision are those of commit 004b604.
+Both levels were rebuilt from an empty build folder by one ``make signoff``
+and gave SIGNOFF PASS, 29 checks for the partition and 30 for the top,
+with every project check passing (run record "Sign-off steps from a clean
+checkout, 004b604"). They are sized to 52% routed utilization, and the top
+plans its long wires before placement (sections 9.4 and 9.5).
 
-The databases that the flow builds today are sized to 52% routed
-utilization, and the top plans its long wires before placement (sections
-9.4 and 9.5). Built so from a clean checkout of commit f00aa52, the
-partition gives SIGNOFF PASS with 29 checks, and the top passes flat
-timing, the spine straps and scan shift but misses its spare share by one
-cell (run record "Sign-off steps from a clean checkout, f00aa52"). That
-run was resumed at commit 57ca160 after the top's ECO stopped in the
-router, so it is not the single clean run that signs the block off. The B
-stepping is not signed off (section 8.3). Views made from these databases
-are for integration trials only.
+The figures in the later sections of this guide come from the earlier
+sign-off of commit 00eb8d1, on the larger outline of the table below,
+unless they name another run. They have not yet been renewed from the
+databases of 004b604, so views and figures for integration must be taken
+from ``make handoff-base`` on that commit. The B stepping is not signed
+off (section 8.3).
 
 1.2 Outline
 -----------
 
-The outlines of the signed-off revision are given in the following table.
+The outlines of the earlier signed-off databases are given in the
+following table.
 
 ================ ================= ============= =================================
 Level            Size (um)         Area (um2)    Run
@@ -59,10 +57,10 @@ Level            Size (um)         Area (um2)    Run
                                                  ("before" column)
 ================ ================= ============= =================================
 
-The rebuilt partition is 98.58 x 102.60 um (10,114.7 um2), and the top
-that follows from it is 462.24 x 231.12 um (106,833 um2), within the
-limits of 10,300 and 108,500 um2 (run record "Sign-off steps from a clean
-checkout, f00aa52").
+The base revision's partition is 98.58 x 102.60 um (10,114.7 um2), and
+the top that follows from it is 462.24 x 231.12 um (106,833 um2), within
+the limits of 10,300 and 108,500 um2 (run record "Sign-off steps from a
+clean checkout, 004b604").
 The top routes signals on M2 to M7 and carries power on M7 to M9 (design
 specification, section 8.3).
 

@@ -134,9 +134,17 @@ saturation-flag stage routed, and its sign-off gave SIGNOFF OPEN with 29
 checks passed and frozen open on the ``tool:`` row of the pending list
 (the same 4 changes of M1). The commit-rule stage of the top failed in
 its route: with this commit's route, which reroutes every touched net
-whole, the router left violations at each attempt and the check found
-markers against held wires. The B top, the commit-rule sign-off and the
-respin's checks depend on it and did not run. The route has since been
+whole, the router left 5 to 16 violations at the end of each attempt, and
+the check found 11, 10, 7 and 12 markers::
+
+    eco: 12 markers on routed nets after 4 attempts
+    make[1]: *** [flow/respin.mk:120: build/respin/commit_rule/treherne_bf/6_final.odb] Error 1
+    make signoff: 18174 s
+    make signoff: failed, see the 'make: ***' lines above
+
+The B top, the commit-rule sign-off and the respin's checks depend on it
+and did not run. The base's steps had all ended before it, so the
+command's 18,174 s include about 40 minutes of these route attempts. The route has since been
 reworked (section 7 of ``runs/respin_eco.rst``); it was not part of this
 run.
 
