@@ -471,11 +471,13 @@ global_route -verbose
 """)
 note("global route done")
 
-# The router alone may use a second core. New pin vias stay inside the M1
-# pins, so that they add nothing to the base's M1. An ECO that routes
-# clean does so by the fourth iteration, and one whose shorts against the
-# held wires stand after that stays stuck for hours in the stubborn-tile
-# passes, so the route ends after eight and the check below judges it.
+# The router alone takes ROUTE_THREADS cores, four by default, and its
+# result depends on that count, so the count is fixed. New pin vias stay
+# inside the M1 pins, so that they add nothing to the base's M1. An ECO
+# that routes clean does so by the fourth iteration, and one whose shorts
+# against the held wires stand after that stays stuck for hours in the
+# stubborn-tile passes, so the route ends after eight and the check below
+# judges it.
 subprocess.run(["taskset", "-a", "-pc", os.environ["ROUTE_CPUS"], str(os.getpid())],
                check=True, stdout=subprocess.DEVNULL)
 design.evalTclString(f"""
@@ -549,22 +551,141 @@ for row, first, last in runs:
                     f"{(last + 1) * tile + units} {(row + 1) * tile + units}}} -output_file {report}")
 with open(f"{build_dir}/logs/6_0_route_check.tcl", "w") as handle:
     handle.write("\n".join(commands) + "\n")
-for report in reports:
-    if os.path.exists(report):
-        os.remove(report)
-subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", os.environ["THREADS"],
-                f"{build_dir}/logs/6_0_route_check.tcl"], check=True,
-               stdout=open(f"{build_dir}/logs/6_0_route_check.log", "w"), stderr=subprocess.STDOUT)
-found = []
-for report in reports:
-    text = open(report).read()
-    for kind, sources, x1, y1, x2, y2, layer_name in re.findall(
-            r"violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) on Layer (\S+)", text):
-        nets = {source[4:] for source in sources.split() if source.startswith("net:")}
-        if nets & touched:
-            box = tuple(int(round(float(value) * units)) for value in (x1, y1, x2, y2))
-            if (layer_name, box) not in [(item[0], item[1]) for item in found]:
-                found.append((layer_name, box, kind, " ".join(sorted(nets))))
+
+
+def check():
+    """Markers on routed nets in the checked boxes, each as (layer, box, kind, nets)."""
+    for report in reports:
+        if os.path.exists(report):
+            os.remove(report)
+    subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", os.environ["THREADS"],
+                    f"{build_dir}/logs/6_0_route_check.tcl"], check=True,
+                   stdout=open(f"{build_dir}/logs/6_0_route_check.log", "w"), stderr=subprocess.STDOUT)
+    found = []
+    for report in reports:
+        text = open(report).read()
+        for kind, sources, x1, y1, x2, y2, layer_name in re.findall(
+                r"violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) on Layer (\S+)", text):
+            nets = {source[4:] for source in sources.split() if source.startswith("net:")}
+            if nets & touched:
+                box = tuple(int(round(float(value) * units)) for value in (x1, y1, x2, y2))
+                if (layer_name, box) not in [(item[0], item[1]) for item in found]:
+                    found.append((layer_name, box, kind, " ".join(sorted(nets))))
+    return found
+
+
+found = check()
+
+# ----------------------------------------------------------------------------
+# Facing line ends
+# ----------------------------------------------------------------------------
+# Every marker seen so far is a corner spacing between a routed line end
+# and a held one on the next track, less than the rule's 0.02 um apart
+# along the track, which the router does not check against special wires.
+# The routed end is drawn on along its track until it overlaps the held
+# end by 9 nm, so that the two run side by side at the track spacing. The
+# check then runs again, and what it still finds goes to the next attempt.
+def layer_boxes(net, layer_name):
+    """The net's shapes on one layer: segments, via enclosures and patches."""
+    boxes = []
+    wire = net.getWire()
+    paths.begin(wire)
+    while paths.getNextPath(path):
+        while paths.getNextShape(path_shape):
+            shape = path_shape.shape
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                x, y = path_shape.point.getX(), path_shape.point.getY()
+                for box in via.getBoxes():
+                    if box.getTechLayer() is not None and box.getTechLayer().getName() == layer_name:
+                        boxes.append((x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax()))
+            elif shape.getTechLayer().getName() == layer_name:
+                box = shape.getBox()
+                boxes.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    # The path iterator leaves out patches.
+    decoder = DECODER()
+    decoder.begin(wire)
+    layer = None
+    last = None
+    while True:
+        code = decoder.next()
+        if code == DECODER.END_DECODE:
+            return boxes
+        if code in (DECODER.PATH, DECODER.JUNCTION, DECODER.SHORT, DECODER.VWIRE):
+            layer = decoder.getLayer()
+        elif code == DECODER.POINT:
+            last = tuple(decoder.getPoint())
+        elif code == DECODER.POINT_EXT:
+            last = tuple(decoder.getPoint_ext()[:2])
+        elif code in (DECODER.TECH_VIA, DECODER.VIA):
+            via = decoder.getTechVia() if code == DECODER.TECH_VIA else decoder.getVia()
+            bottom = via.getBottomLayer()
+            layer = via.getTopLayer() if layer.getName() == bottom.getName() else bottom
+        elif code == DECODER.RECT and layer.getName() == layer_name:
+            index = decoder.getJunctionId()
+            x1, y1, x2, y2 = (wire.getData(index + k) for k in range(4))
+            boxes.append((last[0] + x1, last[1] + y1, last[0] + x2, last[1] + y2))
+
+
+def extend_line_end(layer_name, marker_box, nets):
+    """Draws the routed end of a corner-spacing marker past the held end."""
+    names = nets.split()
+    mine = [name for name in names if name in touched]
+    if len(names) != 2 or len(mine) != 1:
+        return None
+    net = block.findNet(mine[0])
+    layer = db_tech.findLayer(layer_name)
+    horizontal = layer.getDirection() == "HORIZONTAL"
+    axis = 0 if horizontal else 1
+    x1, y1, x2, y2 = marker_box
+    opposite = {(x1, y1): (x2, y2), (x2, y2): (x1, y1), (x1, y2): (x2, y1), (x2, y1): (x1, y2)}
+    for box in layer_boxes(net, layer_name):
+        across = (box[3] - box[1]) if horizontal else (box[2] - box[0])
+        if across != layer.getWidth():
+            continue
+        low, high = (box[0], box[2]) if horizontal else (box[1], box[3])
+        for corner in ((box[0], box[1]), (box[0], box[3]), (box[2], box[1]), (box[2], box[3])):
+            if corner not in opposite:
+                continue
+            facing = opposite[corner][axis]
+            if corner[axis] == high and facing >= high:
+                span = (low, facing + 9)
+            elif corner[axis] == low and facing <= low:
+                span = (facing - 9, high)
+            else:
+                continue
+            # A segment with no end extension; the extractor stopped on
+            # an assertion with patches written as rectangles.
+            centre = (box[1] + box[3]) // 2 if horizontal else (box[0] + box[2]) // 2
+            encoder = odb.dbWireEncoder()
+            encoder.append(net.getWire())
+            encoder.newPath(layer, "ROUTED")
+            for end in span:
+                if horizontal:
+                    encoder.addPoint(end, centre, 0)
+                else:
+                    encoder.addPoint(centre, end, 0)
+            encoder.end()
+            return mine[0], span
+    return None
+
+
+db_tech = design.getDb().getTech()
+extended = 0
+for layer_name, box, kind, nets in found:
+    if kind != "Corner Spacing":
+        continue
+    result = extend_line_end(layer_name, box, nets)
+    if result is None:
+        note(f"corner spacing on {layer_name} at {box[0] / units:.3f} {box[1] / units:.3f} has no routed end to extend")
+        continue
+    extended += 1
+    note(f"{result[0]} drawn on along {layer_name} from {result[1][0] / units:.3f} to {result[1][1] / units:.3f} "
+         f"at {box[0] / units:.3f} {box[1] / units:.3f}")
+if extended:
+    design.writeDb(f"{build_dir}/6_0_route.odb")
+    found = check()
+
 for layer_name, box, kind, nets in found:
     note(f"marker {kind} on {layer_name} at {box[0] / units:.3f} {box[1] / units:.3f}: {nets}")
 if found:

@@ -6,7 +6,7 @@
 # can name a folder that holds a copy of them, laid out as BUILD_ROOT.
 RESPIN_BASE   ?= $(BUILD_ROOT)
 RESPIN_ROOT   := $(BUILD_ROOT)/respin
-ROUTE_THREADS ?= 2
+ROUTE_THREADS ?= 4
 ROUTE_CPUS    ?= $(CPUS)
 PYTHON_EXE    ?= python3
 
