@@ -5,6 +5,8 @@
 # input). Reads BUILD_DIR/6_0_route.odb and writes BUILD_DIR/6_0_m1.odb.
 
 import os
+import re
+import subprocess
 import time
 
 import odb
@@ -35,6 +37,7 @@ start_db = odb.dbDatabase.create()
 odb.read_db(start_db, os.environ["START_DB"])
 start_block = start_db.getChip().getBlock()
 enclosures = []
+start_nets = {}
 paths = odb.dbWirePathItr()
 path = odb.dbWirePath()
 path_shape = odb.dbWirePathShape()
@@ -55,6 +58,7 @@ for name in touched:
                     x = path_shape.point.getX()
                     y = path_shape.point.getY()
                     enclosures.append((x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax()))
+                    start_nets[enclosures[-1]] = name
 note(f"{len(enclosures)} M1 via enclosures of the touched nets kept")
 
 # The route lands on the base's vias where it can, and those need nothing.
@@ -90,7 +94,11 @@ buckets = {}
 for box in enclosures:
     centre = ((box[0] + box[2]) // 2, (box[1] + box[3]) // 2)
     buckets.setdefault((centre[0] // bucket, centre[1] // bucket), []).append((box, centre))
+# The pin is found by its M1 shapes, since the boxes of two pins of one
+# cell can overlap. Where the shapes of two pins hold the centre, the net
+# that had the via in the start is taken.
 patches = {}
+candidates = {}
 for inst in block.getInsts():
     bounds = inst.getBBox()
     found = []
@@ -103,9 +111,17 @@ for inst in block.getInsts():
         for iterm in inst.getITerms():
             if iterm.getNet() is None or iterm.getNet().isSpecial():
                 continue
-            pin = iterm.getBBox()
-            if pin.xMin() <= centre_x <= pin.xMax() and pin.yMin() <= centre_y <= pin.yMax():
-                patches[box] = iterm.getNet()
+            for layer, rect in iterm.getGeometries():
+                if layer.getName() == "M1" and rect.xMin() <= centre_x <= rect.xMax() \
+                        and rect.yMin() <= centre_y <= rect.yMax():
+                    candidates.setdefault(box, {})[iterm.getNet().getName()] = iterm.getNet()
+                    break
+for box, nets in candidates.items():
+    if len(nets) > 1:
+        nets = {name: net for name, net in nets.items() if name == start_nets[box]}
+    if len(nets) != 1:
+        raise SystemExit(f"eco: the M1 via enclosure {box} lies on {len(nets)} pins of other nets")
+    patches[box] = list(nets.values())[0]
 missing = [box for box in enclosures if box not in patches]
 if missing:
     raise SystemExit(f"eco: no pin under the M1 via enclosures at {missing[:5]}")
@@ -134,3 +150,42 @@ for box, net in patches.items():
 note(f"{len(patches)} M1 via enclosures put back")
 
 design.writeDb(f"{build_dir}/6_0_m1.odb")
+
+# ----------------------------------------------------------------------------
+# Check around the enclosures put back
+# ----------------------------------------------------------------------------
+# An enclosure put back on the wrong net shorts with the new route, and the
+# route's own check ran before this step. Each 20 um tile that holds one is
+# checked, and a marker on a net with a patch fails the stage.
+units = block.getDbUnitsPerMicron()
+tile = 20 * units
+tiles = sorted({(box[0] // tile, box[1] // tile) for box in patches})
+commands = [f"read_db {build_dir}/6_0_m1.odb"]
+reports = []
+for column, row in tiles:
+    report = f"{build_dir}/reports/6_0_m1_check_{len(reports)}.rpt"
+    reports.append(report)
+    commands.append(f"drt::check_drc -box {{{column * tile - units} {row * tile - units} "
+                    f"{(column + 1) * tile + units} {(row + 1) * tile + units}}} -output_file {report}")
+with open(f"{build_dir}/logs/6_0_m1_check.tcl", "w") as handle:
+    handle.write("\n".join(commands) + "\n")
+for report in reports:
+    if os.path.exists(report):
+        os.remove(report)
+subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", os.environ.get("THREADS", "1"),
+                f"{build_dir}/logs/6_0_m1_check.tcl"], check=True,
+               stdout=open(f"{build_dir}/logs/6_0_m1_check.log", "w"), stderr=subprocess.STDOUT)
+patched = {net.getName() for net in patches.values()}
+markers = []
+for report in reports:
+    text = open(report).read()
+    for kind, sources, x1, y1, layer_name in re.findall(
+            r"violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = \(([\d.]+), ([\d.]+)\) - \([\d.]+, [\d.]+\) on Layer (\S+)", text):
+        nets = {source[4:] for source in sources.split() if source.startswith("net:")}
+        if nets & patched:
+            markers.append(f"{kind} on {layer_name} at {x1} {y1}: {' '.join(sorted(nets))}")
+for marker in markers:
+    note(f"marker {marker}")
+if markers:
+    raise SystemExit(f"eco: {len(markers)} markers on nets with enclosures put back")
+note(f"no marker on the nets with enclosures put back in {len(reports)} checked tiles")
