@@ -32,37 +32,32 @@ The signed-off databases of the base revision are those of commit 004b604.
 Both levels were rebuilt from an empty build folder by one ``make signoff``
 and gave SIGNOFF PASS, 29 checks for the partition and 30 for the top,
 with every project check passing (run record "Sign-off steps from a clean
-checkout, 004b604"). They are sized to 52% routed utilization, and the top
-plans its long wires before placement (sections 9.4 and 9.5).
+checkout, 004b604"). The partition is routed at 52.1% of its core against
+the specification's 52%, and the top plans its long wires before placement
+(design specification, sections 8.1 and 8.5).
 
-The figures in the later sections of this guide come from the earlier
-sign-off of commit 00eb8d1, on the larger outline of the table below,
-unless they name another run. They have not yet been renewed from the
-databases of 004b604, so views and figures for integration must be taken
-from ``make handoff-base`` on that commit. The B stepping is not signed
-off (section 8.3).
+The figures in this guide come from that run unless they name another.
+The run wrote the partition's views and the top's GDS, netlist and SPEF,
+but not the top's abstract and timing views (section 7.2). The B stepping
+is not signed off (section 8.3).
 
 1.2 Outline
 -----------
 
-The outlines of the earlier signed-off databases are given in the
-following table.
+The outlines of the signed-off databases are given in the following table,
+beside the specification's limits (run record "Sign-off steps from a clean
+checkout, 004b604").
 
-================ ================= ============= =================================
-Level            Size (um)         Area (um2)    Run
-================ ================= ============= =================================
-``treherne_bf``  470.88 x 235.44   110,864       Sign-off steps from a clean
-                                                 checkout
-``bf_subarray``  99.66 x 104.76    10,440.8      Partition at 52% of its core
-                                                 ("before" column)
-================ ================= ============= =================================
+================ ================= ============= =============
+Level            Size (um)         Area (um2)    Limit (um2)
+================ ================= ============= =============
+``treherne_bf``  462.24 x 231.12   106,832.9     108,500
+``bf_subarray``  98.584 x 102.600  10,114.7      10,300
+================ ================= ============= =============
 
-The base revision's partition is 98.58 x 102.60 um (10,114.7 um2), and
-the top that follows from it is 462.24 x 231.12 um (106,833 um2), within
-the limits of 10,300 and 108,500 um2 (run record "Sign-off steps from a
-clean checkout, 004b604").
-The top routes signals on M2 to M7 and carries power on M7 to M9 (design
-specification, section 8.3).
+The top routes signals on M2 to M7 and carries power on M7 to M9, and the
+partition routes M2 to M6 (design specification, section 8.3). No net of
+the signed-off databases lies above those layers.
 
 2 Pins
 ======
@@ -70,10 +65,12 @@ specification, section 8.3).
 2.1 Top level
 -------------
 
-The top's pins stand in groups along the die edges, as listed in the
-following table. Positions are given along the edge from its low end (the
-south end of a side edge, the west end of the south edge), and a negative
-end counts from the high end.
+The top has 477 pins, 475 for signals and one for each supply net. They
+stand in groups along the die edges, as listed in the following table from
+the final database of run record "Sign-off steps from a clean checkout,
+004b604". Positions are given along the edge from its low end (the south
+end of a side edge, the west end of the south edge), and a negative end
+counts from the high end.
 
 ============== ====== ============== ====== ==================================
 Group          Edge   Stretch (um)   Layer  Ports
@@ -97,20 +94,22 @@ Each subarray's 29 output pins (``out_valid[s]`` and
 ``out_data[28s+27:28s]``) stand together, the valid first and then the
 data from bit 0 up. From the south end of the east edge the order is
 subarray 4, 5, 6, 7, then 3, 2, 1, 0, so the upper row's outputs are on
-the upper half. Pins are spread evenly over their stretch. Clock and core
-reset are fixed on the M5 tracks at the middle of the south edge, because
-the clock climbs the central column channel to the spine, and the core
-reset register stands where that channel meets the spine (design
-specification, sections 8.4 and 9). Port functions and widths are given in the interface specification,
-section 2.1.
+the upper half. Pins are spread evenly over their stretch, about 0.93 um
+apart on the east edge. Clock and core reset are fixed on the M5 tracks
+at the middle of the south edge (231.036 and 231.228 um), because the
+clock climbs the central column channel to the spine, and the core reset
+register stands where that channel meets the spine (design specification,
+sections 8.4 and 9). Port functions and widths are given in the interface
+specification, section 2.1.
 
 2.2 Partition
 -------------
 
 The partition's pins matter to the integrator only for reading the top's
-netlist and its flat timing. They are listed in the following table, in
-the partition's own orientation (R0), where the spine edge is the south
-edge.
+netlist and its flat timing. Its 245 pins are listed in the following
+table, in the partition's own orientation (R0), where the spine edge is
+the south edge (run record "Sign-off steps from a clean checkout,
+004b604").
 
 ============== ====== ====== ===============================================
 Group          Edge   Layer  Ports
@@ -167,7 +166,10 @@ about 500 ps after uncertainty and setup (design specification, section
 Both resets are asynchronous at their pins. Their paths to the first
 synchronizer stage are bounded by one core period (941 ps) with no hold
 check. The captured strobe level, the only signal from ``tref_clk`` to
-``clk``, is bounded the same way into its three-stage synchronizer.
+``clk``, is bounded the same way into its three-stage synchronizer. In the
+flat timing at SS these paths take 24.2 ps from ``rst_n``, 21.8 ps from
+``tref_rst_n`` and 116.1 ps from the capture register (run record
+"Sign-off steps from a clean checkout, 004b604").
 
 3.2 Clock arrival
 -----------------
@@ -177,45 +179,65 @@ registers. The channelizer and the DAC interface build their trees to
 595 ps at SS, and the chip balances the three trees without offsets, so
 that mean arrival must itself be close to 595 ps. Every sink of ``clk``
 is therefore placed between 495 and 595 ps at SS (design specification,
-section 9). The signed-off tree gives the figures in the following table
-(run record "Sign-off steps from a clean checkout").
+section 9). The signed-off tree gives the figures in the following table,
+from the project's flat timing and, for the port registers, from the
+sign-off command's clock check (run record "Sign-off steps from a clean
+checkout, 004b604").
 
 =================================== ================= =================
 Figure                              Measured          Limit
 =================================== ================= =================
-Insertion delay, block (SS)         592.3 ps          595 ps
-Sinks of ``clk``                    21,107, from      495 to 595 ps
-                                    529.2 to 592.3 ps
-Skew, block (SS)                    63.1 ps           100 ps
-Insertion delay, partition (SS)     271.1 ps          350 ps
-Skew, partition (SS)                50.5 ps           80 ps
+Insertion delay, block (SS)         588.9 ps          595 ps
+Sinks of ``clk``                    21,123, from      495 to 595 ps
+                                    502.8 to 588.9 ps
+Skew, block (SS)                    86.0 ps           100 ps
+Mean arrival, every sink (SS)       560.3 ps
+Mean arrival, 492 port registers    544.0 ps
+(SS)
+Insertion delay, partition (SS)     266.5 ps          350 ps
+Skew, partition (SS)                54.4 ps           80 ps
 =================================== ================= =================
 
 Insertion and skew are nominal arrivals from the extracted parasitics,
 without the on-chip variation derates. The timer's own clock skew report
 also counts the clock gates' pins, the derates and the 28 ps uncertainty,
-and reads 170.6 ps at SS inside the partition (run record "Partition with
-spares, to GDS and views").
+and reads 186.2 ps at SS inside the partition and 200.1 ps across the
+block (run record "Sign-off steps from a clean checkout, 004b604").
+
+The port registers see the clock 51 ps before the neighbours' 595 ps, so
+the sign-off command's port slacks, which count from their mean arrival,
+do not carry over to the chip as they stand. The flat timing of section
+3.3 times the ports against the neighbours' 595 ps and gives the figures
+that apply on the chip.
 
 3.3 How the ports were timed
 ----------------------------
 
 The sign-off command times the ports against the mean arrival at the
-port registers of the block's own tree. The project's flat timing also
-reads the whole block flat, with every partition copy from its netlist and
-SPEF, and times the ports against an outside clock whose latency is 595 ps
-at SS. The neighbours' latency at FF is not given, so it is scaled as this
-tree scales, by the ratio of the mean arrival over every sink of ``clk`` at
-FF to that at SS, which gives 354.0 ps (run record "make signoff from a
-clean checkout"). The results are given in the following table (run record
-"Sign-off steps from a clean checkout").
+port registers of the block's own tree, and each partition copy from its
+timing views. The project's flat timing also reads the whole block flat,
+with every partition copy from its netlist and SPEF, and times the ports
+against an outside clock whose latency is 595 ps at SS. The neighbours'
+latency at FF is not given, so it is scaled as this tree scales, by the
+ratio of the mean arrival over every sink of ``clk`` at FF (336.5 ps) to
+that at SS (560.3 ps), which gives 357.3 ps. The worst slacks of both are
+given in the following table (run record "Sign-off steps from a clean
+checkout, 004b604").
 
-=========== ============= =============
-Corner      Setup (ps)    Hold (ps)
-=========== ============= =============
-SS          +30.1         +18.5
-FF          +204.8        +4.6
-=========== ============= =============
+=========== ============= ============= ============= =============
+Corner      Sign-off      Sign-off      Flat setup    Flat hold
+            setup (ps)    hold (ps)     (ps)          (ps)
+=========== ============= ============= ============= =============
+SS          +15.7         +31.9         +15.7         +31.0
+FF          +269.5        +13.8         +261.9        +10.5
+=========== ============= ============= ============= =============
+
+At the ports the flat timing of the same run finds its tightest paths on
+the outputs' hold, +31.0 ps at SS and +10.5 ps at FF (both
+``out_data[199]``). The worst output setup is +245.1 ps at SS
+(``out_data[88]``), and the worst input setup is +261.9 ps at FF
+(``status_ready``). The flat timing does not cover TT, where the sign-off
+command gives +209.1 ps of setup and +22.2 ps of hold.
 
 The partition's ports take 45% of the core period (423 ps) on every port
 in ``func`` mode, and the top takes the rest, so no integrator budget
@@ -249,8 +271,9 @@ In ``func`` mode ``scan_en`` is held low. In ``shift`` mode it is held
 high and both clocks run at 100 MHz. The top has five scan chains: chains
 0 to 3 on ``clk``, each through chain *i* of all eight partitions and then
 the top's own segment, and chain 4 on ``tref_clk``. The signed-off top
-holds 5,266 to 5,275 flip-flops on each ``clk`` chain and 4 on the
-``tref_clk`` chain (run record "Sign-off steps from a clean checkout"). No
+holds 5,274 to 5,283 flip-flops on each ``clk`` chain and 4 on the
+``tref_clk`` chain, and a pattern shifts through every chain without
+error (run record "Sign-off steps from a clean checkout, 004b604"). No
 chain mixes clocks.
 
 4.3 Resets
@@ -271,7 +294,10 @@ Reset          Clock    Minimum length            First beat taken
 
 The two resets are independent and may overlap in any order. The block is
 fully cleared once both have ended. A core reset leaves the codebook and
-delay-line memories undefined.
+delay-line memories undefined. The bench's reset tests (``core_reset``,
+``tref_reset`` and ``both_resets``) pass on the RTL and in gate simulation
+of the synthesized and final netlists (run record "Sign-off steps from a
+clean checkout, 004b604").
 
 5 Supplies and power grid
 =========================
@@ -281,7 +307,8 @@ delay-line memories undefined.
 
 The block has one supply, ``VDD``, and one ground, ``VSS``. The corners
 are 0.63 V at SS, 0.70 V at TT and 0.77 V at FF. Power pins are the M9
-straps of the top, which span the die.
+straps of the top, which span the die, 21 of ``VDD`` and 22 of ``VSS``
+(run record "Sign-off steps from a clean checkout, 004b604").
 
 5.2 Straps
 ----------
@@ -302,44 +329,60 @@ Partition  M5     0.12         5.4          Upright straps
 Partition  M6     0.288        5.4          Straps and supply pins
 ========== ====== ============ ============ ====================================
 
+The M5 straps that cross the spine must reach the outermost rail of their
+net on both sides. In the signed-off top all 85 of each rail do (run
+record "Sign-off steps from a clean checkout, 004b604").
+
 5.3 Static IR drop
 ------------------
 
 The static drop limit of 3% of the supply per rail is shared as 2% in the
 top and 1% in the partition, because the drops of the two levels add
 (design specification, section 10). The measured drops are given in the
-following table.
+following table (run record "Sign-off steps from a clean checkout,
+004b604"). Positions are in um, in the frame of the level.
 
 =========== ====== ===================== ======== ==============================
-Level       Rail   Drop                  Share    Run
+Level       Rail   Drop                  Share    Worst point
 =========== ====== ===================== ======== ==============================
-Top         VDD    0.816% (5.71 mV)      2%       Spine straps of the top's
-                                                  power grid ("before")
-Top         VSS    1.267% (8.87 mV)      2%       Same
-Partition   worst  0.84% (5.9 mV)        1%       Sign-off run of the partition
+Top         VDD    0.932% (6.52 mV)      2%       ``u_subarray_0``, at
+                                                  (72.2, 175.9)
+Top         VSS    0.840% (5.88 mV)      2%       ``long_wire_buffer_1539``
+                                                  in the spine, at
+                                                  (206.5, 117.7)
+Partition   VDD    0.833% (5.83 mV)      1%       Delay-line SRAM, at
+                                                  (5.3, 51.4)
+Partition   VSS    0.765% (5.35 mV)      1%       Delay-line SRAM, at
+                                                  (5.3, 51.0)
 =========== ====== ===================== ======== ==============================
 
 The top's drop is fed over its M9 pins with each partition's power in
-place. The figures are estimates, because the SRAMs' power is.
+place, and the partition's over its M6 pins. Added, the worst drops of the
+two levels come to 1.77% on ``VDD`` and 1.61% on ``VSS``. The figures are
+estimates, because the SRAMs' power is.
 
 6 Power
 =======
 
 Power comes from the sign-off command's workload run of the bench (test
-``workload``), as given in the following table.
+``workload``, 9,963 ns), at TT in ``func`` mode, as given in the following
+table (run record "Sign-off steps from a clean checkout, 004b604").
 
-=============================== ============ ==================================
-Item                            Power (mW)   Run
-=============================== ============ ==================================
-Partition, each                 25.64        Sign-off run of the partition
-Of which SRAMs                  13.85        Same
-Block, top and eight            220.02       Slew repair on the ECO's
-partitions                                   extraction
-=============================== ============ ==================================
+=============================== ============
+Item                            Power (mW)
+=============================== ============
+Partition, each                 25.67
+Of which SRAMs                  13.85
+Top's own cells                 16.18
+Block, top and eight            221.52
+partitions
+=============================== ============
 
-The SRAMs are taken at 4 mW for each delay-line macro and 1 mW for each
-codebook macro (design specification, section 6), so every power figure
-is an estimate. The radio unit carries two blocks.
+The SRAMs' power rests on their typical views and on the 4 mW for each
+delay-line macro and 1 mW for each codebook macro that the design
+specification assumes (section 6), so every power figure is an estimate.
+The activity comes from a simulation without cell delays, so glitch power
+is left out. The radio unit carries two blocks.
 
 7 Hand-off views
 ================
@@ -399,15 +442,25 @@ The SDC files read the sign-off command's clock-arrival procedures
 7.2 State of the views
 ----------------------
 
-The top's abstract and timing views are new, and neither has been read by
-the sign-off command. A trial wrote them from the signed-off top of commit
-00eb8d1 (run record "Abstract and timing views of the top"). The abstract
-is 470.88 x 235.44 um with 477 pins, and each corner's model holds the
-same 477 pins. The worst slacks of each model's session agree with the
-sign-off figures (setup +30.1 ps at SS, hold +4.6 ps at FF). The arcs of
-the top's model count from its clock pin, so the block's own clock tree
-lies inside them, and ``in_data[0]`` shows a setup of -214.7 ps and a hold
-of 330.7 ps at SS.
+The run of 004b604 wrote the partition's GDS, abstract, three timing
+views, netlist and SPEF, and the top's GDS, netlist and SPEF (run record
+"Sign-off steps from a clean checkout, 004b604"). The partition's abstract
+is 98.584 x 102.600 um with 245 pins, and one pin stub (``spare_in[2]``)
+was moved into its pin. The top's sign-off found no difference between
+that abstract and the one the top's layout was made with, nor between the
+timing views and the abstract, and timed every partition copy from the
+timing views.
+
+The top's abstract and timing views were not written from the databases
+of 004b604, because ``make signoff`` does not build them, and no hand-off
+folder was made from that run. The top's views made before came from the
+databases of commits 00eb8d1 and 77ba4c8 (run record "Abstract and timing
+views of the top"). The top of 77ba4c8 differs from that of 004b604 from
+the clock tree stage on (run record "Sign-off steps from a clean checkout,
+004b604"), so none of those views or their figures holds for the base.
+The top's views must be made by ``make handoff-base`` on the databases of
+004b604 before they are handed over, and they have not been read by the
+sign-off command at any commit.
 
 8 B stepping
 ============
@@ -484,57 +537,37 @@ base (run record "B stepping, metal-only ECO stages", section 5).
 The kit's SRAMs have abstract views with a typical corner only. SRAM
 timing carries a 10% derate in place of corner views, and the block's
 power, IR drop and SRAM timing are estimates. The SRAM cells of the GDS
-are empty.
+are empty, so DRC and LVS take each SRAM as the pins of its abstract.
 
 9.2 Physical checks
 -------------------
 
-The DRC deck ran on 36 of the partition's 110 windows (run record
-"Sign-off run of the partition") and on 231 of the top's 1,152 windows
-(run record "Sign-off steps from a clean checkout"). Markers in rules that
-the kit's stock blocks also break are not judged. The kit has no antenna
+The DRC deck ran on 36 of the partition's 110 windows and on 226 of the
+top's 1,128 windows, and the other windows were not checked (run record
+"Sign-off steps from a clean checkout, 004b604"). Markers in rules that
+the kit's stock blocks also break are not judged, 13,093 in 13 rules in the
+partition and 200,854 in 16 rules at the top. The kit has no antenna
 rules, so the antenna check was not applicable at either level. The kit
 has no LVS deck, so LVS traced metal and vias to the cells' pins and
-extracted no device (run record "Sign-off run of the partition").
+extracted no device. At the top it traced the partitions to their pins
+only, and their insides rest on the partition's own LVS.
 
 9.3 Power grid
 --------------
 
-18 of the top's 72 M5 VSS straps above the spine stop short of the lower
-row's outer rail. The cause is open. The VSS drop of 1.267% passes its 2%
-share with those straps as they are. A fixed grid, grafted onto a copy of
-the signed-off top, gave 0.961% on VSS, but no top has been built with it
-(run record "Spine straps of the top's power grid").
+The IR drop of section 5.3 is static, with ideal supplies at the top's M9
+pins, so the drop in the chip's grid above the block is not included. No
+dynamic drop was computed.
 
-9.4 Rebuilt partition
----------------------
-
-The partition rebuilt at 52% utilization (run record "Partition at 52% of
-its core") has not been signed off. Its first sign-off run failed two
-checks, and no run record holds that run yet. The slew
-check found 20 pins of ``u_matrix`` over the 320 ps limit at SS (10 at
-TT, 12 at FF), the worst at 340.3 ps. The record check found the core
-area (9,681.4 um2), the die area (10,115 um2) and the setup slack
-(+24.9 ps) outside the figures recorded for the partition of commit
-00eb8d1. The partition's routed ECO stage now repairs slew on the routed
-extraction first, and it has not been run since.
-
-9.5 Top with planned long wires
--------------------------------
-
-The top with its long wires planned before placement was routed but not
-signed off, and its routed ECO stages were not run (run record "Long wires
-of the top planned before placement"). After the detailed route six pins
-stayed above 320 ps, all on the scan links into ``u_subarray_4`` (worst
-``scan_in[2]`` at 527.7 ps), and one output hop missed hold at FF by
-4.5 ps.
-
-9.6 Mutant survivor
+9.4 Mutant survivor
 -------------------
 
-Of the nine mutant survivors eight were proved unseen at the ports and one
-stays open, partition mutant 12, a spare flip-flop whose clock is held at
-0. The mutant check starts every run from all ones, where that flip-flop
-drives the same 0 as the design, and a test cannot choose the start. The
-proofs cover functional mode after a reset only (run record "Mutant
-survivors answered").
+The sign-off of run record "Sign-off steps from a clean checkout, 004b604"
+left eight mutant survivors (top 2, 8, 20 and 98, partition 12, 93, 99 and
+108) and set top mutant 91 aside by rule. These are the nine answered in
+run record "Mutant survivors answered", and the RTL and bench have not
+changed since. Eight were proved unseen at the ports and one stays open,
+partition mutant 12, a spare flip-flop whose clock is held at 0. The
+mutant check starts every run from all ones, where that flip-flop drives
+the same 0 as the design, and a test cannot choose the start. The proofs
+cover functional mode after a reset only.
