@@ -208,7 +208,35 @@ def joined(items, pin_groups):
     return len({root(len(items) + k) for k in range(len(pin_groups))}) <= 1
 
 
+def encode(net, items):
+    """Writes wire items onto a net, after any wire that it has."""
+    encoder = odb.dbWireEncoder()
+    if net.getWire() is None:
+        encoder.begin(odb.dbWire_create(net))
+    else:
+        encoder.append(net.getWire())
+    for item in items:
+        encoder.newPath(db_tech.findLayer(item[1]), "ROUTED")
+        if item[0] == "segment":
+            for point, extension in ((item[2], item[4]), (item[3], item[5])):
+                if extension is None:
+                    encoder.addPoint(*point)
+                else:
+                    encoder.addPoint(*point, extension)
+        elif item[0] == "via":
+            encoder.addPoint(*item[2])
+            if item[4]:
+                encoder.addTechVia(db_tech.findVia(item[3]))
+            else:
+                encoder.addVia(block.findVia(item[3]))
+        else:
+            encoder.addPoint(*item[2])
+            encoder.addRect(*item[3])
+    encoder.end()
+
+
 db_tech = design.getDb().getTech()
+reach_out = 25 * block.getDbUnitsPerMicron()
 trimmed = []
 for name in sorted(touched):
     net = block.findNet(name)
@@ -239,27 +267,60 @@ for name in sorted(touched):
          f"to {len(start_pins) - len(pins)} lost pins")
     if not kept:
         continue
-    encoder = odb.dbWireEncoder()
-    encoder.begin(odb.dbWire_create(net))
-    for item in kept:
-        encoder.newPath(db_tech.findLayer(item[1]), "ROUTED")
-        if item[0] == "segment":
-            for point, extension in ((item[2], item[4]), (item[3], item[5])):
-                if extension is None:
-                    encoder.addPoint(*point)
-                else:
-                    encoder.addPoint(*point, extension)
-        elif item[0] == "via":
-            encoder.addPoint(*item[2])
-            if item[4]:
-                encoder.addTechVia(db_tech.findVia(item[3]))
-            else:
-                encoder.addVia(block.findVia(item[3]))
-        else:
-            encoder.addPoint(*item[2])
-            encoder.addRect(*item[3])
-    encoder.end()
+    encode(net, kept)
 touched -= set(trimmed)
+
+# ----------------------------------------------------------------------------
+# Long nets that only gained pins
+# ----------------------------------------------------------------------------
+# A long net that gains a pin keeps its start wire. Routed again whole, the
+# partitions' reset, tapped by a spare buffer beside one partition, left
+# the upper layers of its base route, and its slew at the far partitions
+# rose from 285 to 329 ps at SS. The gained pins are routed on a scratch
+# net to the nearest kept pin, whose held wire is left out for the route,
+# and the scratch wire joins the net after it.
+taps = []
+for name in sorted(touched):
+    net = block.findNet(name)
+    start_net = start_block.findNet(name)
+    if net is None or start_net is None or start_net.getWire() is None or net.getBTerms():
+        continue
+    pins = {(iterm.getInst().getName(), iterm.getMTerm().getName()): iterm for iterm in net.getITerms()}
+    start_pins = {(iterm.getInst().getName(), iterm.getMTerm().getName()) for iterm in start_net.getITerms()}
+    if not start_pins < set(pins):
+        continue
+    items = wire_items(start_net.getWire())
+    if items is None:
+        note(f"{name} gained pins but its start wire has junctions or rules, routed again")
+        continue
+    points = [item[2] for item in items] + [item[3] for item in items if item[0] == "segment"]
+    if max(max(x for x, _ in points) - min(x for x, _ in points),
+           max(y for _, y in points) - min(y for _, y in points)) < reach_out:
+        continue
+    gained = [pins[key] for key in sorted(set(pins) - start_pins)]
+    centre_x = sum((iterm.getBBox().xMin() + iterm.getBBox().xMax()) // 2 for iterm in gained) // len(gained)
+    centre_y = sum((iterm.getBBox().yMin() + iterm.getBBox().yMax()) // 2 for iterm in gained) // len(gained)
+    kept = min((pins[key] for key in start_pins), key=lambda iterm: abs(
+        (iterm.getBBox().xMin() + iterm.getBBox().xMax()) // 2 - centre_x)
+        + abs((iterm.getBBox().yMin() + iterm.getBBox().yMax()) // 2 - centre_y))
+    if net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
+    encode(net, items)
+    scratch = odb.dbNet_create(block, f"eco_tap_{len(taps)}")
+    moved = gained + [kept]
+    for iterm in moved:
+        inst = iterm.getInst()
+        mark = inst.isDoNotTouch()
+        inst.setDoNotTouch(False)
+        iterm.disconnect()
+        iterm.connect(scratch)
+        inst.setDoNotTouch(mark)
+    taps.append((net, scratch, moved, [(layer.getName(), rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())
+                                       for layer, rect in kept.getGeometries()]))
+    touched.discard(name)
+    touched.add(scratch.getName())
+    note(f"{name} keeps its start wire, and {len(gained)} gained pins join it at "
+         f"{kept.getInst().getName()}/{kept.getMTerm().getName()} on {scratch.getName()}")
 
 # ----------------------------------------------------------------------------
 # Nets over the pins to route
@@ -281,7 +342,6 @@ for name in touched:
             pin_boxes += [rect for rect in pin_rects(iterm) if rect[0] == "M1"]
 released = []
 kept_over = []
-reach_out = 25 * block.getDbUnitsPerMicron()
 if pin_boxes:
     area = (min(rect[1] for rect in pin_boxes), min(rect[2] for rect in pin_boxes),
             max(rect[3] for rect in pin_boxes), max(rect[4] for rect in pin_boxes))
@@ -355,12 +415,17 @@ for net in block.getNets():
     if net.getName() in touched or net.isSpecial():
         continue
     wire = net.getWire()
+    clear = [rect for tap in taps if tap[0].getName() == net.getName() for rect in tap[3]]
     if wire is not None:
         swire = odb.dbSWire_create(net, "ROUTED")
         paths.begin(wire)
         while paths.getNextPath(path):
             while paths.getNextShape(path_shape):
                 shape = path_shape.shape
+                box = shape.getBox()
+                if any(box.xMin() < rect[3] and box.xMax() > rect[1] and box.yMin() < rect[4]
+                       and box.yMax() > rect[2] for rect in clear):
+                    continue
                 if shape.isVia():
                     via = shape.getTechVia()
                     if via is None:
@@ -499,6 +564,25 @@ for net, wire in held:
         odb.dbWire_destroy(net.getWire())
     if wire is not None:
         wire.attach(net)
+
+for net, scratch, moved, _ in taps:
+    items = wire_items(scratch.getWire()) if scratch.getWire() is not None else None
+    if items is None:
+        raise SystemExit(f"eco: {scratch.getName()} is unrouted or has junctions")
+    encode(net, items)
+    odb.dbWire_destroy(scratch.getWire())
+    for iterm in moved:
+        inst = iterm.getInst()
+        mark = inst.isDoNotTouch()
+        inst.setDoNotTouch(False)
+        iterm.disconnect()
+        iterm.connect(net)
+        inst.setDoNotTouch(mark)
+    scratch_name = scratch.getName()
+    odb.dbNet_destroy(scratch)
+    touched.discard(scratch_name)
+    touched.add(net.getName())
+    note(f"{len(items)} shapes of {scratch_name} join {net.getName()}")
 
 unrouted = [name for name in touched if block.findNet(name).getWire() is None
             and len(block.findNet(name).getITerms()) + len(block.findNet(name).getBTerms()) > 1]

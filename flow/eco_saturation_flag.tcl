@@ -98,7 +98,57 @@ if {$top_module eq "bf_subarray"} {
   set read_clear_n [output_of $inverter error_read_clear_n]
   set gate [take_spare $cluster and2]
   connect $gate A $not_reset
-  connect $gate B $partition_reset
+
+  # The partitions' reset leaves the middle of the die on one net that
+  # reaches all eight rst_n pins. Wired from there to the status cluster
+  # its slew reached 617 ps at SS, and a branch from the nearest rst_n pin
+  # pushed the partitions' pins over the limit too. A free spare buffer of
+  # the spine, the one nearest to the copy's pin that comes closest to the
+  # gate, takes the reset for the gate.
+  set origin [$gate getLocation]
+  set best_distance ""
+  set queue [list $partition_reset]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set span [expr {abs($x - [lindex $origin 0]) + abs($y - [lindex $origin 1])}]
+      if {$best_distance eq "" || $span < $best_distance} {
+        set best_net $net
+        set best_point [list $x $y]
+        set best_distance $span
+      }
+      if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+        lappend queue [output_net [$iterm getInst]]
+      }
+    }
+  }
+  set repeater ""
+  foreach inst [$block getInsts] {
+    if {![regexp {^spare_c\d+_buf_\d+$} [$inst getName]] || ![is_free $inst]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set span [expr {abs(([$box xMin] + [$box xMax]) / 2 - [lindex $best_point 0])
+                    + abs(([$box yMin] + [$box yMax]) / 2 - [lindex $best_point 1])}]
+    if {$repeater eq "" || $span < $repeater_distance} {
+      set repeater $inst
+      set repeater_distance $span
+    }
+  }
+  if {$repeater eq ""} {
+    error "eco: no free spare buffer for the partitions' reset"
+  }
+  cut_ties $repeater
+  lappend eco_cells $repeater
+  set units [$block getDbUnitsPerMicron]
+  eco_note [format "eco: partitions' reset from %s at %.1f um from the gate, through %s %.1f um from that pin" \
+    [$best_net getName] [expr {$best_distance / double($units)}] [plain [$repeater getName]] \
+    [expr {$repeater_distance / double($units)}]]
+  connect $repeater A $best_net
+  connect $gate B [output_of $repeater subarray_reset_copy]
   set running [output_of $gate subarray_flag_running]
   set gate [take_spare $cluster and2]
   connect $gate A $running
