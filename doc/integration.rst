@@ -38,7 +38,8 @@ the specification's 52%, and the top plans its long wires before placement
 
 The figures in this guide come from that run unless they name another.
 The run wrote the partition's views and the top's GDS, netlist and SPEF,
-but not the top's abstract and timing views (section 7.2). The B stepping
+and ``make handoff-base`` then wrote the top's abstract and timing views
+from the same databases (section 7.2). The B stepping
 is not signed off (section 8.3).
 
 1.2 Outline
@@ -451,16 +452,20 @@ that abstract and the one the top's layout was made with, nor between the
 timing views and the abstract, and timed every partition copy from the
 timing views.
 
-The top's abstract and timing views were not written from the databases
-of 004b604, because ``make signoff`` does not build them, and no hand-off
-folder was made from that run. The top's views made before came from the
-databases of commits 00eb8d1 and 77ba4c8 (run record "Abstract and timing
-views of the top"). The top of 77ba4c8 differs from that of 004b604 from
-the clock tree stage on (run record "Sign-off steps from a clean checkout,
-004b604"), so none of those views or their figures holds for the base.
-The top's views must be made by ``make handoff-base`` on the databases of
-004b604 before they are handed over, and they have not been read by the
-sign-off command at any commit.
+The top's abstract and timing views were written afterwards by ``make
+handoff-base`` on the same databases, one corner a session, and
+``build/handoff/base`` holds every product of section 7.1 for both levels.
+The top's abstract is 462.24 x 231.12 um with 477 pins, and each corner's
+model holds the same 477 pins. The worst slacks of each model's session
+agree with the sign-off figures (setup +15.7 ps and hold +31.9 ps at SS,
+hold +22.2 ps at TT and +13.8 ps at FF). The top's views have not been
+read by the sign-off command.
+
+``make handoff-b`` wrote the B stepping's products into
+``build/handoff/b`` in the same way, from the B databases that the respin
+targets of commit 0e6256d made on those of 004b604. The B top's abstract
+has the same outline and 477 pins, and its models' sessions give setup
++13.9 ps and hold +31.9 ps at SS, hold +22.2 ps at TT and +13.8 ps at FF.
 
 8 B stepping
 ============
@@ -505,28 +510,42 @@ Change              Level     Spares taken Limit
 =================== ========= ============ ==================
 Commit rule         Top       16           30
 Saturation flag     Partition 2            30, with the top
-Saturation flag     Top       27           28
+Saturation flag     Top       28           28
 =================== ========= ============ ==================
 
 8.3 State of the B stepping
 ---------------------------
 
-No B database is signed off, and no B view is handed over yet. On the
-development databases of commit 00eb8d1, one make run of the respin
-targets built the B partition, the commit-rule top and the B top, and all
-three pass the base-layer XOR on every layer through M1, with 16 spare
-cells for the commit rule and 2 + 27 for the saturation flag. Their flat
-timing at SS and FF matches the base's (B top: setup +30.1 ps and hold
-+18.4 ps at SS, hold +4.6 ps at FF).
+The B stepping was built on the signed-off databases of the base revision
+by the respin targets of commit 0e6256d (run record "B stepping,
+metal-only ECO stages", section 8). The results are given in the
+following table.
 
-On the partition of the clean base (run record "Sign-off steps from a
-clean checkout, f00aa52"), the B partition passes the XOR, equivalence
-with the patched RTL resynthesized, the bench, gate simulation, DRC, LVS,
-timing and IR drop. The sign-off command's frozen check counts each new V1
-via as a change of M1, even where its enclosure lies inside the pin and the
-GDS of M1 is unchanged, so that item stays open as a fault of the command,
-with the XOR in its place. The B tops have not been built on the clean
-base (run record "B stepping, metal-only ECO stages", section 5).
+=============================== ===================================================
+Check                           Result
+=============================== ===================================================
+Base layers by XOR              20 of 20 layers through M1 identical, at the B
+                                partition, the commit-rule top and the B top
+Spare cells                     Commit rule 16, saturation flag 2 + 28, no cell
+                                added or moved, clock tree unchanged
+Equivalence                     Each B netlist and the commit-rule top alone
+                                against the RTL with its patch, resynthesized
+B partition timing (sign-off)   Setup +74.1 ps at SS, hold +10.0 ps at FF
+B top flat timing               Setup +13.9 ps and hold +31.0 ps at SS, hold
+                                +10.4 ps at FF, no slew or capacitance miss
+B partition sign-off            29 checks pass, frozen open (see below)
+B top sign-off                  28 checks pass, record failed for want of a
+                                recorded row (written since), frozen and levels
+                                open (see below)
+=============================== ===================================================
+
+The sign-off command's frozen check counts each new V1 via as a change of
+M1, even where its enclosure lies inside the pin and the GDS of M1 is
+unchanged, so that item stays open as a fault of the command, with the XOR
+in its place. No B level is therefore signed off. The saturation flag at
+the top takes the partitions' reset through a spare buffer of the spine
+beside partition 4's reset pin, because wired from the middle of the die
+to the status unit its slew was 617 ps at SS.
 
 9 Known limits
 ==============

@@ -305,7 +305,7 @@ Route of the touched nets        Attempt 1     Attempt 2     Attempt 3
 Markers kept clear (e850f2e)     7 markers     3 markers     router left 3
                                                              of its own
 Held neighbour joins the route   7 markers     3 markers     5 markers
-Routed nets at twice the spacing router at 59 after its first iterations
+Routed nets at twice the spacing 59 in router  not run       not run
 ================================ ============= ============= =============
 
 With the markers kept clear, the keep-outs crowded the pin access of the
@@ -430,3 +430,121 @@ being the pin vias of the crossing net and the base enclosures put back
 on it. Its other frozen items (placement, base layers, clock tree, ports,
 pins, outline) pass with 0 changes. The command's other checks were not
 run on this partition.
+
+8 Facing line ends, and enclosures on the right pin (top of 004b604)
+=====================================================================
+
+The route of section 7 was run on the clean base of commit 004b604 (run
+record "Sign-off steps from a clean checkout, 004b604"), in a build of its
+own with the router on four threads. The router ended clean, and the
+check found three corner-spacing markers::
+
+    eco: marker Corner Spacing on M2 at 14.360 84.870: _0014_ _0538_
+    eco: marker Corner Spacing on M2 at 17.555 82.404: _1569_ _2976_
+    eco: marker Corner Spacing on M3 at 16.254 82.829: _2549_ spare_c04_tie_low_4_net
+
+Each is a routed line end and a held line end on neighbouring tracks,
+18 nm apart across the tracks and 2 to 17 nm apart along them. The check
+measures both distances against the layer's corner spacing of 0.02 um, so
+any two facing ends on neighbouring tracks that are less than 20 nm apart
+along the track break it, and the router does not see the rule against
+the held (special) wires. One of the routed ends was the router's own
+patch of 5 nm beside a pin via. Kept clear, the second attempt put a new
+marker beside the first (``_1593_`` against a tie net), as in section 7.
+
+The route now draws each such routed end on along its track until it
+overlaps the held end by 9 nm, so that the two run side by side at the
+track spacing, and then checks again. The extension is a segment of the
+layer's width without end extension. A scratch copy of the first
+attempt's database, checked over the cluster before and after the three
+extensions, gave three markers before and none after.
+
+The B partition's route on the same base also gave two such markers and
+was cleared the same way. Its sign-off then failed the routing check on a
+short in M1::
+
+    fail shorts: 1 shorts: _0791_ to _1281_ on M1 at 55.701 97.394 um
+
+The M1 step had put a base via enclosure of the rerouted net ``_0791_``
+back on ``_1281_``. It found the pin under the enclosure by the pins'
+bounding boxes, and the boxes of the A, B and Y pins of that NOR2 overlap,
+so the last pin won. The step now takes the pin whose M1 shape holds the
+enclosure, prefers the net that had the via where two do, and checks the
+20 um tiles around every enclosure put back. That check, run with the old
+assignment on the same routed database, fails with the short and a
+minimum-area marker, and passes with the new one.
+
+The B top then routed clean at its second attempt (end-of-line markers of
+``net2406`` against held wires at the first), but the respin's flat timing
+failed on slew at SS::
+
+    spare_c05_and2_1/B                    320.0  616.9 -296.9 (VIOLATED)
+
+The saturation flags are kept only while the partitions are out of reset,
+and the stage had wired the flag gate in the status cluster (west strip)
+to the partitions' reset at its root in the middle of the die, 268 um of
+unbuffered wire. Two further runs placed the tap differently:
+
+- On the copy of the reset that drives all eight ``rst_n`` pins, from the
+  pin nearest the gate: the branch loaded that net, and seven pins were
+  over the limit (the gate at 481.5 ps, the far partitions' reset hold
+  buffers at up to 454.5 ps).
+- Through a free spare buffer of the spine cluster beside the nearest
+  ``rst_n`` pin (4.8 um from it), which then drives the gate: the gate was
+  clean, but the reset net itself, routed again whole because it gained a
+  pin, went from M6 and M4 (111 and 170 um) to M4 alone (322 um), and the
+  hold buffers behind ``rst_n`` of partitions 3 and 7 read 329.0 and
+  328.5 ps (285 ps in the base).
+
+The buffer takes the saturation flag's change to 30 spare cells, the limit
+(2 in the partition, 28 at the top). The route now keeps the start wire of
+a long net that only gains pins, routes the gained pins on a scratch net
+to the nearest kept pin (the held wire on that pin is left out for the
+route), and joins the scratch wire to the net after the route. On the same
+edited database the reset net kept its base wire and took 12 new shapes
+to the buffer.
+
+The results are given in the following table. The last column is the
+committed state (0e6256d), whose respin checks all pass: 16 spare cells for
+the commit rule and 2 + 28 for the saturation flag, no cell added or
+moved, the clock tree unchanged, and the XOR of 20 of 20 layers identical
+at all three layouts::
+
+    PASS saturation flag, top: 28 spare cells taken, at most 28, 8 cells rewired
+    XOR PASS: 20 base layers identical (114 s)
+    PASS eco_nets 81 timed, worst setup 13.9 ps, worst hold 75.6 ps at slow
+
+=============================== ========================== ==========================
+Stage on the base of 004b604    Before                     After (0e6256d)
+=============================== ========================== ==========================
+Commit rule, top                3 markers at attempt 1, a  clean at attempt 1, ends
+                                new one at attempt 2       drawn on
+B partition                     1 marker at attempt 1,     clean at attempt 1, 2 ends
+                                clean at attempt 3         drawn on
+B partition sign-off, routing   short on M1                6 of 6 pass
+B partition sign-off            FAIL, routing              OPEN, 29 pass, frozen
+                                                           M1 item (``tool:``)
+B top, slew at SS (flat)        616.9 ps at the flag gate  no pin over 320 ps
+B top flat setup, SS            +13.9 ps                   +13.9 ps (base +15.7 ps)
+B top flat hold, SS and FF      +31.0 and +10.4 ps         +31.0 and +10.4 ps
+=============================== ========================== ==========================
+
+The B top's one full sign-off run, on the databases of 0e6256d, gave::
+
+    OPEN  frozen       6 of 7 items passed, 166 s
+            fail layer/M1: 115 changes: _0000_ (VIA12 new at 7.425 89.145), ...
+    PASS  slack        30 of 30 items passed, 223 s
+    PASS  drc          3 of 3 items passed, 2658 s
+    OPEN  levels       0 of 1 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for treherne_bf_b: run once with --record, and commit it
+    SIGNOFF FAIL treherne_bf_b (not signed off): 28 passed; failed: record; open: frozen, levels
+
+The record row was then written by a run of the bench, size, slack, power,
+placement, routing and constraint checks with ``--record`` on the same
+databases. No full run has followed it, and release bars were not run.
+The B partition gave SIGNOFF OPEN (29 passed, frozen open), and the
+commit-rule top alone passed its equivalence run (6 of 6) with frozen
+open (58 M1 changes). Every frozen item other than M1 (placement, base
+layers, clock tree, ports, pins, outline) passed with 0 changes at all
+three.

@@ -92,6 +92,12 @@ Clean make signoff, top                5_2_route    +9.9      0       +3.9      
 Clean make signoff, top                5_3_eco      +16.1     0       +12.7     n/a      0     83357         004b604
 Clean make signoff, top                6_final      +15.7     0       +13.8     n/a      0     83358         004b604
 Commit-rule route, top of 77ba4c8      6_0_route    n/a       n/a     n/a       n/a      2     n/a           f348e75
+B partition, base of 004b604           6_final      +74.1     0       +10.0     n/a      0     5009          0e6256d
+Commit-rule top, base of 004b604       6_0_route    n/a       n/a     n/a       n/a      0     n/a           0e6256d
+B top, reset from its root             6_final      +13.9     0       +10.4     n/a      0     83358         d1baba9
+B top, branch from a reset copy        6_final      +11.5     0       +10.4     n/a      0     83358         d1baba9, tree
+B top, reset net routed again          6_final      +15.3     0       +10.4     n/a      0     83358         d1baba9, tree
+B top, reset net kept, tapped          6_final      +13.9     0       +10.4     n/a      0     83358         0e6256d
 ====================================== ============ ========= ======= ========= ======== ===== ============= ================
 
 Area is the design area reported at the stage (cells, taps and SRAMs). The
@@ -125,3 +131,4 @@ records below give cause, fix and figures:
 - Sign-off steps from a clean checkout, 77ba4c8
 - Sign-off steps from a clean checkout, 004b604
 - B stepping: the commit-rule route traced (section 7 of the ECO stages record)
+- B stepping on the base of 004b604 (section 8 of the ECO stages record)
