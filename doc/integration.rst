@@ -534,9 +534,8 @@ B partition timing (sign-off)   Setup +74.1 ps at SS, hold +10.0 ps at FF
 B top flat timing               Setup +13.9 ps and hold +31.0 ps at SS, hold
                                 +10.4 ps at FF, no slew or capacitance miss
 B partition sign-off            29 checks pass, frozen open (see below)
-B top sign-off                  28 checks pass, record failed for want of a
-                                recorded row (written since), frozen and levels
-                                open (see below)
+B top sign-off                  29 checks pass, frozen and levels open
+                                (see below)
 =============================== ===================================================
 
 The sign-off command's frozen check counts each new V1 via as a change of

@@ -542,7 +542,11 @@ The B top's one full sign-off run, on the databases of 0e6256d, gave::
 
 The record row was then written by a run of the bench, size, slack, power,
 placement, routing and constraint checks with ``--record`` on the same
-databases. No full run has followed it, and release bars were not run.
+databases. A second full run on the same databases then gave::
+
+    SIGNOFF OPEN treherne_bf_b (not signed off): 29 passed; open: frozen, levels
+
+Release bars were not run.
 The B partition gave SIGNOFF OPEN (29 passed, frozen open), and the
 commit-rule top alone passed its equivalence run (6 of 6) with frozen
 open (58 M1 changes). Every frozen item other than M1 (placement, base

@@ -50,13 +50,13 @@ targets of commit 0e6256d on the databases of that run, at both levels:
 - Commit rule alone on the base top: proven equivalent to the RTL with its
   patch alone, 16 spare cells, no cell added or moved, clock tree
   unchanged, XOR identical through M1; frozen open on the same `tool:` item.
-- B top: 28 sign-off checks pass (DRC, LVS, routing, equivalence, slack,
-  electrical, clocks, IR drop, goals). Its one full run failed the record
-  check, because `runs/signoff.csv` had no row for this level; the row was
-  then written by a `--record` run of the bench, size, timing, power and
-  layout checks on the same databases, and no full run has followed. It
-  stays open on the same frozen `tool:` item (115 M1 changes) and on
-  levels, since the B partition is OPEN.
+- B top: **SIGNOFF OPEN**, 29 sign-off checks pass (DRC, LVS, routing,
+  equivalence, slack, electrical, clocks, IR drop, goals and record among
+  them), open on the same frozen `tool:` item (115 M1 changes) and on
+  levels, since the B partition is OPEN. Its first full run failed the
+  record check for want of a row for this level, which a `--record` run
+  of the bench, size, timing, power and layout checks then wrote; the
+  second full run on the same databases gave this verdict.
 - Every respin check passes: 16 spare cells for the commit rule and 2 + 28
   for the saturation flag (limit 30 each), no cell added or moved, clock
   tree unchanged, XOR 20 of 20 layers identical at all three layouts, flat
@@ -108,7 +108,7 @@ commit 00eb8d1 unless a row names another run, and the bench figures from
 | B top flat timing | at least 0, slew at most 320 ps | setup +13.9 ps and hold +31.0 ps at SS, setup +261.9 ps and hold +10.4 ps at FF, no slew or capacitance miss; worst ECO net +13.9 ps | same, `make respin-timing` |
 | Commit rule alone, equivalence | proven against its patched RTL | equiv PASS, 6 of 6 items; frozen open on the `tool:` item | same |
 | Sign-off, B partition | SIGNOFF PASS | **SIGNOFF OPEN**: 29 passed, frozen open on its `tool:` row (new V1 vias counted as M1); XOR passes | runs/respin_eco.rst section 8 |
-| Sign-off, B top | SIGNOFF PASS | **SIGNOFF FAIL** in its one full run: 28 passed (DRC, LVS, routing, equivalence, slack with setup +13.9 ps at SS and hold +13.8 ps at FF, electrical, clocks, IR drop and the four goals among them); record failed for want of a row for this level; open: frozen (`tool:` row, 115 M1 changes) and levels (the B partition is OPEN) | same |
+| Sign-off, B top | SIGNOFF PASS | **SIGNOFF OPEN**: 29 passed (DRC, LVS, routing, equivalence, slack with setup +13.9 ps at SS and hold +13.8 ps at FF, electrical, clocks, IR drop, the four goals and record among them); open: frozen (`tool:` row, 115 M1 changes) and levels (the B partition is OPEN) | same |
 | Hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode, both levels and revisions | built: `build/handoff/base` from the 004b604 databases, `build/handoff/b` from the B databases of 0e6256d, 22 files each with SHA256SUMS | `make handoff-base handoff-b` |
 
 | Target | Limit | Measured | Run |
