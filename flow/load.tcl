@@ -73,6 +73,15 @@ proc read_constraints {} {
   set_wire_rc -clock -layer M5
 }
 
+# At the top, optimize_mirroring gave a different database from the same
+# input in each run, at one thread as well as at eight, and without it five
+# runs were identical. The top therefore leaves its cells unmirrored.
+proc mirror_cells {} {
+  if {$::env(LEVEL) ne "treherne_bf"} {
+    optimize_mirroring
+  }
+}
+
 proc load_stage {} {
   read_libraries
   read_db $::env(IN_DB)

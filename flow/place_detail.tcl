@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/load.tcl
 load_stage
 
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 
 estimate_parasitics -placement
