@@ -28,26 +28,44 @@ one pin list and one set of constraints (section 8).
 1.1 Sign-off state
 ------------------
 
-The signed-off databases of the base revision are those of commit 004b604.
-Both levels were rebuilt from an empty build folder by one ``make signoff``
-and gave SIGNOFF PASS, 29 checks for the partition and 30 for the top,
-with every project check passing (run record "Sign-off steps from a clean
-checkout, 004b604"). The partition is routed at 52.1% of its core against
-the specification's 52%, and the top plans its long wires before placement
-(design specification, sections 8.1 and 8.5).
+Release 1.0 was built from commit 5d69afd by one ``make signoff`` with
+the release bars, starting from an empty build folder. It built both levels
+of the base revision and of the B stepping and ran the sign-off command and
+every project check on each (run record "Release 1.0, 5d69afd"). Release
+1.0 is not signed off. The results are as follows:
 
-The figures in this guide come from that run unless they name another.
-The run wrote the partition's views and the top's GDS, netlist and SPEF,
-and ``make handoff-base`` then wrote the top's abstract and timing views
-from the same databases (section 7.2). The B stepping
-is not signed off (section 8.3).
+- The partition gave SIGNOFF PASS with 29 checks, and every project check
+  of the partition passed.
+- The top misses the specification's clock insertion limit in the
+  project's flat timing check. Its latest sink is at 599.1 ps against
+  595 ps at SS, and 240 of its 21,123 sinks lie above the 495 to 595 ps
+  band (section 9.1).
+- The top's sign-off passed 29 checks and failed the record check alone,
+  because its setup slack had moved from the recorded +18.4 ps to
+  +76.0 ps. After that figure was recorded, the command was run again on
+  the same databases and gave SIGNOFF PASS with 30 checks.
+- Both B levels fail the sign-off command's frozen check on its M1 item,
+  which is listed as a fault of the command and is not allowed under the
+  release bars (section 8.3).
+
+The partition's databases, netlist, SPEF and timing views have the same
+checksums as those of the earlier clean run of commit 004b604, so its
+figures are unchanged. The top's databases are the same as that run's up
+to placement, so its outline, pins and power-grid straps are unchanged,
+and they differ from scan insertion on. The partition is routed at 52.1%
+of its core against the specification's 52%, and the top plans its long
+wires before placement (design specification, sections 8.1 and 8.5).
+
+The figures in this guide come from the release run unless they name
+another. The run wrote the partition's views and the top's GDS, netlist
+and SPEF. The hand-off folders are built from the release databases by
+``make handoff`` after the run (section 7.2).
 
 1.2 Outline
 -----------
 
-The outlines of the signed-off databases are given in the following table,
-beside the specification's limits (run record "Sign-off steps from a clean
-checkout, 004b604").
+The outlines of the release databases are given in the following table,
+beside the specification's limits (run record "Release 1.0, 5d69afd").
 
 ================ ================= ============= =============
 Level            Size (um)         Area (um2)    Limit (um2)
@@ -58,7 +76,7 @@ Level            Size (um)         Area (um2)    Limit (um2)
 
 The top routes signals on M2 to M7 and carries power on M7 to M9, and the
 partition routes M2 to M6 (design specification, section 8.3). No net of
-the signed-off databases lies above those layers.
+the release databases lies above those layers.
 
 2 Pins
 ======
@@ -68,10 +86,9 @@ the signed-off databases lies above those layers.
 
 The top has 477 pins, 475 for signals and one for each supply net. They
 stand in groups along the die edges, as listed in the following table from
-the final database of run record "Sign-off steps from a clean checkout,
-004b604". Positions are given along the edge from its low end (the south
-end of a side edge, the west end of the south edge), and a negative end
-counts from the high end.
+the final database of run record "Release 1.0, 5d69afd". Positions are
+given along the edge from its low end (the south end of a side edge, the
+west end of the south edge), and a negative end counts from the high end.
 
 ============== ====== ============== ====== ==================================
 Group          Edge   Stretch (um)   Layer  Ports
@@ -109,8 +126,7 @@ specification, section 2.1.
 The partition's pins matter to the integrator only for reading the top's
 netlist and its flat timing. Its 245 pins are listed in the following
 table, in the partition's own orientation (R0), where the spine edge is
-the south edge (run record "Sign-off steps from a clean checkout,
-004b604").
+the south edge (run record "Release 1.0, 5d69afd").
 
 ============== ====== ====== ===============================================
 Group          Edge   Layer  Ports
@@ -170,7 +186,7 @@ check. The captured strobe level, the only signal from ``tref_clk`` to
 ``clk``, is bounded the same way into its three-stage synchronizer. In the
 flat timing at SS these paths take 24.2 ps from ``rst_n``, 21.8 ps from
 ``tref_rst_n`` and 116.1 ps from the capture register (run record
-"Sign-off steps from a clean checkout, 004b604").
+"Release 1.0, 5d69afd").
 
 3.2 Clock arrival
 -----------------
@@ -180,36 +196,37 @@ registers. The channelizer and the DAC interface build their trees to
 595 ps at SS, and the chip balances the three trees without offsets, so
 that mean arrival must itself be close to 595 ps. Every sink of ``clk``
 is therefore placed between 495 and 595 ps at SS (design specification,
-section 9). The signed-off tree gives the figures in the following table,
+section 9). The release's tree gives the figures in the following table,
 from the project's flat timing and, for the port registers, from the
-sign-off command's clock check (run record "Sign-off steps from a clean
-checkout, 004b604").
+sign-off command's clock check (run record "Release 1.0, 5d69afd"). The
+block's insertion delay misses its limit (section 9.1).
 
-=================================== ================= =================
-Figure                              Measured          Limit
-=================================== ================= =================
-Insertion delay, block (SS)         588.9 ps          595 ps
-Sinks of ``clk``                    21,123, from      495 to 595 ps
-                                    502.8 to 588.9 ps
-Skew, block (SS)                    86.0 ps           100 ps
-Mean arrival, every sink (SS)       560.3 ps
-Mean arrival, 492 port registers    544.0 ps
+=================================== =============================== =============
+Figure                              Measured                        Limit
+=================================== =============================== =============
+Insertion delay, block (SS)         599.1 ps, misses the limit      595 ps
+Sinks of ``clk``                    21,123, from 511.7 to 599.1 ps, 495 to 595 ps
+                                    240 of them above 595 ps
+Skew, block (SS)                    87.4 ps                         100 ps
+Mean arrival, every sink (SS)       566.7 ps
+Mean arrival, 492 port registers    552.9 ps
 (SS)
-Insertion delay, partition (SS)     266.5 ps          350 ps
-Skew, partition (SS)                54.4 ps           80 ps
-=================================== ================= =================
+Skew, 492 port registers (SS)       40.9 ps                         47.05 ps
+Insertion delay, partition (SS)     266.5 ps                        350 ps
+Skew, partition (SS)                54.4 ps                         80 ps
+=================================== =============================== =============
 
 Insertion and skew are nominal arrivals from the extracted parasitics,
 without the on-chip variation derates. The timer's own clock skew report
 also counts the clock gates' pins, the derates and the 28 ps uncertainty,
-and reads 186.2 ps at SS inside the partition and 200.1 ps across the
-block (run record "Sign-off steps from a clean checkout, 004b604").
+and reads 186.2 ps at SS inside the partition and 203.9 ps across the
+block (run record "Release 1.0, 5d69afd").
 
-The port registers see the clock 51 ps before the neighbours' 595 ps, so
-the sign-off command's port slacks, which count from their mean arrival,
-do not carry over to the chip as they stand. The flat timing of section
-3.3 times the ports against the neighbours' 595 ps and gives the figures
-that apply on the chip.
+The port registers see the clock at a mean of 552.9 ps, earlier than the
+neighbours' 595 ps, so the sign-off command's port slacks, which count from
+their mean arrival, do not carry over to the chip as they stand. The flat
+timing of section 3.3 times the ports against the neighbours' 595 ps and
+gives the figures that apply on the chip.
 
 3.3 How the ports were timed
 ----------------------------
@@ -220,25 +237,24 @@ timing views. The project's flat timing also reads the whole block flat,
 with every partition copy from its netlist and SPEF, and times the ports
 against an outside clock whose latency is 595 ps at SS. The neighbours'
 latency at FF is not given, so it is scaled as this tree scales, by the
-ratio of the mean arrival over every sink of ``clk`` at FF (336.5 ps) to
-that at SS (560.3 ps), which gives 357.3 ps. The worst slacks of both are
-given in the following table (run record "Sign-off steps from a clean
-checkout, 004b604").
+ratio of the mean arrival over every sink of ``clk`` at FF (341.6 ps) to
+that at SS (566.7 ps), which gives 358.6 ps. The worst slacks of both are
+given in the following table (run record "Release 1.0, 5d69afd").
 
 =========== ============= ============= ============= =============
 Corner      Sign-off      Sign-off      Flat setup    Flat hold
             setup (ps)    hold (ps)     (ps)          (ps)
 =========== ============= ============= ============= =============
-SS          +15.7         +31.9         +15.7         +31.0
-FF          +269.5        +13.8         +261.9        +10.5
+SS          +76.0         +29.7         +76.0         +29.7
+FF          +277.0        +12.2         +277.4        +8.9
 =========== ============= ============= ============= =============
 
-At the ports the flat timing of the same run finds its tightest paths on
-the outputs' hold, +31.0 ps at SS and +10.5 ps at FF (both
-``out_data[199]``). The worst output setup is +245.1 ps at SS
-(``out_data[88]``), and the worst input setup is +261.9 ps at FF
+At the ports the tightest path of the same flat timing is the hold of
+``out_data[30]``, +8.9 ps at FF, and the worst output hold at SS is
++44.0 ps on the same pin. The worst output setup is +251.0 ps at SS
+(``scan_out[2]``), and the worst input setup is +277.4 ps at FF
 (``status_ready``). The flat timing does not cover TT, where the sign-off
-command gives +209.1 ps of setup and +22.2 ps of hold.
+command gives +212.0 ps of setup and +20.9 ps of hold.
 
 The partition's ports take 45% of the core period (423 ps) on every port
 in ``func`` mode, and the top takes the rest, so no integrator budget
@@ -268,14 +284,13 @@ On-chip variation is a 5% derate, early and late, on cells and nets, and
 4.2 Modes
 ---------
 
-In ``func`` mode ``scan_en`` is held low. In ``shift`` mode it is held
-high and both clocks run at 100 MHz. The top has five scan chains: chains
-0 to 3 on ``clk``, each through chain *i* of all eight partitions and then
-the top's own segment, and chain 4 on ``tref_clk``. The signed-off top
-holds 5,274 to 5,283 flip-flops on each ``clk`` chain and 4 on the
-``tref_clk`` chain, and a pattern shifts through every chain without
-error (run record "Sign-off steps from a clean checkout, 004b604"). No
-chain mixes clocks.
+In ``func`` mode ``scan_en`` is held low. In ``shift`` mode it is held high
+and both clocks run at 100 MHz. The top has five scan chains: chains 0 to 3
+on ``clk``, each through chain *i* of all eight partitions and then the
+top's own segment, and chain 4 on ``tref_clk``. The release's top holds
+5,274 to 5,283 flip-flops on each ``clk`` chain and 4 on the ``tref_clk``
+chain, and a pattern shifts through every chain without error (run record
+"Release 1.0, 5d69afd"). No chain mixes clocks.
 
 4.3 Resets
 ----------
@@ -297,8 +312,7 @@ The two resets are independent and may overlap in any order. The block is
 fully cleared once both have ended. A core reset leaves the codebook and
 delay-line memories undefined. The bench's reset tests (``core_reset``,
 ``tref_reset`` and ``both_resets``) pass on the RTL and in gate simulation
-of the synthesized and final netlists (run record "Sign-off steps from a
-clean checkout, 004b604").
+of the synthesized and final netlists (run record "Release 1.0, 5d69afd").
 
 5 Supplies and power grid
 =========================
@@ -309,7 +323,7 @@ clean checkout, 004b604").
 The block has one supply, ``VDD``, and one ground, ``VSS``. The corners
 are 0.63 V at SS, 0.70 V at TT and 0.77 V at FF. Power pins are the M9
 straps of the top, which span the die, 21 of ``VDD`` and 22 of ``VSS``
-(run record "Sign-off steps from a clean checkout, 004b604").
+(run record "Release 1.0, 5d69afd").
 
 5.2 Straps
 ----------
@@ -331,8 +345,8 @@ Partition  M6     0.288        5.4          Straps and supply pins
 ========== ====== ============ ============ ====================================
 
 The M5 straps that cross the spine must reach the outermost rail of their
-net on both sides. In the signed-off top all 85 of each rail do (run
-record "Sign-off steps from a clean checkout, 004b604").
+net on both sides. In the release's top all 85 of each rail do (run
+record "Release 1.0, 5d69afd").
 
 5.3 Static IR drop
 ------------------
@@ -340,17 +354,17 @@ record "Sign-off steps from a clean checkout, 004b604").
 The static drop limit of 3% of the supply per rail is shared as 2% in the
 top and 1% in the partition, because the drops of the two levels add
 (design specification, section 10). The measured drops are given in the
-following table (run record "Sign-off steps from a clean checkout,
-004b604"). Positions are in um, in the frame of the level.
+following table (run record "Release 1.0, 5d69afd"). Positions are in um,
+in the frame of the level.
 
 =========== ====== ===================== ======== ==============================
 Level       Rail   Drop                  Share    Worst point
 =========== ====== ===================== ======== ==============================
 Top         VDD    0.932% (6.52 mV)      2%       ``u_subarray_0``, at
                                                   (72.2, 175.9)
-Top         VSS    0.840% (5.88 mV)      2%       ``long_wire_buffer_1539``
+Top         VSS    0.826% (5.78 mV)      2%       ``long_wire_buffer_1123``
                                                   in the spine, at
-                                                  (206.5, 117.7)
+                                                  (314.6, 117.7)
 Partition   VDD    0.833% (5.83 mV)      1%       Delay-line SRAM, at
                                                   (5.3, 51.4)
 Partition   VSS    0.765% (5.35 mV)      1%       Delay-line SRAM, at
@@ -359,7 +373,7 @@ Partition   VSS    0.765% (5.35 mV)      1%       Delay-line SRAM, at
 
 The top's drop is fed over its M9 pins with each partition's power in
 place, and the partition's over its M6 pins. Added, the worst drops of the
-two levels come to 1.77% on ``VDD`` and 1.61% on ``VSS``. The figures are
+two levels come to 1.77% on ``VDD`` and 1.59% on ``VSS``. The figures are
 estimates, because the SRAMs' power is.
 
 6 Power
@@ -367,15 +381,15 @@ estimates, because the SRAMs' power is.
 
 Power comes from the sign-off command's workload run of the bench (test
 ``workload``, 9,963 ns), at TT in ``func`` mode, as given in the following
-table (run record "Sign-off steps from a clean checkout, 004b604").
+table (run record "Release 1.0, 5d69afd").
 
 =============================== ============
 Item                            Power (mW)
 =============================== ============
 Partition, each                 25.67
 Of which SRAMs                  13.85
-Top's own cells                 16.18
-Block, top and eight            221.52
+Top's own cells                 16.25
+Block, top and eight            221.59
 partitions
 =============================== ============
 
@@ -443,29 +457,22 @@ The SDC files read the sign-off command's clock-arrival procedures
 7.2 State of the views
 ----------------------
 
-The run of 004b604 wrote the partition's GDS, abstract, three timing
-views, netlist and SPEF, and the top's GDS, netlist and SPEF (run record
-"Sign-off steps from a clean checkout, 004b604"). The partition's abstract
-is 98.584 x 102.600 um with 245 pins, and one pin stub (``spare_in[2]``)
-was moved into its pin. The top's sign-off found no difference between
-that abstract and the one the top's layout was made with, nor between the
-timing views and the abstract, and timed every partition copy from the
-timing views.
+The release run wrote the partition's GDS, abstract, three timing views,
+netlist and SPEF, and the top's GDS, netlist and SPEF (run record "Release
+1.0, 5d69afd"). The partition's abstract and timing views have the same
+checksums as those of the run of 004b604. The abstract is 98.584 x
+102.600 um with 245 pins, and one pin stub (``spare_in[2]``) was moved
+into its pin. The top's sign-off found no difference between that abstract
+and the one the top's layout was made with, nor between the timing views
+and the abstract, and timed every partition copy from the timing views.
 
-The top's abstract and timing views were written afterwards by ``make
-handoff-base`` on the same databases, one corner a session, and
-``build/handoff/base`` holds every product of section 7.1 for both levels.
-The top's abstract is 462.24 x 231.12 um with 477 pins, and each corner's
-model holds the same 477 pins. The worst slacks of each model's session
-agree with the sign-off figures (setup +15.7 ps and hold +31.9 ps at SS,
-hold +22.2 ps at TT and +13.8 ps at FF). The top's views have not been
-read by the sign-off command.
-
-``make handoff-b`` wrote the B stepping's products into
-``build/handoff/b`` in the same way, from the B databases that the respin
-targets of commit 0e6256d made on those of 004b604. The B top's abstract
-has the same outline and 477 pins, and its models' sessions give setup
-+13.9 ps and hold +31.9 ps at SS, hold +22.2 ps at TT and +13.8 ps at FF.
+The top's abstract and timing views and the B stepping's products were
+written by ``make handoff-base`` and ``make handoff-b`` from the release
+databases after the run, into ``build/handoff/base`` and
+``build/handoff/b`` of the release's own clone, 22 files each with their
+checksums. Their contents were not examined beyond the file list, so no
+figure of the top's abstract or timing models is given. The top's views
+are not read by the sign-off command.
 
 8 B stepping
 ============
@@ -503,7 +510,7 @@ Each stage takes spares by cluster and master, rewires them on M2 and
 above, routes the touched nets alone and writes the database, DEF, netlist
 and SPEF. The B GDS, abstracts and timing views are then made by the same
 commands as the base's. The spares taken are given in the following table
-(run record "B stepping, metal-only ECO stages").
+(run record "Release 1.0, 5d69afd").
 
 =================== ========= ============ ==================
 Change              Level     Spares taken Limit
@@ -516,10 +523,9 @@ Saturation flag     Top       28           28
 8.3 State of the B stepping
 ---------------------------
 
-The B stepping was built on the signed-off databases of the base revision
-by the respin targets of commit 0e6256d (run record "B stepping,
-metal-only ECO stages", section 8). The results are given in the
-following table.
+The B stepping was built in the release run on the release's base
+databases, by the respin targets at both levels (run record "Release 1.0,
+5d69afd", section 4). The results are given in the following table.
 
 =============================== ===================================================
 Check                           Result
@@ -528,28 +534,74 @@ Base layers by XOR              20 of 20 layers through M1 identical, at the B
                                 partition, the commit-rule top and the B top
 Spare cells                     Commit rule 16, saturation flag 2 + 28, no cell
                                 added or moved, clock tree unchanged
-Equivalence                     Each B netlist and the commit-rule top alone
-                                against the RTL with its patch, resynthesized
+Equivalence                     B partition and commit-rule top against the RTL
+                                with its patch, resynthesized: pass. B top:
+                                pass (6 of 6 items)
 B partition timing (sign-off)   Setup +74.1 ps at SS, hold +10.0 ps at FF
-B top flat timing               Setup +13.9 ps and hold +31.0 ps at SS, hold
-                                +10.4 ps at FF, no slew or capacitance miss
-B partition sign-off            29 checks pass, frozen open (see below)
-B top sign-off                  29 checks pass, frozen and levels open
-                                (see below)
+B top flat timing               Setup +76.3 ps and hold +29.7 ps at SS, hold
+                                +8.9 ps at FF, no slew or capacitance miss
+B partition sign-off            SIGNOFF FAIL, 29 checks pass and frozen fails
+                                on its M1 item (5 changes)
+B top sign-off                  SIGNOFF FAIL, 28 checks pass; frozen fails on
+                                its M1 item (123 changes), levels on the B
+                                partition's verdict, and record on setup slack
+                                (+76.3 ps against the recorded +13.9 ps)
 =============================== ===================================================
 
 The sign-off command's frozen check counts each new V1 via as a change of
 M1, even where its enclosure lies inside the pin and the GDS of M1 is
-unchanged, so that item stays open as a fault of the command, with the XOR
-in its place. No B level is therefore signed off. The saturation flag at
-the top takes the partitions' reset through a spare buffer of the spine
-beside partition 4's reset pin, because wired from the middle of the die
-to the status unit its slew was 617 ps at SS.
+unchanged. That item is listed as a fault of the command, with the XOR in
+its place, but the release bars allow no such item, so the frozen check
+fails and neither B level is signed off.
+
+The B top keeps the clock tree of the release's base top, so it carries
+the insertion miss of section 9.1 as well. The respin's flat timing of the
+B top does not check insertion. The saturation flag at the top takes the
+partitions' reset through a spare buffer of the spine beside partition
+4's reset pin, because wired from the middle of the die to the status unit
+its slew was 617 ps at SS.
 
 9 Known limits
 ==============
 
-9.1 SRAM views
+9.1 Clock insertion at the top
+------------------------------
+
+The release misses the specification's insertion limit at the top. In the
+flat timing at SS the latest sink of ``clk``
+(``u_subarray_4/data_p0[106]``) is at 599.1 ps against 595 ps, and 240 of
+the 21,123 sinks lie above the 495 to 595 ps band. The skew (87.4 ps) and
+every slack pass (run record "Release 1.0, 5d69afd", section 3).
+
+The latest sinks are the partitions' latest registers, 266.5 ps inside the
+partition, so the arrival at the partitions' clock pins decides them. The
+trunk to those pins is an H-tree of BUFx12 cells, placed by script, whose
+wires the router lays out freely. The first trunk net from the spine's
+middle (``partition_clock_0``) was routed on 203.8 um of M4 and 16.6 um of
+M6 in the release, against 130.0 um of M4 and 89.4 um of M6 in the run of
+004b604. Its wire to the west half buffer rose from 28.3 to 38.7 ps, so
+the partition pins of column 0 receive the clock 18.6 ps later, with the
+same trunk cells, places and clock-tree estimates. The nominal arrivals at
+SS at the head buffer of each column's pair of partition pins are given in
+the following table.
+
+=========================== =============== ===============
+Column (partitions)         004b604 (ps)    Release (ps)
+=========================== =============== ===============
+0 (u_subarray_0 and 4)      324.2           342.8
+1 (u_subarray_1 and 5)      324.5           338.0
+2 (u_subarray_2 and 6)      332.1           329.1
+3 (u_subarray_3 and 7)      330.9           325.5
+=========================== =============== ===============
+
+The clock tree stage sets the common delay at the trunk's root on
+estimated wires (median 562.5 ps against a target of 560 ps in both runs),
+so the routed arrivals of the partition registers have only a few ps in
+hand below 595 ps. The trunk's wires must be held to fixed layers, or the
+tree given more room below the limit, before the top can be signed off
+reproducibly. No run with such a change has been made.
+
+9.2 SRAM views
 --------------
 
 The kit's SRAMs have abstract views with a typical corner only. SRAM
@@ -557,35 +609,35 @@ timing carries a 10% derate in place of corner views, and the block's
 power, IR drop and SRAM timing are estimates. The SRAM cells of the GDS
 are empty, so DRC and LVS take each SRAM as the pins of its abstract.
 
-9.2 Physical checks
+9.3 Physical checks
 -------------------
 
 The DRC deck ran on 36 of the partition's 110 windows and on 226 of the
 top's 1,128 windows, and the other windows were not checked (run record
-"Sign-off steps from a clean checkout, 004b604"). Markers in rules that
-the kit's stock blocks also break are not judged, 13,093 in 13 rules in the
-partition and 200,854 in 16 rules at the top. The kit has no antenna
-rules, so the antenna check was not applicable at either level. The kit
-has no LVS deck, so LVS traced metal and vias to the cells' pins and
-extracted no device. At the top it traced the partitions to their pins
-only, and their insides rest on the partition's own LVS.
+"Release 1.0, 5d69afd"). Markers in rules that the kit's stock blocks also
+break are not judged, 13,093 in 13 rules in the partition and 201,550 in 16
+rules at the top. The kit has no antenna rules, so the antenna check was
+not applicable at either level. The kit has no LVS deck, so LVS traced
+metal and vias to the cells' pins and extracted no device. At the top it
+traced the partitions to their pins only, and their insides rest on the
+partition's own LVS.
 
-9.3 Power grid
+9.4 Power grid
 --------------
 
 The IR drop of section 5.3 is static, with ideal supplies at the top's M9
 pins, so the drop in the chip's grid above the block is not included. No
 dynamic drop was computed.
 
-9.4 Mutant survivor
+9.5 Mutant survivor
 -------------------
 
-The sign-off of run record "Sign-off steps from a clean checkout, 004b604"
-left eight mutant survivors (top 2, 8, 20 and 98, partition 12, 93, 99 and
-108) and set top mutant 91 aside by rule. These are the nine answered in
-run record "Mutant survivors answered", and the RTL and bench have not
-changed since. Eight were proved unseen at the ports and one stays open,
-partition mutant 12, a spare flip-flop whose clock is held at 0. The
-mutant check starts every run from all ones, where that flip-flop drives
-the same 0 as the design, and a test cannot choose the start. The proofs
-cover functional mode after a reset only.
+The sign-off of run record "Release 1.0, 5d69afd" left eight mutant
+survivors (top 2, 8, 20 and 98, partition 12, 93, 99 and 108) and set top
+mutant 91 aside by rule. These are the nine answered in run record "Mutant
+survivors answered", and the RTL and bench have not changed since. Eight
+were proved unseen at the ports and one stays open, partition mutant 12, a
+spare flip-flop whose clock is held at 0. The mutant check starts every run
+from all ones, where that flip-flop drives the same 0 as the design, and a
+test cannot choose the start. The proofs cover functional mode after a
+reset only.

@@ -98,6 +98,13 @@ B top, reset from its root             6_final      +13.9     0       +10.4     
 B top, branch from a reset copy        6_final      +11.5     0       +10.4     n/a      0     83358         d1baba9, tree
 B top, reset net routed again          6_final      +15.3     0       +10.4     n/a      0     83358         d1baba9, tree
 B top, reset net kept, tapped          6_final      +13.9     0       +10.4     n/a      0     83358         0e6256d
+Release 1.0, partition                 6_final      +77.4     0       +9.4      n/a      0     5009          5d69afd
+Release 1.0, top                       5_1_grt      -16.3     -108.8  -2.2      0        n/a   83370         5d69afd
+Release 1.0, top                       5_2_route    +60.5     0       +9.0      n/a      0     83370         5d69afd
+Release 1.0, top                       5_3_eco      +76.5     0       +12.2     n/a      0     83371         5d69afd
+Release 1.0, top                       6_final      +76.0     0       +12.2     n/a      0     83372         5d69afd
+Release 1.0, B partition               6_final      +74.1     0       +10.0     n/a      0     5009          5d69afd
+Release 1.0, commit-rule top           6_0_route    n/a       n/a     n/a       n/a      0     n/a           5d69afd
 ====================================== ============ ========= ======= ========= ======== ===== ============= ================
 
 Area is the design area reported at the stage (cells, taps and SRAMs). The
@@ -132,3 +139,4 @@ records below give cause, fix and figures:
 - Sign-off steps from a clean checkout, 004b604
 - B stepping: the commit-rule route traced (section 7 of the ECO stages record)
 - B stepping on the base of 004b604 (section 8 of the ECO stages record)
+- Release 1.0, 5d69afd

@@ -40,11 +40,11 @@ treherne_bf,core_area_um2,105340
 treherne_bf,die_area_um2,106833
 treherne_bf,excepted_endpoints,12
 treherne_bf,exceptions,10
-treherne_bf,hold_slack_ns,0.014089
+treherne_bf,hold_slack_ns,0.012244
 treherne_bf,max_delays_ns,10.941
 treherne_bf,period_ns,0.941
 treherne_bf,power_mw,221.566
-treherne_bf,setup_slack_ns,0.01837
+treherne_bf,setup_slack_ns,0.075977
 treherne_bf,synth_cells,5582
 treherne_bf,timed_endpoints,14266
 treherne_bf,wire_length_um,226951
@@ -57,11 +57,11 @@ treherne_bf_b,core_area_um2,105340
 treherne_bf_b,die_area_um2,106833
 treherne_bf_b,excepted_endpoints,12
 treherne_bf_b,exceptions,10
-treherne_bf_b,hold_slack_ns,0.013785
+treherne_bf_b,hold_slack_ns,0.012244
 treherne_bf_b,max_delays_ns,10.941
 treherne_bf_b,period_ns,0.941
 treherne_bf_b,power_mw,221.828
-treherne_bf_b,setup_slack_ns,0.013927
+treherne_bf_b,setup_slack_ns,0.076277
 treherne_bf_b,synth_cells,5598
 treherne_bf_b,timed_endpoints,14282
 treherne_bf_b,wire_length_um,227572
