@@ -150,8 +150,23 @@ set by the clock tree stage on estimated wires (median 562.5 ps against a
 target of 560 ps in both runs), so the routed arrivals of the partition
 registers have only a few ps in hand below 595 ps. The trunk's wires must
 be held to fixed layers, or the tree given more room below the limit,
-before the top can be signed off reproducibly. No run with such a change
-has been made.
+before the top can be signed off reproducibly.
+
+One trial was made at global route after the run, from the top's clock
+tree database built without ``optimize_mirroring`` (section 5), with the
+route stage's script and a probe of the arrival at each column's head
+buffer (SS, with the derates, on global-route parasitics). Holding every
+clock net of the top to M6 and M7 made the columns differ more, not less,
+so that setting is not the fix.
+
+=========================== =============== ===============
+Clock layers at the top     Columns (ps)    Spread (ps)
+=========================== =============== ===============
+M4 to M7 (the flow's)       394.6 to 400.7  6.1
+M6 to M7                    362.0 to 397.8  35.7
+=========================== =============== ===============
+
+No routed run with a change to the trunk has been made.
 
 4 B stepping in the same run
 ============================
