@@ -76,17 +76,39 @@ proc trunk_branch {pins} {
     }
     dict set column_buffers $x $buffer
   } else {
-    set sorted [lsort -real -index 0 [lmap iterm $pins x $xs {list $x $iterm}]]
+    set sorted [lsort -real -index 0 [lmap iterm $pins pin_x $xs {list $pin_x $iterm}]]
     set half [expr {[llength $sorted] / 2}]
     foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
       set child [trunk_branch [lmap entry $part {lindex $entry 1}]]
-      [$child findITerm A] connect $net
+      [$child findITerm A] connect [branch_net $net $x $y $child]
     }
   }
   return $buffer
 }
+# A branch longer than the repeat length gets a repeater halfway along it.
+# The router picks the layer of each trunk wire, and on the 110 um wires
+# from the root to the halves that choice moved one half 8 to 11 ps
+# against the other from run to run. Half the length leaves about a
+# quarter of the wire delay.
+set trunk_repeaters 0
+proc branch_net {net x y child} {
+  global block dbu trunk_master trunk_repeat_um trunk_repeaters
+  lassign [centre [$child getBBox]] child_x child_y
+  if {hypot($child_x - $x, $child_y - $y) <= $trunk_repeat_um * $dbu} {
+    return $net
+  }
+  incr trunk_repeaters
+  set repeater [odb::dbInst_create $block $trunk_master partition_clock_repeater_$trunk_repeaters]
+  set output   [odb::dbNet_create $block partition_clock_repeated_$trunk_repeaters]
+  $output setSigType CLOCK
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm Y] connect $output
+  place_on_row $repeater [expr {($x + $child_x) / 2.0}] [expr {($y + $child_y) / 2.0}]
+  return $output
+}
+
 set trunk_root [trunk_branch $partition_pins]
-puts "cts: partition trunk of $trunk_index buffers"
+puts "cts: partition trunk of $trunk_index buffers and $trunk_repeaters repeaters"
 
 # ----------------------------------------------------------------------------
 # Register zones
@@ -591,6 +613,24 @@ while {$::top_median < $target_latency_ps - $step / 2 && $common_index < $max_cl
   incr common_index
   clock_summary
   set step [expr {$::top_median - $before}]
+}
+
+# One buffer step is about 24 ps, so the median can end up to 12 ps off the
+# target. The last common buffer takes whichever buffer master brings the
+# median nearest the target.
+if {$common_index > 0} {
+  set last [[[[$trunk_root findITerm A] getNet] getFirstOutput] getInst]
+  set choices {}
+  foreach name $common_trim_buffers {
+    $last swapMaster [[ord::get_db] findMaster $name]
+    clock_summary
+    puts [format "cts: last common delay buffer as %s, median %.1f ps" $name $::top_median]
+    dict set choices $name [expr {abs($::top_median - $target_latency_ps)}]
+  }
+  set best [lindex [lsort -real -stride 2 -index 1 $choices] 0]
+  $last swapMaster [[ord::get_db] findMaster $best]
+  clock_summary
+  puts "cts: last common delay buffer [$last getName] is a $best"
 }
 puts [format "cts: %d common delay buffers, top registers at %.1f ps against %.1f ps" \
   $common_index $::top_median $target_latency_ps]

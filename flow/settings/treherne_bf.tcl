@@ -217,6 +217,10 @@ set scan_synchronizers {
 set cts_cluster_size        20
 set cts_cluster_diameter    20
 set trunk_buffer            BUFx12_ASAP7_75t_$vt_primary
+# Trunk wires longer than this get a repeater halfway. Unrepeated, the
+# 110 um wires from the root to the halves gave 31 and 39 ps of wire delay
+# and a 113 to 131 ps slew at their ends (release 1.0).
+set trunk_repeat_um         80
 set delay_buffer            BUFx4_ASAP7_75t_$vt_primary
 set max_clock_delay_buffers 24
 # Latencies at this stage once read about 50 ps above the routed
@@ -227,6 +231,13 @@ set max_clock_delay_buffers 24
 # median now aims at 560 ps, so that the latest sink stays under 595 ps
 # with a few ps to spare.
 set target_latency_ps       560
+# Masters tried for the last common delay buffer. In front of the trunk's
+# root they gave 15 to 32 ps, where one BUFx4 step is about 24 ps.
+set common_trim_buffers {
+  BUFx2_ASAP7_75t_L  BUFx3_ASAP7_75t_L  BUFx4_ASAP7_75t_L   BUFx6f_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L  BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+  BUFx2_ASAP7_75t_R  BUFx3_ASAP7_75t_R  BUFx4_ASAP7_75t_R
+}
 # A clock gate with more registers than this gets its own branch in its
 # zone, since its deeper tree puts its registers about 60 ps after the
 # other gates' at SS.
