@@ -597,9 +597,15 @@ Column (partitions)         004b604 (ps)    Release (ps)
 The clock tree stage sets the common delay at the trunk's root on
 estimated wires (median 562.5 ps against a target of 560 ps in both runs),
 so the routed arrivals of the partition registers have only a few ps in
-hand below 595 ps. The trunk's wires must be held to fixed layers, or the
-tree given more room below the limit, before the top can be signed off
-reproducibly. No run with such a change has been made.
+hand below 595 ps.
+
+Commit 84253a4, made after the release, puts a repeater halfway along
+each of the two trunk wires from the spine's middle to the halves, and
+sets the last common delay buffer's size so that the median comes nearest
+its target. Its top, built on the release's partitions, passes the flat
+timing check with the latest sink at 584.5 ps, the earliest at 508.2 ps
+and a skew of 76.3 ps (run record "Top clock trunk repeaters, 84253a4").
+The views in the hand-off folders are still those of release 1.0.
 
 9.2 SRAM views
 --------------

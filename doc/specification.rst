@@ -476,7 +476,9 @@ more than 30 ps ahead of the median is moved the same way.
 At the top the eight partition clock pins, which stand in pairs across the
 spine at the centre of each column, are driven by an H-tree of seven
 buffers: one at the middle of the spine, one for each half and one for each
-column. The top's own registers and clock gates are grouped into zones by
+column. A repeater stands halfway along each of the two 110 um wires from
+the middle to the halves, so that no trunk wire is longer than about 55 um
+and the layers that the router gives it move the arrival little. The top's own registers and clock gates are grouped into zones by
 column (the west and east strips count with the first and last column) and
 by band (north strip, spine, south strip). A register in a column channel
 counts with the spine when it lies nearer the spine than the die edge.
@@ -490,7 +492,8 @@ the zones and the partitions' registers, whose latency is the pin arrival
 plus the middle of the shortest and longest clock tree paths of the
 partition's slow timing view. A last pass delays register groups that stay
 more than 25 ps early, and common buffers beside the root set the level of
-the whole tree.
+the whole tree. The median of the top's registers aims at 560 ps, and the
+last common buffer takes the buffer size that brings it nearest.
 
 The zones are balanced on placement estimates, which are least accurate on
 the long wires from the spine out to the north and south strips. Once

@@ -105,6 +105,10 @@ Release 1.0, top                       5_3_eco      +76.5     0       +12.2     
 Release 1.0, top                       6_final      +76.0     0       +12.2     n/a      0     83372         5d69afd
 Release 1.0, B partition               6_final      +74.1     0       +10.0     n/a      0     5009          5d69afd
 Release 1.0, commit-rule top           6_0_route    n/a       n/a     n/a       n/a      0     n/a           5d69afd
+Trunk repeaters, top                   5_1_grt      -1.4      -3.9    +1.2      0        n/a   83377         84253a4
+Trunk repeaters, top                   5_2_route    +40.3     0       +2.3      n/a      0     83377         84253a4
+Trunk repeaters, top                   5_3_eco      +40.3     0       +12.9     n/a      0     83377         84253a4
+Trunk repeaters, top                   6_final      +38.6     0       +9.6      n/a      0     83378         84253a4
 ====================================== ============ ========= ======= ========= ======== ===== ============= ================
 
 Area is the design area reported at the stage (cells, taps and SRAMs). The
@@ -140,3 +144,4 @@ records below give cause, fix and figures:
 - B stepping: the commit-rule route traced (section 7 of the ECO stages record)
 - B stepping on the base of 004b604 (section 8 of the ECO stages record)
 - Release 1.0, 5d69afd
+- Top clock trunk repeaters, 84253a4

@@ -1,0 +1,121 @@
+===================================
+Top clock trunk repeaters, 84253a4
+===================================
+
+1 Cause
+=======
+
+Release 1.0 missed the specification's insertion limit at the top, with
+its latest sink at 599.1 ps against 595 ps at SS (run record "Release 1.0,
+5d69afd", section 3). The latest sinks are the partitions' latest
+registers, so the arrival at the partitions' clock pins decides them. The
+first trunk net, from the buffer at the middle of the spine to the two
+half buffers 110 um away on either side, was a single BUFx12 driving
+220 um of wire. The nominal arrivals at SS of that run, read by a probe
+in the flat timing script, show where the columns parted.
+
+=============================== ============ ============ ============
+Pin (release 1.0)               Arrival (ps) Slew (ps)    Wire (ps)
+=============================== ============ ============ ============
+Root buffer output              151.6
+West half buffer input          190.3        131.2        38.7
+East half buffer input          182.5        112.9        30.9
+=============================== ============ ============ ============
+
+The router chose the layers of that wire, and the west half came out
+7.8 ps later at the half buffer and 17.3 ps later at the column pins,
+against 4 to 7 ps the other way in the run of 004b604. The common delay
+at the trunk's root is also set in whole BUFx4 steps of about 24 ps, so
+the median can land up to 12 ps from its 560 ps target.
+
+2 Fix
+=====
+
+Commit 84253a4 changes the top's clock tree stage in two ways.
+
+- Every trunk wire longer than 80 um gets a BUFx12 repeater halfway along
+  it. Only the two wires from the root to the halves are that long, so
+  the trunk has 7 buffers and 2 repeaters, and no trunk wire is longer
+  than about 55 um.
+- After the common delay buffers are placed, the last of them is tried as
+  each of eleven buffer masters, and the one that brings the median of
+  the top's registers nearest 560 ps is kept.
+
+3 Run
+=====
+
+The top was built from its placement stage on, by make with 8 threads,
+on the partition databases and views of release 1.0. The partition's
+stages and the top's stages up to ``3_3_place_resized`` were taken from
+release 1.0, because the only change to their inputs since then is the
+procedure ``mirror_cells`` of commit faba017, which those top stages
+don't call and which runs ``optimize_mirroring`` in the partition as
+before. The clock tree stage printed::
+
+    cts: partition trunk of 7 buffers and 2 repeaters
+    cts: last common delay buffer as BUFx6f_ASAP7_75t_L, median 540.1 ps
+    cts: last common delay buffer as BUFx4_ASAP7_75t_L, median 549.1 ps
+    cts: last common delay buffer as BUFx4_ASAP7_75t_R, median 557.0 ps
+    cts: last common delay buffer clock_head_buffer_1093158 is a BUFx4_ASAP7_75t_R
+    cts: 2 common delay buffers, top registers at 557.0 ps against 560.0 ps
+
+The eleven masters spanned 540.1 to 557.0 ps, and none reached 560 ps.
+The flat timing check (``make flat-timing-treherne_bf``) then printed::
+
+    clock slow: earliest 508.2 ps (out_data[92]$_SDFF_PP0_/CLK), median 554.6 ps, latest 584.5 ps (u_subarray_4/data_p0[106]$_DFF_P_/CLK)
+    PASS insertion 584.5 ps against 595 ps
+    PASS skew 76.3 ps against 100 ps
+    PASS band 0 of 21123 sinks outside 495 to 595 ps
+    FLAT PASS
+
+The two halves of the trunk now receive the clock within 0.4 ps of each
+other. The nominal arrivals at SS at the head buffer of each column's
+pair of partition pins are given in the following table.
+
+=========================== ============ ============ ==============
+Column (partitions)         004b604 (ps) Release (ps) 84253a4 (ps)
+=========================== ============ ============ ==============
+0 (u_subarray_0 and 4)      324.2        342.8        328.0
+1 (u_subarray_1 and 5)      324.5        338.0        315.5
+2 (u_subarray_2 and 6)      332.1        329.1        326.0
+3 (u_subarray_3 and 7)      330.9        325.5        317.5
+=========================== ============ ============ ==============
+
+The flat timing and flow figures of the two runs are compared below.
+
+=================================== ==================== ====================
+Figure                              Release 1.0          84253a4
+=================================== ==================== ====================
+Latest sink (SS, nominal)           599.1 ps, FAIL       584.5 ps
+Earliest sink                       511.7 ps             508.2 ps
+Skew                                87.4 ps              76.3 ps
+Sinks outside 495 to 595 ps         240                  0
+Column spread at the head buffers   17.3 ps              12.5 ps
+Flat setup, hold at SS              +76.0, +29.7 ps      +38.6, +30.0 ps
+Flat setup, hold at FF              +277.4, +8.9 ps      +270.4, +6.7 ps
+Flow setup at SS, hold at FF        +76.0, +12.2 ps      +38.6, +9.6 ps
+Global route overflow               0                    0
+Router DRC count                    0                    0
+Top area                            83,372 um2           83,378 um2
+=================================== ==================== ====================
+
+4 Open
+======
+
+The column spread is still 12.5 ps. Its remaining part lies after the
+half buffers. In both halves the wire to the western column buffer takes
+14 to 15 ps and the wire to the eastern one 7 ps, with the same length
+on either side, and the western column buffers see 55 to 58 ps slews at
+their inputs against 41 to 43 ps. The routed wires show why. Each eastern
+branch runs on one M4 track from end to end, while each western branch
+steps between M4 and M5 (and once through M6 and M7) around occupied M4
+tracks of the spine. The western branch of ``partition_clock_4`` has 18
+vias between its ends and that of ``partition_clock_1`` has 29, against
+none on the eastern ones. In the east half the western branch runs beside
+the repeater's own wire, which covers the same 55 um of the spine. The
+latest sink keeps 10.5 ps and the earliest 13.2 ps inside the band.
+
+The setup slack of the top dropped from +76.0 to +38.6 ps at SS. The
+paths were not examined, since both the flow's figure and the flat one
+pass. This run is not a release: a clean ``make signoff`` with this commit
+has not been run.

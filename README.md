@@ -52,8 +52,14 @@ every own check passing (runs/clean_signoff_004b604.rst), but the top's
 databases differ between clean runs from scan insertion on, so that result
 is not reproduced by the release. Commit faba017, made after the release,
 takes `optimize_mirroring` out of the top's stages, after which the top's
-scan and clock tree stages gave the same database in repeated runs. No
-full run has been made with it. The open items stand in
+scan and clock tree stages gave the same database in repeated runs.
+Commit 84253a4 puts a repeater halfway along each of the two long trunk
+wires and sizes the last common delay buffer to bring the median nearest
+its target. The top of that commit, built from placement on with the
+release's partitions, passes the flat timing check with its latest sink
+at 584.5 ps, a skew of 76.3 ps and no sink outside the band
+(runs/treherne_bf_clock_trunk.rst). No release has been run with it, so
+the table below still gives release 1.0. The open items stand in
 `signoff/pending`. The figures that rest on the SRAMs' abstract,
 typical-only views (power, IR drop, SRAM timing) are estimates. RTL freeze
 is declared below.
