@@ -35,19 +35,19 @@ treherne_bf,bench_cycles,10576
 treherne_bf,bench_latency_cycles,19
 treherne_bf,bench_latency_spread_cycles,0
 treherne_bf,bench_throughput_msps,983.12
-treherne_bf,cell_area_um2,2194.14
+treherne_bf,cell_area_um2,2209.5
 treherne_bf,core_area_um2,105340
 treherne_bf,die_area_um2,106833
 treherne_bf,excepted_endpoints,12
 treherne_bf,exceptions,10
-treherne_bf,hold_slack_ns,0.012244
+treherne_bf,hold_slack_ns,0.009581
 treherne_bf,max_delays_ns,10.941
 treherne_bf,period_ns,0.941
-treherne_bf,power_mw,221.566
-treherne_bf,setup_slack_ns,0.075977
+treherne_bf,power_mw,221.644
+treherne_bf,setup_slack_ns,0.038555
 treherne_bf,synth_cells,5582
 treherne_bf,timed_endpoints,14266
-treherne_bf,wire_length_um,226951
+treherne_bf,wire_length_um,226373
 treherne_bf_b,bench_cycles,10576
 treherne_bf_b,bench_latency_cycles,19
 treherne_bf_b,bench_latency_spread_cycles,0

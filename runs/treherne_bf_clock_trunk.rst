@@ -99,7 +99,34 @@ Router DRC count                    0                    0
 Top area                            83,372 um2           83,378 um2
 =================================== ==================== ====================
 
-4 Open
+4 Sign-off of the top
+=====================
+
+The sign-off command ran on this top with ``--record`` and without the
+release bars, and printed::
+
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS treherne_bf: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its main figures are given in the following table.
+
+=================================== ==================== ====================
+Figure (sign-off)                   Release 1.0          84253a4
+=================================== ==================== ====================
+Setup at SS                         +76.0 ps             +38.6 ps
+Hold at FF                          +12.2 ps             +9.6 ps
+Port skew at SS (at most 47.05 ps)  40.9 ps              36.7 ps
+Mean clock arrival at SS            552.9 ps             545.3 ps
+Static IR drop                      0.93%                0.93%
+=================================== ==================== ====================
+
+The worst setup path is still the clock-gating check from the output
+pipe's reset register to a clock gate's enable
+(``g_output[0].u_output_pipe.rst_core`` to
+``g_output[3].u_output_pipe.u_first_gate.u_icg/ENA``), which moves with the
+clock arrival at the gates.
+
+5 Open
 ======
 
 The column spread is still 12.5 ps. Its remaining part lies after the
@@ -115,7 +142,5 @@ none on the eastern ones. In the east half the western branch runs beside
 the repeater's own wire, which covers the same 55 um of the spine. The
 latest sink keeps 10.5 ps and the earliest 13.2 ps inside the band.
 
-The setup slack of the top dropped from +76.0 to +38.6 ps at SS. The
-paths were not examined, since both the flow's figure and the flat one
-pass. This run is not a release: a clean ``make signoff`` with this commit
+This run is not a release: a clean ``make signoff`` with this commit
 has not been run.
