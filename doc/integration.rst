@@ -605,7 +605,10 @@ sets the last common delay buffer's size so that the median comes nearest
 its target. Its top, built on the release's partitions, passes the flat
 timing check with the latest sink at 584.5 ps, the earliest at 508.2 ps
 and a skew of 76.3 ps (run record "Top clock trunk repeaters, 84253a4").
-The views in the hand-off folders are still those of release 1.0.
+On that base the B top misses the slew limit on the partitions' reset net
+(353 ps against 320 ps at SS), where the ECO's flag nets run beside it in
+the spine. The views in the hand-off folders are still those of release
+1.0.
 
 9.2 SRAM views
 --------------

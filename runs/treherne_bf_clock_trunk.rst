@@ -126,7 +126,65 @@ pipe's reset register to a clock gate's enable
 ``g_output[3].u_output_pipe.u_first_gate.u_icg/ENA``), which moves with the
 clock arrival at the gates.
 
-5 Open
+5 Repeat run
+============
+
+The top was built a second time from the same placement stage inputs, in
+a separate worktree and build folder, with the same thread count of 8 on
+other cores. Every stage database from ``3_place.odb`` to
+``6_final.odb`` and the final DEF have the same checksums as in the
+first run, and the final SPEF differs only in its ``*DATE`` line. This is
+the first repeat of the top's later stages since commit faba017 took
+``optimize_mirroring`` out of them, so a clean run of this commit is
+expected to give the figures above.
+
+6 B stepping on this base
+=========================
+
+The B steps were built on this base by make (``respin-treherne_bf``,
+``respin-commit_rule``). The B partition's DEF, netlist and timing views
+are the same as in release 1.0. The commit-rule route needed two attempts
+(a corner-spacing marker on M3 at the first, as in earlier runs), and the
+B top routed at its first attempt. The respin's flat timing of the B top
+(``scripts/respin_timing.tcl`` at SS) fails on slew::
+
+    u_subarray_0/hold3909/A               320.0  353.4  -33.4 (VIOLATED)
+    spare_c00_buf_5/A                     320.0  353.1  -33.1 (VIOLATED)
+    u_subarray_4/hold3909/A               320.0  352.8  -32.8 (VIOLATED)
+    u_subarray_3/hold3909/A               320.0  333.0  -13.0 (VIOLATED)
+    u_subarray_7/hold3909/A               320.0  332.6  -12.6 (VIOLATED)
+    FAIL slew 5 slew and capacitance violations at slow
+
+and the sign-off command's electrical check of the B top fails on the
+same pin (``slew/func/SS``: spare_c00_buf_5/A at 0.3531 ns). That sign-off
+run was stopped after this result, so the B top has no complete sign-off
+on this base and its figures were not recorded.
+
+All five pins are on the partitions' reset net (``net10817``), which one
+BUFx4f in the middle of the spine drives to all eight ``rst_n`` pins over
+about 380 um, 172 um of it on M2. In the base its slews at the partitions'
+first reset buffers are 262 ps (columns 0) and 312 ps (column 3) in flat
+timing, against 262 and 258 ps in release 1.0. The B top taps this net
+beside the ``rst_n`` pins of column 0 with ``spare_c00_buf_5``, and the
+ECO's flag nets from the partitions' ``spare_out[0]`` to the status unit
+are routed again along the spine's first M2 track at the lower row's edge,
+beside the reset net's own M2 run. The extracted capacitance of the reset
+net rose from 53.8 fF to 61.4 fF, most of it coupling to two of those flag
+nets (4.9 and 3.7 fF), and the far western end of the net lost 90 ps of
+slew. In release 1.0 the same flag nets took the same M2 track and the
+reset net's capacitance did not change (46.1 fF in both), because its M2
+runs lay east of x = 128 um. In this base the reset net runs on that
+track from x = 72 to 178 um, and the flag nets from 24 to 122 um.
+
+A trial that gave the ECO's global route the base's M2 capacity cut in
+the spine and strips (the base's global route has it, the ECO's did not)
+routed the flag nets on the same track, since the track lies in the
+routing cell at the partitions' edge, and left the same five slews. It
+was not kept. The base's reset net needs more margin (a driver for each
+half, or its run held off M2), or the ECO's flag nets another track,
+before the B top can pass on this base.
+
+7 Open
 ======
 
 The column spread is still 12.5 ps. Its remaining part lies after the
@@ -142,5 +200,5 @@ none on the eastern ones. In the east half the western branch runs beside
 the repeater's own wire, which covers the same 55 um of the spine. The
 latest sink keeps 10.5 ps and the earliest 13.2 ps inside the band.
 
-This run is not a release: a clean ``make signoff`` with this commit
-has not been run.
+The B top fails slew on this base (section 6). This run is not a
+release: a clean ``make signoff`` with this commit has not been run.

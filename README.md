@@ -57,9 +57,15 @@ Commit 84253a4 puts a repeater halfway along each of the two long trunk
 wires and sizes the last common delay buffer to bring the median nearest
 its target. The top of that commit, built from placement on with the
 release's partitions, passes the flat timing check with its latest sink
-at 584.5 ps, a skew of 76.3 ps and no sink outside the band
-(runs/treherne_bf_clock_trunk.rst). No release has been run with it, so
-the table below still gives release 1.0. The open items stand in
+at 584.5 ps, a skew of 76.3 ps and no sink outside the band, and the
+sign-off command gives it SIGNOFF PASS (29 checks, setup +38.6 ps at SS,
+hold +9.6 ps at FF); a second build of that top from placement gave
+identical databases (runs/treherne_bf_clock_trunk.rst). On that base the
+B top fails slew: the ECO's flag nets are routed beside the partitions'
+reset net in the spine and its far end reaches 353 ps against 320 ps, so
+the base's reset net needs more margin first. No release has been run
+with these commits, so the table below still gives release 1.0. The open
+items stand in
 `signoff/pending`. The figures that rest on the SRAMs' abstract,
 typical-only views (power, IR drop, SRAM timing) are estimates. RTL freeze
 is declared below.
