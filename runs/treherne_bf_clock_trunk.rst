@@ -158,7 +158,8 @@ B top routed at its first attempt. The respin's flat timing of the B top
 and the sign-off command's electrical check of the B top fails on the
 same pin (``slew/func/SS``: spare_c00_buf_5/A at 0.3531 ns). That sign-off
 run was stopped after this result, so the B top has no complete sign-off
-on this base and its figures were not recorded.
+on this base, its figures were not recorded, and the commit-rule top's
+equivalence and frozen checks were not run on this base.
 
 All five pins are on the partitions' reset net (``net10817``), which one
 BUFx4f in the middle of the spine drives to all eight ``rst_n`` pins over
@@ -175,6 +176,25 @@ slew. In release 1.0 the same flag nets took the same M2 track and the
 reset net's capacitance did not change (46.1 fF in both), because its M2
 runs lay east of x = 128 um. In this base the reset net runs on that
 track from x = 72 to 178 um, and the flag nets from 24 to 122 um.
+
+The respin's own checks (``make -k respin-checks``) on this base gave the
+following results, with the B steps rebuilt by the committed scripts.
+
+================================ ========================================================
+Check                            Result
+================================ ========================================================
+Spares                           commit rule 16, saturation flag 2 in the partition and
+                                 28 at the top: PASS
+Cells and clock tree             0 added, removed, resized or moved at each stage; 322
+                                 partition and 587 top clock nets unchanged: PASS
+XOR through M1                   20 of 20 layers identical at the B partition, the
+                                 commit-rule top and the B top: PASS
+B partition timing               SS setup +85.2 ps, FF hold +8.1 ps, no slew miss: PASS
+B top timing, SS                 setup +38.2 ps, hold +30.0 ps, 5 slew misses: FAIL
+B top timing, FF                 setup +270.7 ps, hold +6.7 ps, no slew miss; 81 ECO
+                                 nets, worst hold +34.9 ps: PASS
+Fault cases                      moved cell, clock sink, 33 spares, M1 shape: all caught
+================================ ========================================================
 
 A trial that gave the ECO's global route the base's M2 capacity cut in
 the spine and strips (the base's global route has it, the ECO's did not)
