@@ -158,8 +158,10 @@ B top routed at its first attempt. The respin's flat timing of the B top
 and the sign-off command's electrical check of the B top fails on the
 same pin (``slew/func/SS``: spare_c00_buf_5/A at 0.3531 ns). That sign-off
 run was stopped after this result, so the B top has no complete sign-off
-on this base, its figures were not recorded, and the commit-rule top's
-equivalence and frozen checks were not run on this base.
+on this base and its figures were not recorded. The commit-rule top's
+own run (``make signoff-treherne_bf_commit_rule``) passed equivalence with
+its patched RTL (6 of 6 items) and left the frozen check open on its
+``tool:`` row, with 62 M1 changes.
 
 All five pins are on the partitions' reset net (``net10817``), which one
 BUFx4f in the middle of the spine drives to all eight ``rst_n`` pins over
