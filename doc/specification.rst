@@ -326,7 +326,10 @@ extraction of the first one's route. A driver whose output is slower than
 its family and flavour. Where only the loads are slow, a buffer is placed
 halfway between the driver and those loads, or, where that point lies over a
 partition or its halo, past the nearest edge of that partition in the strip
-or channel beside it. The changed nets are routed again. With the long wires
+or channel beside it. Slow loads on both sides of their driver along x get
+one such buffer for each side; this serves the partitions' reset, which
+leaves the middle of the spine for rst_n pins on either side. The changed
+nets are routed again. With the long wires
 planned before placement (section 8.5), these stages are expected to trim
 only.
 

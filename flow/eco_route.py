@@ -237,6 +237,8 @@ def encode(net, items):
 
 db_tech = design.getDb().getTech()
 reach_out = 25 * block.getDbUnitsPerMicron()
+units = block.getDbUnitsPerMicron()
+spaced_span = 60 * units
 trimmed = []
 for name in sorted(touched):
     net = block.findNet(name)
@@ -520,6 +522,40 @@ for attempt, layer_name, (x1, y1, x2, y2), nets in markers:
     odb.dbSBox_create(keepout_wire, layer, x1 - margin, y1 - margin, x2 + margin, y2 + margin, "NONE")
 if markers:
     note(f"attempt {attempts + 1}, markers of earlier attempts kept clear")
+
+# ----------------------------------------------------------------------------
+# Long routed nets
+# ----------------------------------------------------------------------------
+# A routed net whose pins lie more than 60 um apart keeps a free track on
+# either side, by a rule of double spacing from M2 up. The B top's flag nets
+# run about 165 um from the partitions' corners to the status unit behind
+# the base's BUFx2 and BUFx3 drivers, which the metal-only change cannot
+# resize. Routed side by side on neighbouring M2 tracks, each took about
+# 10 fF of coupling from each of its neighbours, and one reached 342 ps of
+# slew at SS against the 320 ps limit. The taps' scratch nets are left out,
+# since their wires join the kept nets by segment.
+spaced = []
+for name in sorted(touched):
+    net = block.findNet(name)
+    if net is None or name.startswith("eco_tap_"):
+        continue
+    points = [((iterm.getBBox().xMin() + iterm.getBBox().xMax()) // 2,
+               (iterm.getBBox().yMin() + iterm.getBBox().yMax()) // 2) for iterm in net.getITerms()]
+    for bterm in net.getBTerms():
+        box = bterm.getBBox()
+        points.append(((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2))
+    if len(points) < 2:
+        continue
+    span = max(max(x for x, _ in points) - min(x for x, _ in points),
+               max(y for _, y in points) - min(y for _, y in points))
+    if span > spaced_span:
+        spaced.append(name)
+if spaced:
+    design.evalTclString("create_ndr -name eco_spaced -spacing {M1 *1 M2:M9 *2}")
+    for name in spaced:
+        design.evalTclString(f"assign_ndr -ndr eco_spaced -net {{{name}}}")
+note(f"{len(spaced)} nets longer than {spaced_span // units} um routed at double spacing: "
+     f"{' '.join(spaced)}")
 
 # ----------------------------------------------------------------------------
 # Route

@@ -167,7 +167,12 @@ puts "eco: $resized drivers resized"
 # ----------------------------------------------------------------------------
 # Where the driver meets the target and its loads do not, the wire itself is
 # too slow. A buffer goes halfway between the driver and those loads, so that
-# each half has a quarter of the wire's delay. The top has no rows over a
+# each half has a quarter of the wire's delay. Loads on both sides of the
+# driver along x get a buffer for each side: the partitions' reset leaves the
+# middle of the spine for rst_n pins 110 to 165 um away on either side, and
+# one buffer at the middle left 311 ps at the far pins (on the extraction of
+# this stage's route, against the 256 ps target), so that the wires of the B
+# stepping beside it pushed them over 320 ps. The top has no rows over a
 # partition, and a buffer placed there was moved up to 51 um in
 # legalization, so a point over a partition (with its halo) is moved to the
 # nearest strip or channel, past the nearest of its edges.
@@ -241,25 +246,38 @@ dict for {name pins} $wire_loads {
   set net    [$block findNet $name]
   set driver [$net getFirstOutput]
   lassign [$driver getAvgXY] found driver_x driver_y
-  set sum_x 0
-  set sum_y 0
+  set sides [dict create west {} east {}]
   foreach pin $pins {
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
+    dict lappend sides [expr {$x < $driver_x ? "west" : "east"}] [list $pin $x $y]
   }
-  set half_x [expr {round(($driver_x + $sum_x / [llength $pins]) / 2.0)}]
-  set half_y [expr {round(($driver_y + $sum_y / [llength $pins]) / 2.0)}]
-  lassign [clear_point $half_x $half_y] point_x point_y
-  if {$point_x != $half_x || $point_y != $half_y} {
-    incr moved
+  dict for {side loads} $sides {
+    if {![llength $loads]} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set side_pins {}
+    foreach load $loads {
+      lassign $load pin x y
+      lappend side_pins $pin
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set half_x [expr {round(($driver_x + $sum_x / [llength $loads]) / 2.0)}]
+    set half_y [expr {round(($driver_y + $sum_y / [llength $loads]) / 2.0)}]
+    lassign [clear_point $half_x $half_y] point_x point_y
+    if {$point_x != $half_x || $point_y != $half_y} {
+      incr moved
+    }
+    set x [expr {$point_x / double($dbu)}]
+    set y [expr {$point_y / double($dbu)}]
+    insert_buffer -buffer_cell $eco_buffer -load_pins $side_pins -location [list $x $y] \
+      -buffer_name eco_slew_buffer_ -load_pins_on_diff_nets
+    puts [format "eco: %-28s %2d loads %s of the driver, buffer at (%.1f, %.1f)" \
+      $name [llength $side_pins] $side $x $y]
+    incr inserted
   }
-  set x [expr {$point_x / double($dbu)}]
-  set y [expr {$point_y / double($dbu)}]
-  insert_buffer -buffer_cell $eco_buffer -load_pins $pins -location [list $x $y] \
-    -buffer_name eco_slew_buffer_ -load_pins_on_diff_nets
-  puts [format "eco: %-28s %2d loads, buffer at (%.1f, %.1f)" $name [llength $pins] $x $y]
-  incr inserted
 }
 puts "eco: $moved halfway points moved off a partition"
 puts "eco: $inserted buffers inserted on long wires"
