@@ -605,10 +605,16 @@ sets the last common delay buffer's size so that the median comes nearest
 its target. Its top, built on the release's partitions, passes the flat
 timing check with the latest sink at 584.5 ps, the earliest at 508.2 ps
 and a skew of 76.3 ps (run record "Top clock trunk repeaters, 84253a4").
-On that base the B top misses the slew limit on the partitions' reset net
-(353 ps against 320 ps at SS), where the ECO's flag nets run beside it in
-the spine. The views in the hand-off folders are still those of release
-1.0.
+On that base the B top missed the slew limit on the partitions' reset net
+(353 ps against 320 ps at SS), where the ECO's flag nets ran beside it in
+the spine. Commit 8ea4d06 drives that net from a buffer for each half of
+the spine (far-end slews 56 to 138 ps at SS in flat timing) and routes the
+metal-only change's nets longer than 60 um at double spacing, so that the
+flag nets no longer run on neighbouring tracks (at most 221 ps at SS).
+Built on the release's partitions, its top and its B stepping pass every
+respin check, and the sign-off command gives the top SIGNOFF PASS (run
+record "Reset net by halves and spaced ECO nets, 8ea4d06"). The views in
+the hand-off folders are still those of release 1.0.
 
 9.2 SRAM views
 --------------

@@ -109,6 +109,11 @@ Trunk repeaters, top                   5_1_grt      -1.4      -3.9    +1.2      
 Trunk repeaters, top                   5_2_route    +40.3     0       +2.3      n/a      0     83377         84253a4
 Trunk repeaters, top                   5_3_eco      +40.3     0       +12.9     n/a      0     83377         84253a4
 Trunk repeaters, top                   6_final      +38.6     0       +9.6      n/a      0     83378         84253a4
+Reset net by halves, top               5_4_eco_slew +38.6     0       +9.6      n/a      0     83378         8ea4d06
+Reset net by halves, top               6_final      +38.6     0       +9.6      n/a      0     83378         8ea4d06
+B top, flag nets side by side          6_final      n/a       n/a     n/a       n/a      0     n/a           ab1c71b, tree
+B partition, spaced ECO nets           6_final      +69.5     0       +10.8     n/a      0     5045          8ea4d06
+B top, spaced ECO nets                 6_final      +38.6     0       +9.5      n/a      0     83378         8ea4d06
 ====================================== ============ ========= ======= ========= ======== ===== ============= ================
 
 Area is the design area reported at the stage (cells, taps and SRAMs). The
@@ -145,3 +150,4 @@ records below give cause, fix and figures:
 - B stepping on the base of 004b604 (section 8 of the ECO stages record)
 - Release 1.0, 5d69afd
 - Top clock trunk repeaters, 84253a4
+- Reset net by halves and spaced ECO nets, 8ea4d06

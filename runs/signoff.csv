@@ -24,18 +24,18 @@ bf_subarray_b,core_area_um2,9681.41
 bf_subarray_b,die_area_um2,10114.7
 bf_subarray_b,excepted_endpoints,0
 bf_subarray_b,exceptions,2
-bf_subarray_b,hold_slack_ns,0.01
+bf_subarray_b,hold_slack_ns,0.010022
 bf_subarray_b,period_ns,0.941
-bf_subarray_b,power_mw,25.6954
-bf_subarray_b,setup_slack_ns,0.07405
+bf_subarray_b,power_mw,25.6947
+bf_subarray_b,setup_slack_ns,0.075507
 bf_subarray_b,synth_cells,19716
 bf_subarray_b,timed_endpoints,9700
-bf_subarray_b,wire_length_um,110967
+bf_subarray_b,wire_length_um,110968
 treherne_bf,bench_cycles,10576
 treherne_bf,bench_latency_cycles,19
 treherne_bf,bench_latency_spread_cycles,0
 treherne_bf,bench_throughput_msps,983.12
-treherne_bf,cell_area_um2,2209.5
+treherne_bf,cell_area_um2,2209.61
 treherne_bf,core_area_um2,105340
 treherne_bf,die_area_um2,106833
 treherne_bf,excepted_endpoints,12
@@ -44,7 +44,7 @@ treherne_bf,hold_slack_ns,0.009581
 treherne_bf,max_delays_ns,10.941
 treherne_bf,period_ns,0.941
 treherne_bf,power_mw,221.644
-treherne_bf,setup_slack_ns,0.038555
+treherne_bf,setup_slack_ns,0.038586
 treherne_bf,synth_cells,5582
 treherne_bf,timed_endpoints,14266
 treherne_bf,wire_length_um,226373
@@ -52,16 +52,16 @@ treherne_bf_b,bench_cycles,10576
 treherne_bf_b,bench_latency_cycles,19
 treherne_bf_b,bench_latency_spread_cycles,0
 treherne_bf_b,bench_throughput_msps,983.12
-treherne_bf_b,cell_area_um2,2189.03
+treherne_bf_b,cell_area_um2,2209.61
 treherne_bf_b,core_area_um2,105340
 treherne_bf_b,die_area_um2,106833
 treherne_bf_b,excepted_endpoints,12
 treherne_bf_b,exceptions,10
-treherne_bf_b,hold_slack_ns,0.012244
+treherne_bf_b,hold_slack_ns,0.009493
 treherne_bf_b,max_delays_ns,10.941
 treherne_bf_b,period_ns,0.941
-treherne_bf_b,power_mw,221.828
-treherne_bf_b,setup_slack_ns,0.076277
+treherne_bf_b,power_mw,221.946
+treherne_bf_b,setup_slack_ns,0.038593
 treherne_bf_b,synth_cells,5598
 treherne_bf_b,timed_endpoints,14282
-treherne_bf_b,wire_length_um,227572
+treherne_bf_b,wire_length_um,227094

@@ -204,7 +204,9 @@ routed the flag nets on the same track, since the track lies in the
 routing cell at the partitions' edge, and left the same five slews. It
 was not kept. The base's reset net needs more margin (a driver for each
 half, or its run held off M2), or the ECO's flag nets another track,
-before the B top can pass on this base.
+before the B top can pass on this base. Commit 8ea4d06 gives the reset net a
+buffer for each half and routes the ECO's long nets at double spacing
+(run record "Reset net by halves and spaced ECO nets, 8ea4d06").
 
 7 Open
 ======

@@ -61,10 +61,21 @@ at 584.5 ps, a skew of 76.3 ps and no sink outside the band, and the
 sign-off command gives it SIGNOFF PASS (29 checks, setup +38.6 ps at SS,
 hold +9.6 ps at FF); a second build of that top from placement gave
 identical databases (runs/treherne_bf_clock_trunk.rst). On that base the
-B top fails slew: the ECO's flag nets are routed beside the partitions'
-reset net in the spine and its far end reaches 353 ps against 320 ps, so
-the base's reset net needs more margin first. No release has been run
-with these commits, so the table below still gives release 1.0. The open
+B top failed slew: the ECO's flag nets were routed beside the partitions'
+reset net in the spine and its far end reached 353 ps against 320 ps.
+Commit 8ea4d06 drives that net from a buffer for each half of the spine
+and routes the metal-only change's nets longer than 60 um at double
+spacing. Built on the release's partitions, its top passes flat timing
+with the figures above and the sign-off command gives it SIGNOFF PASS (29
+checks, setup +38.6 ps at SS, hold +9.6 ps at FF); every respin check
+passes, with no slew miss at the B levels. The B partition passes 28
+checks and is open on the frozen check's `tool:` item alone; the B top
+passes 27, is open on that item and on levels (the B partition is open),
+and failed electrical only on two pending rows that its run read before
+they were removed, since nothing failed under them; an electrical run
+after their removal passes (runs/treherne_bf_reset_margin.rst). No release has
+been run with these commits, so the table below still gives release
+1.0. The open
 items stand in
 `signoff/pending`. The figures that rest on the SRAMs' abstract,
 typical-only views (power, IR drop, SRAM timing) are estimates. RTL freeze
