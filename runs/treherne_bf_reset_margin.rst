@@ -148,7 +148,7 @@ Top            **SIGNOFF PASS**, 29 checks; setup +38.6 ps at SS, hold +9.6 ps a
 B partition    SIGNOFF OPEN, 28 checks pass; open: frozen, on its ``tool:`` item
                (the same 5 M1 changes as before); setup +75.5 ps at SS, hold
                +10.0 ps at FF
-B top          SIGNOFF FAIL, 27 checks pass (DRC, LVS, equivalence with its
+B top, first   SIGNOFF FAIL, 27 checks pass (DRC, LVS, equivalence with its
                patched RTL, slack with setup +38.6 ps at SS and hold +9.5 ps at
                FF, IR drop among them); open: frozen on its ``tool:`` item (118
                M1 changes) and levels (the B partition is open); failed:
@@ -157,13 +157,45 @@ B top          SIGNOFF FAIL, 27 checks pass (DRC, LVS, equivalence with its
                failed under them
 ============== ===================================================================
 
-With those rows removed, ``signoff run signoff/treherne_bf_b.toml --only
-electrical`` passed 13 of 13 items, no slew or capacitance miss. The full
-run of the B top was not repeated after that, so its verdict under the
-present pending list, which would be SIGNOFF OPEN with 28 checks passed,
-is inferred from the two runs and not read from one.
+The commit-rule top's own run (``make signoff-treherne_bf_commit_rule``)
+passed equivalence with its patched RTL (6 of 6 items) and left frozen
+open on its ``tool:`` item with 62 M1 changes, as on the base of 84253a4.
 
-5 Open
+With those rows removed, ``signoff run signoff/treherne_bf_b.toml --only
+electrical`` passed 13 of 13 items, no slew or capacitance miss, and a
+second full run of the B top with ``--record`` gave SIGNOFF OPEN: 28
+checks passed, open on frozen (its ``tool:`` item, 118 M1 changes) and
+levels (the B partition is open), with the same figures as the first run
+(``runs/signoff.csv`` unchanged by it).
+
+5 Repeat run
+============
+
+The top's stages ``5_4_eco_slew`` and ``6_final`` were run a second time
+by make, at 8 threads, in a worktree of a5018fa whose build folder holds
+the repeat build of 84253a4 (run record "Top clock trunk repeaters,
+84253a4", section 5). The partition's views it rebuilt first were
+identical to those of the first run, and so were ``5_4_eco_slew.odb``,
+``6_final.odb``, ``6_final.def`` and ``6_final.v``; the SPEF files differ
+only in their date line.
+
+The B stepping was then built a second time in that worktree by make
+(``respin-treherne_bf respin-commit_rule respin-synth``, 8 threads, the
+router at its fixed 4). The B partition's database, DEF and netlist were
+identical to the first run's, and so were the commit-rule top's DEF and
+netlist. The B top was not: its detailed route parted from the first
+run's at the router's third iteration (13 violations against 8), both
+runs ended without a marker, and 25 of the 55 nets it routed have other
+wires, the flag nets among them. This ECO route is therefore not
+repeatable at a fixed thread count; whether it was before the spacing
+rule was not tried. The B top's timing in that second build
+(``make -k respin-checks``) passed at both corners with no slew miss:
+setup +38.6 ps and hold +30.0 ps at SS, worst ECO net setup +100.9 ps,
+flag nets at most 220.7 ps. Its XOR and that of the commit-rule top could
+not run there, since that worktree's base top had no GDS; the B
+partition's XOR passed.
+
+6 Open
 ======
 
 - No release has been run with these commits. ``make signoff RELEASE=1``
@@ -171,5 +203,8 @@ is inferred from the two runs and not read from one.
 - The frozen check's M1 item (a ``tool:`` row) still keeps both B levels
   from SIGNOFF PASS; the XOR stands in. It was run again with signoff 1.6d
   on the B partition of this run, with the same five changes.
+- The B top's ECO route is not repeatable (section 5), so a release run
+  can give the B top other wires for its flag nets and figures that differ
+  slightly from those recorded here.
 - The 12.5 ps spread between the partition columns of the clock trunk
   remains (run record "Top clock trunk repeaters, 84253a4", section 7).

@@ -70,10 +70,11 @@ with the figures above and the sign-off command gives it SIGNOFF PASS (29
 checks, setup +38.6 ps at SS, hold +9.6 ps at FF); every respin check
 passes, with no slew miss at the B levels. The B partition passes 28
 checks and is open on the frozen check's `tool:` item alone; the B top
-passes 27, is open on that item and on levels (the B partition is open),
-and failed electrical only on two pending rows that its run read before
-they were removed, since nothing failed under them; an electrical run
-after their removal passes (runs/treherne_bf_reset_margin.rst). No release has
+passes 28 and is open on that item and on levels, since the B partition
+is open (runs/treherne_bf_reset_margin.rst). A second build of the B
+stepping on identical inputs gave the B top other wires for 25 of the 55
+nets its ECO routes, both routes clean and both passing timing with no
+slew miss: that route is not repeatable. No release has
 been run with these commits, so the table below still gives release
 1.0. The open
 items stand in
