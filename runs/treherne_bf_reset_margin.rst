@@ -187,8 +187,13 @@ netlist. The B top was not: its detailed route parted from the first
 run's at the router's third iteration (13 violations against 8), both
 runs ended without a marker, and 25 of the 55 nets it routed have other
 wires, the flag nets among them. This ECO route is therefore not
-repeatable at a fixed thread count; whether it was before the spacing
-rule was not tried. The B top's timing in that second build
+repeatable at a fixed thread count. Two further builds of the B stepping
+in worktrees of 0335078 with the ECO route script of ab1c71b (no spacing
+rule), on copies of the same build folder, gave identical B top DEF and
+netlist, with the same violations at each of the router's iterations
+(139, 20, 29, 0), and a commit-rule top identical to the one above. The
+variation came with the spacing rule, then; two runs each are all that
+was compared. The B top's timing in that second build
 (``make -k respin-checks``) passed at both corners with no slew miss:
 setup +38.6 ps and hold +30.0 ps at SS, worst ECO net setup +100.9 ps,
 flag nets at most 220.7 ps. Its XOR and that of the commit-rule top could
@@ -203,8 +208,9 @@ partition's XOR passed.
 - The frozen check's M1 item (a ``tool:`` row) still keeps both B levels
   from SIGNOFF PASS; the XOR stands in. It was run again with signoff 1.6d
   on the B partition of this run, with the same five changes.
-- The B top's ECO route is not repeatable (section 5), so a release run
-  can give the B top other wires for its flag nets and figures that differ
-  slightly from those recorded here.
+- The B top's ECO route is not repeatable with the spacing rule (section
+  5), so a release run can give the B top other wires for its flag nets
+  and figures that differ slightly from those recorded here. Without the
+  rule it repeated, but its flag nets then reached 342 ps.
 - The 12.5 ps spread between the partition columns of the clock trunk
   remains (run record "Top clock trunk repeaters, 84253a4", section 7).

@@ -74,7 +74,8 @@ passes 28 and is open on that item and on levels, since the B partition
 is open (runs/treherne_bf_reset_margin.rst). A second build of the B
 stepping on identical inputs gave the B top other wires for 25 of the 55
 nets its ECO routes, both routes clean and both passing timing with no
-slew miss: that route is not repeatable. No release has
+slew miss: that route is not repeatable with the spacing rule, while
+two builds without it gave identical B tops. No release has
 been run with these commits, so the table below still gives release
 1.0. The open
 items stand in
