@@ -740,7 +740,10 @@ every other net's wires and routes the changed nets alone. A routed net
 whose pins lie more than 60 um apart takes a rule of double spacing from
 M2 up, because the flag nets at the top run about 165 um from drivers of
 the base that a metal-only change cannot resize, and on neighbouring
-tracks their coupling took one of them over the slew limit. The commit rule
+tracks their coupling took one of them over the slew limit. With that rule
+the router's result depends on the order of the keep-out boxes around the
+changed pins, so they are made in net-name order and the route repeats
+exactly at its fixed thread count. The commit rule
 changes the top alone and is signed off by itself, against the copy with
 that patch alone. The flags then change both levels. The B configurations,
 ``signoff/bf_subarray_b.toml`` and ``signoff/treherne_bf_b.toml``, include

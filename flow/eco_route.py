@@ -334,7 +334,7 @@ for name in sorted(touched):
 # nets stay held, since a rerouted long net met held wires far from the
 # change.
 pin_boxes = []
-for name in touched:
+for name in sorted(touched):
     start_net = start_block.findNet(name)
     start_pins = set()
     if start_net is not None:
@@ -484,11 +484,13 @@ def subtract(piece, cut):
     return left
 
 
+# The boxes go in by net name. With the spacing rule below, the router's
+# result depends on their order, and a set's order changes between runs.
 keepout = odb.dbNet_create(block, "eco_pin_keepout")
 keepout.setSpecial()
 keepout_wire = odb.dbSWire_create(keepout, "ROUTED")
 ends = 0
-for name in touched:
+for name in sorted(touched):
     for iterm in block.findNet(name).getITerms():
         transform = iterm.getInst().getTransform()
         offset = transform.getOffset()
