@@ -28,33 +28,25 @@ one pin list and one set of constraints (section 8).
 1.1 Sign-off state
 ------------------
 
-Release 1.0 was built from commit 5d69afd by one ``make signoff`` with
+Release 1.1 was built from commit cdf7495 by one ``make signoff`` with
 the release bars, starting from an empty build folder. It built both levels
 of the base revision and of the B stepping and ran the sign-off command and
-every project check on each (run record "Release 1.0, 5d69afd"). Release
-1.0 is not signed off. The results are as follows:
+every project check on each (run record "Release 1.1, cdf7495"). The
+results are as follows:
 
-- The partition gave SIGNOFF PASS with 29 checks, and every project check
-  of the partition passed.
-- The top misses the specification's clock insertion limit in the
-  project's flat timing check. Its latest sink is at 599.1 ps against
-  595 ps at SS, and 240 of its 21,123 sinks lie above the 495 to 595 ps
-  band (section 9.1).
-- The top's sign-off passed 29 checks and failed the record check alone,
-  because its setup slack had moved from the recorded +18.4 ps to
-  +76.0 ps. After that figure was recorded, the command was run again on
-  the same databases and gave SIGNOFF PASS with 30 checks.
+- The partition and the top each gave SIGNOFF PASS, with 29 and 30
+  checks, and every project check of both levels passed, the flat timing
+  of the whole block among them. The base revision is signed off.
 - Both B levels fail the sign-off command's frozen check on its M1 item,
   which is listed as a fault of the command and is not allowed under the
-  release bars (section 8.3).
+  release bars (section 8.3). The B stepping is not signed off.
 
-The partition's databases, netlist, SPEF and timing views have the same
-checksums as those of the earlier clean run of commit 004b604, so its
-figures are unchanged. The top's databases are the same as that run's up
-to placement, so its outline, pins and power-grid straps are unchanged,
-and they differ from scan insertion on. The partition is routed at 52.1%
-of its core against the specification's 52%, and the top plans its long
-wires before placement (design specification, sections 8.1 and 8.5).
+The partition's databases and timing views have the same checksums as
+those of release 1.0, and the top's as those of an earlier build of the
+same scripts, so both levels repeat from a clean checkout (run record
+"Release 1.1, cdf7495"). The partition is routed at 52.1% of its core
+against the specification's 52%, and the top plans its long wires before
+placement (design specification, sections 8.1 and 8.5).
 
 The figures in this guide come from the release run unless they name
 another. The run wrote the partition's views and the top's GDS, netlist
@@ -65,7 +57,7 @@ and SPEF. The hand-off folders are built from the release databases by
 -----------
 
 The outlines of the release databases are given in the following table,
-beside the specification's limits (run record "Release 1.0, 5d69afd").
+beside the specification's limits (run record "Release 1.1, cdf7495").
 
 ================ ================= ============= =============
 Level            Size (um)         Area (um2)    Limit (um2)
@@ -86,7 +78,7 @@ the release databases lies above those layers.
 
 The top has 477 pins, 475 for signals and one for each supply net. They
 stand in groups along the die edges, as listed in the following table from
-the final database of run record "Release 1.0, 5d69afd". Positions are
+the final database of run record "Release 1.1, cdf7495". Positions are
 given along the edge from its low end (the south end of a side edge, the
 west end of the south edge), and a negative end counts from the high end.
 
@@ -126,7 +118,7 @@ specification, section 2.1.
 The partition's pins matter to the integrator only for reading the top's
 netlist and its flat timing. Its 245 pins are listed in the following
 table, in the partition's own orientation (R0), where the spine edge is
-the south edge (run record "Release 1.0, 5d69afd").
+the south edge (run record "Release 1.1, cdf7495").
 
 ============== ====== ====== ===============================================
 Group          Edge   Layer  Ports
@@ -184,9 +176,9 @@ Both resets are asynchronous at their pins. Their paths to the first
 synchronizer stage are bounded by one core period (941 ps) with no hold
 check. The captured strobe level, the only signal from ``tref_clk`` to
 ``clk``, is bounded the same way into its three-stage synchronizer. In the
-flat timing at SS these paths take 24.2 ps from ``rst_n``, 21.8 ps from
-``tref_rst_n`` and 116.1 ps from the capture register (run record
-"Release 1.0, 5d69afd").
+flat timing at SS these paths take 24.1 ps from ``rst_n``, 21.8 ps from
+``tref_rst_n`` and 115.5 ps from the capture register (run record
+"Release 1.1, cdf7495").
 
 3.2 Clock arrival
 -----------------
@@ -198,20 +190,20 @@ that mean arrival must itself be close to 595 ps. Every sink of ``clk``
 is therefore placed between 495 and 595 ps at SS (design specification,
 section 9). The release's tree gives the figures in the following table,
 from the project's flat timing and, for the port registers, from the
-sign-off command's clock check (run record "Release 1.0, 5d69afd"). The
-block's insertion delay misses its limit (section 9.1).
+sign-off command's clock check (run record "Release 1.1, cdf7495"). Every
+figure meets its limit.
 
 =================================== =============================== =============
 Figure                              Measured                        Limit
 =================================== =============================== =============
-Insertion delay, block (SS)         599.1 ps, misses the limit      595 ps
-Sinks of ``clk``                    21,123, from 511.7 to 599.1 ps, 495 to 595 ps
-                                    240 of them above 595 ps
-Skew, block (SS)                    87.4 ps                         100 ps
-Mean arrival, every sink (SS)       566.7 ps
-Mean arrival, 492 port registers    552.9 ps
+Insertion delay, block (SS)         584.5 ps                        595 ps
+Sinks of ``clk``                    21,123, from 508.2 to 584.5 ps, 495 to 595 ps
+                                    none outside the band
+Skew, block (SS)                    76.3 ps                         100 ps
+Mean arrival, every sink (SS)       555.2 ps
+Mean arrival, 492 port registers    545.3 ps
 (SS)
-Skew, 492 port registers (SS)       40.9 ps                         47.05 ps
+Skew, 492 port registers (SS)       36.7 ps                         47.05 ps
 Insertion delay, partition (SS)     266.5 ps                        350 ps
 Skew, partition (SS)                54.4 ps                         80 ps
 =================================== =============================== =============
@@ -219,10 +211,10 @@ Skew, partition (SS)                54.4 ps                         80 ps
 Insertion and skew are nominal arrivals from the extracted parasitics,
 without the on-chip variation derates. The timer's own clock skew report
 also counts the clock gates' pins, the derates and the 28 ps uncertainty,
-and reads 186.2 ps at SS inside the partition and 203.9 ps across the
-block (run record "Release 1.0, 5d69afd").
+and reads 186.2 ps at SS inside the partition and 204.8 ps across the
+block (run record "Release 1.1, cdf7495").
 
-The port registers see the clock at a mean of 552.9 ps, earlier than the
+The port registers see the clock at a mean of 545.3 ps, earlier than the
 neighbours' 595 ps, so the sign-off command's port slacks, which count from
 their mean arrival, do not carry over to the chip as they stand. The flat
 timing of section 3.3 times the ports against the neighbours' 595 ps and
@@ -237,24 +229,24 @@ timing views. The project's flat timing also reads the whole block flat,
 with every partition copy from its netlist and SPEF, and times the ports
 against an outside clock whose latency is 595 ps at SS. The neighbours'
 latency at FF is not given, so it is scaled as this tree scales, by the
-ratio of the mean arrival over every sink of ``clk`` at FF (341.6 ps) to
-that at SS (566.7 ps), which gives 358.6 ps. The worst slacks of both are
-given in the following table (run record "Release 1.0, 5d69afd").
+ratio of the mean arrival over every sink of ``clk`` at FF (329.3 ps) to
+that at SS (555.2 ps), which gives 352.9 ps. The worst slacks of both are
+given in the following table (run record "Release 1.1, cdf7495").
 
 =========== ============= ============= ============= =============
 Corner      Sign-off      Sign-off      Flat setup    Flat hold
             setup (ps)    hold (ps)     (ps)          (ps)
 =========== ============= ============= ============= =============
-SS          +76.0         +29.7         +76.0         +29.7
-FF          +277.0        +12.2         +277.4        +8.9
+SS          +38.6         +34.1         +38.6         +30.0
+FF          +273.9        +9.6          +270.4        +6.7
 =========== ============= ============= ============= =============
 
 At the ports the tightest path of the same flat timing is the hold of
-``out_data[30]``, +8.9 ps at FF, and the worst output hold at SS is
-+44.0 ps on the same pin. The worst output setup is +251.0 ps at SS
-(``scan_out[2]``), and the worst input setup is +277.4 ps at FF
+``out_data[199]``, +6.7 ps at FF, and the worst output hold at SS is
++30.0 ps on the same pin. The worst output setup is +244.0 ps at SS
+(``out_valid[3]``), and the worst input setup is +270.4 ps at FF
 (``status_ready``). The flat timing does not cover TT, where the sign-off
-command gives +212.0 ps of setup and +20.9 ps of hold.
+command gives +212.1 ps of setup and +21.7 ps of hold.
 
 The partition's ports take 45% of the core period (423 ps) on every port
 in ``func`` mode, and the top takes the rest, so no integrator budget
@@ -290,7 +282,7 @@ on ``clk``, each through chain *i* of all eight partitions and then the
 top's own segment, and chain 4 on ``tref_clk``. The release's top holds
 5,274 to 5,283 flip-flops on each ``clk`` chain and 4 on the ``tref_clk``
 chain, and a pattern shifts through every chain without error (run record
-"Release 1.0, 5d69afd"). No chain mixes clocks.
+"Release 1.1, cdf7495"). No chain mixes clocks.
 
 4.3 Resets
 ----------
@@ -312,7 +304,7 @@ The two resets are independent and may overlap in any order. The block is
 fully cleared once both have ended. A core reset leaves the codebook and
 delay-line memories undefined. The bench's reset tests (``core_reset``,
 ``tref_reset`` and ``both_resets``) pass on the RTL and in gate simulation
-of the synthesized and final netlists (run record "Release 1.0, 5d69afd").
+of the synthesized and final netlists (run record "Release 1.1, cdf7495").
 
 5 Supplies and power grid
 =========================
@@ -323,7 +315,7 @@ of the synthesized and final netlists (run record "Release 1.0, 5d69afd").
 The block has one supply, ``VDD``, and one ground, ``VSS``. The corners
 are 0.63 V at SS, 0.70 V at TT and 0.77 V at FF. Power pins are the M9
 straps of the top, which span the die, 21 of ``VDD`` and 22 of ``VSS``
-(run record "Release 1.0, 5d69afd").
+(run record "Release 1.1, cdf7495").
 
 5.2 Straps
 ----------
@@ -346,7 +338,7 @@ Partition  M6     0.288        5.4          Straps and supply pins
 
 The M5 straps that cross the spine must reach the outermost rail of their
 net on both sides. In the release's top all 85 of each rail do (run
-record "Release 1.0, 5d69afd").
+record "Release 1.1, cdf7495").
 
 5.3 Static IR drop
 ------------------
@@ -354,7 +346,7 @@ record "Release 1.0, 5d69afd").
 The static drop limit of 3% of the supply per rail is shared as 2% in the
 top and 1% in the partition, because the drops of the two levels add
 (design specification, section 10). The measured drops are given in the
-following table (run record "Release 1.0, 5d69afd"). Positions are in um,
+following table (run record "Release 1.1, cdf7495"). Positions are in um,
 in the frame of the level.
 
 =========== ====== ===================== ======== ==============================
@@ -362,9 +354,8 @@ Level       Rail   Drop                  Share    Worst point
 =========== ====== ===================== ======== ==============================
 Top         VDD    0.932% (6.52 mV)      2%       ``u_subarray_0``, at
                                                   (72.2, 175.9)
-Top         VSS    0.826% (5.78 mV)      2%       ``long_wire_buffer_1123``
-                                                  in the spine, at
-                                                  (314.6, 117.7)
+Top         VSS    0.837% (5.86 mV)      2%       ``hold5192`` in the spine,
+                                                  at (206.0, 116.6)
 Partition   VDD    0.833% (5.83 mV)      1%       Delay-line SRAM, at
                                                   (5.3, 51.4)
 Partition   VSS    0.765% (5.35 mV)      1%       Delay-line SRAM, at
@@ -373,7 +364,7 @@ Partition   VSS    0.765% (5.35 mV)      1%       Delay-line SRAM, at
 
 The top's drop is fed over its M9 pins with each partition's power in
 place, and the partition's over its M6 pins. Added, the worst drops of the
-two levels come to 1.77% on ``VDD`` and 1.59% on ``VSS``. The figures are
+two levels come to 1.77% on ``VDD`` and 1.60% on ``VSS``. The figures are
 estimates, because the SRAMs' power is.
 
 6 Power
@@ -381,15 +372,15 @@ estimates, because the SRAMs' power is.
 
 Power comes from the sign-off command's workload run of the bench (test
 ``workload``, 9,963 ns), at TT in ``func`` mode, as given in the following
-table (run record "Release 1.0, 5d69afd").
+table (run record "Release 1.1, cdf7495").
 
 =============================== ============
 Item                            Power (mW)
 =============================== ============
 Partition, each                 25.67
 Of which SRAMs                  13.85
-Top's own cells                 16.25
-Block, top and eight            221.59
+Top's own cells                 16.30
+Block, top and eight            221.64
 partitions
 =============================== ============
 
@@ -459,20 +450,19 @@ The SDC files read the sign-off command's clock-arrival procedures
 
 The release run wrote the partition's GDS, abstract, three timing views,
 netlist and SPEF, and the top's GDS, netlist and SPEF (run record "Release
-1.0, 5d69afd"). The partition's abstract and timing views have the same
-checksums as those of the run of 004b604. The abstract is 98.584 x
-102.600 um with 245 pins, and one pin stub (``spare_in[2]``) was moved
-into its pin. The top's sign-off found no difference between that abstract
-and the one the top's layout was made with, nor between the timing views
-and the abstract, and timed every partition copy from the timing views.
+1.1, cdf7495"). The partition's abstract and timing views have the same
+checksums as those of release 1.0. The abstract is 98.584 x 102.600 um
+with 245 pins, and one pin stub (``spare_in[2]``) was moved into its pin.
+The top's sign-off found no difference between that abstract and the one
+the top's layout was made with, nor between the timing views and the
+abstract, and timed every partition copy from the timing views.
 
-The top's abstract and timing views and the B stepping's products were
-written by ``make handoff-base`` and ``make handoff-b`` from the release
-databases after the run, into ``build/handoff/base`` and
-``build/handoff/b`` of the release's own clone, 22 files each with their
-checksums. Their contents were not examined beyond the file list, so no
-figure of the top's abstract or timing models is given. The top's views
-are not read by the sign-off command.
+The top's abstract and timing views of both revisions were written by
+``make handoff`` from the release databases after the run, into
+``build/handoff/base`` and ``build/handoff/b`` of the release's own clone,
+22 files each with their checksums. Their contents were not examined
+beyond the file list, so no figure of the top's abstract or timing models
+is given. The top's views are not read by the sign-off command.
 
 8 B stepping
 ============
@@ -510,7 +500,7 @@ Each stage takes spares by cluster and master, rewires them on M2 and
 above, routes the touched nets alone and writes the database, DEF, netlist
 and SPEF. The B GDS, abstracts and timing views are then made by the same
 commands as the base's. The spares taken are given in the following table
-(run record "Release 1.0, 5d69afd").
+(run record "Release 1.1, cdf7495").
 
 =================== ========= ============ ==================
 Change              Level     Spares taken Limit
@@ -524,8 +514,8 @@ Saturation flag     Top       28           28
 ---------------------------
 
 The B stepping was built in the release run on the release's base
-databases, by the respin targets at both levels (run record "Release 1.0,
-5d69afd", section 4). The results are given in the following table.
+databases, by the respin targets at both levels (run record "Release 1.1,
+cdf7495", section 4). The results are given in the following table.
 
 =============================== ===================================================
 Check                           Result
@@ -537,15 +527,15 @@ Spare cells                     Commit rule 16, saturation flag 2 + 28, no cell
 Equivalence                     B partition and commit-rule top against the RTL
                                 with its patch, resynthesized: pass. B top:
                                 pass (6 of 6 items)
-B partition timing (sign-off)   Setup +74.1 ps at SS, hold +10.0 ps at FF
-B top flat timing               Setup +76.3 ps and hold +29.7 ps at SS, hold
-                                +8.9 ps at FF, no slew or capacitance miss
+B partition timing (sign-off)   Setup +75.5 ps at SS, hold +10.0 ps at FF
+B top flat timing               Setup +38.6 ps and hold +30.0 ps at SS, hold
+                                +6.7 ps at FF, no slew or capacitance miss,
+                                flag nets at most 220.7 ps of slew at SS
 B partition sign-off            SIGNOFF FAIL, 29 checks pass and frozen fails
                                 on its M1 item (5 changes)
-B top sign-off                  SIGNOFF FAIL, 28 checks pass; frozen fails on
-                                its M1 item (123 changes), levels on the B
-                                partition's verdict, and record on setup slack
-                                (+76.3 ps against the recorded +13.9 ps)
+B top sign-off                  SIGNOFF FAIL, 29 checks pass; frozen fails on
+                                its M1 item (117 changes), and levels on the B
+                                partition's verdict
 =============================== ===================================================
 
 The sign-off command's frozen check counts each new V1 via as a change of
@@ -554,12 +544,20 @@ unchanged. That item is listed as a fault of the command, with the XOR in
 its place, but the release bars allow no such item, so the frozen check
 fails and neither B level is signed off.
 
-The B top keeps the clock tree of the release's base top, so it carries
-the insertion miss of section 9.1 as well. The respin's flat timing of the
-B top does not check insertion. The saturation flag at the top takes the
+The B top keeps the clock tree of the release's base top, and with it the
+insertion figures of section 3.2. The respin's flat timing of the B top
+does not check insertion. The saturation flag at the top takes the
 partitions' reset through a spare buffer of the spine beside partition
 4's reset pin, because wired from the middle of the die to the status unit
-its slew was 617 ps at SS.
+its slew was 617 ps at SS. The flag nets run about 165 um at double
+spacing, so that no two of them lie on neighbouring tracks.
+
+The B top of the release was routed by the ECO route of cdf7495, whose
+wires varied between builds with the same inputs. Commit d907e35 makes
+that route repeat exactly. Its B top, built on the same base, passes every
+respin check with the same timing figures (run record "B top ECO route in
+net-name order, d907e35"), and the views in the B hand-off folder are
+those of the release.
 
 9 Known limits
 ==============
@@ -567,54 +565,24 @@ its slew was 617 ps at SS.
 9.1 Clock insertion at the top
 ------------------------------
 
-The release misses the specification's insertion limit at the top. In the
-flat timing at SS the latest sink of ``clk``
-(``u_subarray_4/data_p0[106]``) is at 599.1 ps against 595 ps, and 240 of
-the 21,123 sinks lie above the 495 to 595 ps band. The skew (87.4 ps) and
-every slack pass (run record "Release 1.0, 5d69afd", section 3).
+The release meets the specification's insertion limit at the top with
+10.5 ps in hand. In the flat timing at SS the latest sink of ``clk``
+(``u_subarray_4/data_p0[106]``) is at 584.5 ps and the earliest
+(``out_data[92]``) at 508.2 ps, a skew of 76.3 ps (run record "Release
+1.1, cdf7495"). The latest sinks are the partitions' latest registers,
+266.5 ps inside the partition, so the arrival at the partitions' clock
+pins decides them.
 
-The latest sinks are the partitions' latest registers, 266.5 ps inside the
-partition, so the arrival at the partitions' clock pins decides them. The
-trunk to those pins is an H-tree of BUFx12 cells, placed by script, whose
-wires the router lays out freely. The first trunk net from the spine's
-middle (``partition_clock_0``) was routed on 203.8 um of M4 and 16.6 um of
-M6 in the release, against 130.0 um of M4 and 89.4 um of M6 in the run of
-004b604. Its wire to the west half buffer rose from 28.3 to 38.7 ps, so
-the partition pins of column 0 receive the clock 18.6 ps later, with the
-same trunk cells, places and clock-tree estimates. The nominal arrivals at
-SS at the head buffer of each column's pair of partition pins are given in
-the following table.
-
-=========================== =============== ===============
-Column (partitions)         004b604 (ps)    Release (ps)
-=========================== =============== ===============
-0 (u_subarray_0 and 4)      324.2           342.8
-1 (u_subarray_1 and 5)      324.5           338.0
-2 (u_subarray_2 and 6)      332.1           329.1
-3 (u_subarray_3 and 7)      330.9           325.5
-=========================== =============== ===============
-
-The clock tree stage sets the common delay at the trunk's root on
-estimated wires (median 562.5 ps against a target of 560 ps in both runs),
-so the routed arrivals of the partition registers have only a few ps in
-hand below 595 ps.
-
-Commit 84253a4, made after the release, puts a repeater halfway along
-each of the two trunk wires from the spine's middle to the halves, and
-sets the last common delay buffer's size so that the median comes nearest
-its target. Its top, built on the release's partitions, passes the flat
-timing check with the latest sink at 584.5 ps, the earliest at 508.2 ps
-and a skew of 76.3 ps (run record "Top clock trunk repeaters, 84253a4").
-On that base the B top missed the slew limit on the partitions' reset net
-(353 ps against 320 ps at SS), where the ECO's flag nets ran beside it in
-the spine. Commit 8ea4d06 drives that net from a buffer for each half of
-the spine (far-end slews 56 to 138 ps at SS in flat timing) and routes the
-metal-only change's nets longer than 60 um at double spacing, so that the
-flag nets no longer run on neighbouring tracks (at most 221 ps at SS).
-Built on the release's partitions, its top and its B stepping pass every
-respin check, and the sign-off command gives the top SIGNOFF PASS (run
-record "Reset net by halves and spaced ECO nets, 8ea4d06"). The views in
-the hand-off folders are still those of release 1.0.
+Release 1.0 missed the limit at 599.1 ps. The trunk to the partitions'
+clock pins is an H-tree of BUFx12 cells, placed by script, whose wires the
+router lays out freely, and its first wire from the spine's middle took
+other layers than in an earlier run and delayed one column's partition
+pins by 18.6 ps (run record "Release 1.0, 5d69afd", section 3). Commit
+84253a4 puts a repeater halfway along each of the two trunk wires from the
+spine's middle to the halves, and sets the last common delay buffer's size
+so that the median comes nearest its target (run record "Top clock trunk
+repeaters, 84253a4"). The trunk's wires are still routed freely, and the
+partition columns receive the clock up to 12.5 ps apart.
 
 9.2 SRAM views
 --------------
@@ -629,8 +597,8 @@ are empty, so DRC and LVS take each SRAM as the pins of its abstract.
 
 The DRC deck ran on 36 of the partition's 110 windows and on 226 of the
 top's 1,128 windows, and the other windows were not checked (run record
-"Release 1.0, 5d69afd"). Markers in rules that the kit's stock blocks also
-break are not judged, 13,093 in 13 rules in the partition and 201,550 in 16
+"Release 1.1, cdf7495"). Markers in rules that the kit's stock blocks also
+break are not judged, 13,093 in 13 rules in the partition and 201,448 in 16
 rules at the top. The kit has no antenna rules, so the antenna check was
 not applicable at either level. The kit has no LVS deck, so LVS traced
 metal and vias to the cells' pins and extracted no device. At the top it
@@ -647,7 +615,7 @@ dynamic drop was computed.
 9.5 Mutant survivor
 -------------------
 
-The sign-off of run record "Release 1.0, 5d69afd" left eight mutant
+The sign-off of run record "Release 1.1, cdf7495" left eight mutant
 survivors (top 2, 8, 20 and 98, partition 12, 93, 99 and 108) and set top
 mutant 91 aside by rule. These are the nine answered in run record "Mutant
 survivors answered", and the RTL and bench have not changed since. Eight

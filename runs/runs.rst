@@ -114,6 +114,11 @@ Reset net by halves, top               6_final      +38.6     0       +9.6      
 B top, flag nets side by side          6_final      n/a       n/a     n/a       n/a      0     n/a           ab1c71b, tree
 B partition, spaced ECO nets           6_final      +69.5     0       +10.8     n/a      0     5045          8ea4d06
 B top, spaced ECO nets                 6_final      +38.6     0       +9.5      n/a      0     83378         8ea4d06
+Release 1.1, partition                 6_final      +69.5     0       +10.8     n/a      0     5045          cdf7495
+Release 1.1, top                       6_final      +38.6     0       +9.6      n/a      0     83378         cdf7495
+Release 1.1, B partition               6_final      +69.5     0       +10.8     n/a      0     5045          cdf7495
+Release 1.1, B top                     6_final      +38.6     0       +9.5      n/a      0     83378         cdf7495
+B top, keep-outs in net-name order     6_final      +38.6     0       +9.5      n/a      0     83378         d907e35
 ====================================== ============ ========= ======= ========= ======== ===== ============= ================
 
 Area is the design area reported at the stage (cells, taps and SRAMs). The
@@ -151,3 +156,5 @@ records below give cause, fix and figures:
 - Release 1.0, 5d69afd
 - Top clock trunk repeaters, 84253a4
 - Reset net by halves and spaced ECO nets, 8ea4d06
+- Release 1.1, cdf7495
+- B top ECO route in net-name order, d907e35

@@ -14,116 +14,88 @@ The routed top (462.2 x 231.1 um): eight partitions drawn as their
 outlines, the broadcast stages and spine repeaters in the spine, ingress,
 status and the response FIFO in the west strip, the output pipes and their
 repeaters spread along the north and south strips to the east strip.
-Drawn by the commands of `make picture-treherne_bf` from the final
-database of the top of release 1.0 (runs/release_1_0.rst);
-`runs/bf_subarray_final.png` shows the partition of the same run.
+Drawn by the commands of `make picture-treherne_bf` from a final database
+of the top with the same checksum as that of release 1.1
+(runs/release_1_1.rst); `runs/bf_subarray_final.png` shows the partition
+of the same run.
 
-**Status: release 1.0 is not signed off.** Release 1.0 is the run of
-`make signoff RELEASE=1` as one command on a clean checkout of commit
-5d69afd with an empty build folder, which built the base and the B
-stepping at both levels (runs/release_1_0.rst). The command failed as a
-whole:
+**Status: the base revision is signed off; the B stepping, and so the design as a whole, is not.**
+Release 1.1 is the run of `make signoff RELEASE=1` as one command on a
+clean checkout of commit cdf7495 with an empty build folder, which built
+the base and the B stepping at both levels (runs/release_1_1.rst).
 
-- The partition gives **SIGNOFF PASS** under the release bars, and every
-  own check of the partition passes. Its databases are identical to those
-  of the earlier run of commit 004b604.
-- The top misses the clock insertion limit: 599.1 ps against 595 ps at SS
-  in the flat timing check, with 240 of 21,123 sinks above the band. The
-  trunk of the partitions' clock tree is routed freely, and its first wire
-  went to M4 in this run and partly to M6 in the run of 004b604, which
-  moved one column's partition pins by 18.6 ps. The sign-off command
-  passed 29 checks at the top and failed the record check, since setup
-  slack had moved from +18.4 ps to +76.0 ps. With that figure recorded, a
-  second run of the command with the release bars on the same databases
-  gave **SIGNOFF PASS** (30 checks).
-- Both B levels fail under the release bars on the frozen check's M1 item,
-  where the command counts new V1 vias and base via enclosures put back as
-  changes of M1 (a `tool:` row, tried again with signoff 1.6d). The XOR
-  stands in: every layer through M1 is identical to the base. The B
-  partition passed 29 checks, and the B top passed 28 (DRC, LVS,
-  equivalence, slack, IR drop among them) and also failed levels, since
-  the B partition failed, and record, since its setup slack had moved from
-  +13.9 ps to +76.3 ps. The B top was not run again after its figures were
-  recorded. Every respin check passes, and the B top keeps the base's
-  clock tree and its insertion miss.
+- The partition and the top each give **SIGNOFF PASS** under the release
+  bars, and every own check of both levels passes, flat timing of the
+  whole block among them (latest clock sink 584.5 ps against 595 ps, skew
+  76.3 ps). Both levels' databases are identical to those of earlier
+  builds with the same scripts, so the base repeats from a clean checkout.
+- Both B levels fail under the release bars on the frozen check's M1
+  item, where the command counts new V1 vias and base via enclosures put
+  back as changes of M1 (a `tool:` row, tried again with signoff 1.6d).
+  The XOR stands in: every layer through M1 is identical to the base, and
+  every respin check passes. The B partition passed 29 checks and the B
+  top 29 (DRC, LVS, equivalence with its patched RTL, slack and IR drop
+  among them); the B top also fails levels, since the B partition fails.
+  The command as a whole therefore failed, and the B stepping is not
+  signed off.
+- The B top's ECO route did not repeat between builds. Commit d907e35,
+  made after the release, makes the keep-out boxes of that route in
+  net-name order, after which the route repeats exactly; its B top passes
+  every respin check on the release's base, and no full run of the
+  sign-off command has been made on it
+  (runs/treherne_bf_b_route_order.rst).
 
-The earlier run of commit 004b604 gave SIGNOFF PASS at both levels with
-every own check passing (runs/clean_signoff_004b604.rst), but the top's
-databases differ between clean runs from scan insertion on, so that result
-is not reproduced by the release. Commit faba017, made after the release,
-takes `optimize_mirroring` out of the top's stages, after which the top's
-scan and clock tree stages gave the same database in repeated runs.
-Commit 84253a4 puts a repeater halfway along each of the two long trunk
-wires and sizes the last common delay buffer to bring the median nearest
-its target. The top of that commit, built from placement on with the
-release's partitions, passes the flat timing check with its latest sink
-at 584.5 ps, a skew of 76.3 ps and no sink outside the band, and the
-sign-off command gives it SIGNOFF PASS (29 checks, setup +38.6 ps at SS,
-hold +9.6 ps at FF); a second build of that top from placement gave
-identical databases (runs/treherne_bf_clock_trunk.rst). On that base the
-B top failed slew: the ECO's flag nets were routed beside the partitions'
-reset net in the spine and its far end reached 353 ps against 320 ps.
-Commit 8ea4d06 drives that net from a buffer for each half of the spine
-and routes the metal-only change's nets longer than 60 um at double
-spacing. Built on the release's partitions, its top passes flat timing
-with the figures above and the sign-off command gives it SIGNOFF PASS (29
-checks, setup +38.6 ps at SS, hold +9.6 ps at FF); every respin check
-passes, with no slew miss at the B levels. The B partition passes 28
-checks and is open on the frozen check's `tool:` item alone; the B top
-passes 28 and is open on that item and on levels, since the B partition
-is open (runs/treherne_bf_reset_margin.rst). A second build of the B
-stepping on identical inputs gave the B top other wires for 25 of the 55
-nets its ECO routes, both routes clean and both passing timing with no
-slew miss: that route is not repeatable with the spacing rule, while
-two builds without it gave identical B tops. No release has
-been run with these commits, so the table below still gives release
-1.0. The open
-items stand in
-`signoff/pending`. The figures that rest on the SRAMs' abstract,
-typical-only views (power, IR drop, SRAM timing) are estimates. RTL freeze
-is declared below.
+Release 1.0 (5d69afd, runs/release_1_0.rst) missed the insertion limit at
+the top (599.1 ps). The top's scan stage then lost `optimize_mirroring`
+(faba017), the trunk's two long wires got a repeater each (84253a4,
+runs/treherne_bf_clock_trunk.rst), and the partitions' reset net a buffer
+for each half of the spine, with the metal-only change's long nets routed
+at double spacing (8ea4d06, runs/treherne_bf_reset_margin.rst). The open
+items stand in `signoff/pending`. The figures that rest on the SRAMs'
+abstract, typical-only views (power, IR drop, SRAM timing) are estimates.
+RTL freeze is declared below.
 
 ## Targets and results
 
-The figures in the following table come from release 1.0 (commit 5d69afd,
-runs/release_1_0.rst) unless a row names another run. Bench figures come
+The figures in the following table come from release 1.1 (commit cdf7495,
+runs/release_1_1.rst) unless a row names another run. Bench figures come
 from the sign-off command's bench, coverage and mutant checks of that run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS (release bars) | **SIGNOFF PASS**, 29 checks | release 1.0 |
+| Sign-off, partition | SIGNOFF PASS (release bars) | **SIGNOFF PASS**, 29 checks | release 1.1 |
 | Partition die area | at most 10,300 um2 | 10,114.7 um2 (98.58 x 102.60 um) | same |
 | Partition utilization (routed) | 52%, within 1 point | 52.1% | same, `make check-routed-bf_subarray` |
 | Setup and hold, partition (sign-off, SPEF) | at least 0 | +77.4 ps at SS, +9.4 ps at FF | same |
 | Partition insertion and skew (nominal, SS) | at most 350 ps, 80 ps | 266.5 ps, 54.4 ps | same, `make flat-timing-bf_subarray` |
-| Static IR drop, partition | 1% per rail | 0.83% (estimate) | same |
-| Spare cells, partition | at least 2% | 532 of 20,190 cells after scan (2.63%), 19 clusters, 8 spare ports | same, `make check-spares-bf_subarray` |
-| SLVT share | at most 32% | 0.3% of 23,949 partition cells, 0.8% of 16,573 top cells | same, `make check-routed-*` |
+| Static IR drop, partition | 1% per rail | 0.83% VDD, 0.76% VSS (estimate) | release 1.1 |
+| Spare cells, partition | at least 2% | 532 of 20,190 cells after scan (2.63%), 19 clusters, 8 spare ports | release 1.1, `make check-spares-bf_subarray` |
+| SLVT share | at most 32% | 0.3% of 23,949 partition cells, 0.8% of 16,649 top cells | same, `make check-routed-*` |
 | Latency at zero delay | at most 22 cycles, equal in all subarrays | 19 cycles, spread 0 | same, bench test=workload |
 | Throughput | at least 983.04 Msps | 983.12 Msps | same |
-| Coverage and mutants (top) | 90% lines and branches; 85% all, 70% control | 100% lines, 99.0% branches; 90%, 95% | same |
-| Block die area | at most 108,500 um2 | 106,833 um2 (462.24 x 231.12 um, 2.000) | same |
+| Coverage and mutants (top) | 90% lines and branches; 85% all, 70% control | 100% lines, 99.0% branches; 90%, 95% | release 1.1 |
+| Block die area | at most 108,500 um2 | 106,833 um2 (462.24 x 231.12 um, 2.000) | release 1.1 |
 | Channels | at most 12 um | 11.6 um columns, 11.9 um spine | runs/treherne_bf_outline.rst (ad11ea2) |
-| Top setup and hold, sign-off (SPEF, partitions by their views) | at least 0 | +76.0 ps at SS, +12.2 ps at FF | release 1.0 |
-| Flat timing of the whole block | at least 0 | setup +76.0 ps, hold +29.7 ps at SS; setup +277.4 ps, hold +8.9 ps at FF | same, `make flat-timing-treherne_bf` |
-| Block insertion and skew (nominal, SS) | at most 595 ps, 100 ps | **599.1 ps (missed)**, 87.4 ps; 240 of 21,123 sinks above 595 ps | same |
-| Port skew at SS (sign-off) | at most 47.05 ps | 40.9 ps, mean clock arrival at the top's registers 552.9 ps | same |
-| Static IR drop, top | 2% per rail | 0.93% VDD, 0.83% VSS (estimate) | same |
-| Power, workload at TT | | 221.6 mW, 205.3 mW of it in the SRAMs (estimate) | same |
+| Top setup and hold, sign-off (SPEF, partitions by their views) | at least 0 | +38.6 ps at SS, +9.6 ps at FF | release 1.1 |
+| Flat timing of the whole block | at least 0 | setup +38.6 ps, hold +30.0 ps at SS; setup +270.4 ps, hold +6.7 ps at FF | same, `make flat-timing-treherne_bf` |
+| Block insertion and skew (nominal, SS) | at most 595 ps, 100 ps | 584.5 ps, 76.3 ps; 0 of 21,123 sinks outside 495 to 595 ps | same |
+| Port skew at SS (sign-off) | at most 47.05 ps | 36.7 ps, mean clock arrival at the top's port registers 545.3 ps | same |
+| Static IR drop, top | 2% per rail | 0.93% VDD, 0.84% VSS (estimate) | same |
+| Power, workload at TT | | 221.6 mW, 205.4 mW of it in the eight partitions at 25.67 mW each (estimate) | same |
 | Spine straps | every M5 strap joined to both outer rails | 85 of 85 on each rail | same, `make check-straps-treherne_bf` |
-| Spare cells, top | at least 2% | 2.27% (376 of 16,573 cells), 6 clusters, 64 spare ports | same, `make check-spares-treherne_bf` |
+| Spare cells, top | at least 2% | 2.26% (376 of 16,649 cells), 6 clusters, 64 spare ports | same, `make check-spares-treherne_bf` |
 | Scan | four chains a partition, chains through every partition, own chain on tref_clk | partition 4 chains, top 5 chains (5,274 to 5,283 flops on clk, 4 on tref_clk), 0 errors | same, `make scan-shift-*` |
-| Block cells (estimate about 214,000 placed; specification section 13: about 206,000 routed) | | 208,165 routed (8 x 23,949 + 16,573), 153,750 logic cells over all levels | same |
-| Sign-off, top | SIGNOFF PASS (release bars) | **SIGNOFF PASS**, 30 checks, on the second run of the command on the release's databases; the run inside the release failed the record check alone (setup slack +76.0 ps against the recorded +18.4 ps) | same |
+| Block cells (estimate about 214,000 placed; specification section 13: about 206,000 routed) | | 208,241 routed (8 x 23,949 + 16,649) | same |
+| Sign-off, top | SIGNOFF PASS (release bars) | **SIGNOFF PASS**, 30 checks | same |
 | B stepping, base-layer XOR | every layer through M1 identical | 20 of 20 layers identical at the B partition, the commit-rule top and the B top | same, `make respin-xor` |
 | B stepping, gates per change | at most 30 spare gates | commit rule 16, saturation flag 2 + 28 | same, `make respin-checks` |
-| B stepping, cells and clock tree | no cell added or moved, tree unchanged | 0 added, removed, resized or moved at each stage; 322 partition and 584 top clock nets unchanged | same |
-| Commit rule alone, equivalence | proven against its patched RTL | equiv PASS; frozen open on the `tool:` item (66 M1 changes) | same |
-| B partition timing (sign-off, SPEF) | at least 0 | setup +74.1 ps at SS, hold +10.0 ps at FF | same |
-| B top flat timing | at least 0, slew at most 320 ps | setup +76.3 ps and hold +29.7 ps at SS, setup +277.8 ps and hold +8.9 ps at FF, no slew or capacitance miss; 81 ECO nets timed, worst setup +78.1 ps; insertion as the base | same, `make respin-timing` |
+| B stepping, cells and clock tree | no cell added or moved, tree unchanged | 0 added, removed, resized or moved at each stage; 322 partition and 587 top clock nets unchanged | same |
+| Commit rule alone, equivalence | proven against its patched RTL | equiv PASS; frozen open on the `tool:` item (62 M1 changes) | same |
+| B partition timing (sign-off, SPEF) | at least 0 | setup +75.5 ps at SS, hold +10.0 ps at FF | same |
+| B top flat timing | at least 0, slew at most 320 ps | setup +38.6 ps and hold +30.0 ps at SS, setup +270.4 ps and hold +6.7 ps at FF, no slew or capacitance miss; 81 ECO nets timed, worst setup +101.0 ps; flag nets at most 220.7 ps of slew at SS | same, `make respin-timing` |
 | Sign-off, B partition | SIGNOFF PASS (release bars) | **SIGNOFF FAIL**: 29 passed, frozen fails on its `tool:` item (5 M1 changes); XOR passes | same |
-| Sign-off, B top | SIGNOFF PASS (release bars) | **SIGNOFF FAIL**: 28 passed (DRC, LVS, routing, equivalence with its patched RTL, slack with setup +76.3 ps at SS and hold +12.2 ps at FF, IR drop, goals among them); failed: frozen (`tool:` item, 123 M1 changes), levels (the B partition fails) and record (setup +76.3 ps against the recorded +13.9 ps, renewed after the run) | same |
-| Hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode, both levels and revisions | built from the release's databases after the run: `build/handoff/base` and `build/handoff/b`, 22 files each with SHA256SUMS | `make handoff` |
+| Sign-off, B top | SIGNOFF PASS (release bars) | **SIGNOFF FAIL**: 29 passed (DRC, LVS, routing, equivalence with its patched RTL, slack with setup +38.6 ps at SS and hold +9.4 ps at FF, IR drop, record, goals among them); failed: frozen (`tool:` item, 117 M1 changes) and levels (the B partition fails) | same |
+| Hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode, both levels and revisions | built from the release's databases after the run by `make handoff` in the release's clone: `build/handoff/base` and `build/handoff/b`, 22 files each with SHA256SUMS | `make handoff` |
 
 Clock insertion and skew are judged on nominal arrivals at every flip-flop
 and SRAM clock pin, without the OCV derates, as the specification's
