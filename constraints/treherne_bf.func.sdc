@@ -98,8 +98,9 @@ set_output_delay {*}$tref -min 0           [get_ports {scan_out[4]}]
 # Resets and the strobe crossing
 # ----------------------------------------------------------------------------
 # Both resets are asynchronous at their pins and enter a synchronizer on
-# their own clock. Their paths are bounded by one core period and have no
-# hold check, so the crossing stays timed.
+# their own clock, and tref_rst_n also clears the strobe capture registers
+# directly. Their paths are bounded by one core period and have no hold
+# check, so the crossing stays timed.
 set async_resets [get_ports {rst_n tref_rst_n}]
 set_max_delay $period -ignore_clock_latency -from $async_resets
 set_false_path -hold -from $async_resets

@@ -21,6 +21,10 @@ requirements, both specifications and the plan of the change. Rows 15 to 20
 come from that review. Runs of the B stepping's testbench are named as
 ``test=NAME`` (B), and they run on the patched copy of the sources.
 
+Row 21 is a fault of the laid-out base, found by working the power-up of
+both resets through the RTL. Its fix changed the base's RTL after layout, and
+both steppings were laid out again on it.
+
 2 Faults
 ========
 
@@ -244,3 +248,20 @@ the test or run that covers them.
        requirements define B as both changes.
      - ``test=commit_rule`` (B) at offset 0, and the commit-rule stage's
        own sign-off (``-D stage=_commit_rule``)
+   * - 21
+     - Both resets low from power-up with ``tref_strobe`` high, and the core
+       reset released at its minimum length before ``tref_clk`` has had two
+       edges with ``tref_rst_n`` low. The timing reference reset reached the
+       arming and capture registers only through its synchronizer, so at
+       those edges the capture register loaded ``armed & tref_strobe`` from
+       power-up values. Where the synchronizer's output stage and ``armed``
+       started at 1, the core took the rise as a strobe event: COMMIT_STATUS
+       read 0x5000 and COMMIT_COUNT 1 with no slot strobe, and SAMPLE_COUNT
+       was cleared at that point.
+     - Major
+     - The pin clears the synchronizer stages, the arming register and the
+       capture register at the first ``tref_clk`` edge that samples it low,
+       and the release still passes both stages (design specification,
+       section 7).
+     - ``test=power_up``, which fails on the RTL without the fix, and the
+       four-state run with the strobe high and ``tref_clk`` started late

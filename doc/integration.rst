@@ -173,8 +173,9 @@ about 500 ps after uncertainty and setup (design specification, section
 11).
 
 Both resets are asynchronous at their pins. Their paths to the first
-synchronizer stage are bounded by one core period (941 ps) with no hold
-check. The captured strobe level, the only signal from ``tref_clk`` to
+synchronizer stage, and those of ``tref_rst_n`` to the capture and arming
+registers and its second stage, which it clears directly, are bounded by one
+core period (941 ps) with no hold check. The captured strobe level, the only signal from ``tref_clk`` to
 ``clk``, is bounded the same way into its three-stage synchronizer. In the
 flat timing at SS these paths take 24.1 ps from ``rst_n``, 21.8 ps from
 ``tref_rst_n`` and 115.5 ps from the capture register (run record
@@ -291,19 +292,21 @@ Each domain has one active-low reset, synchronized on entry. The minimum
 lengths in the following table come from the interface specification,
 section 9.
 
-============== ======== ========================= ==============================
-Reset          Clock    Minimum length            First beat taken
-============== ======== ========================= ==============================
-``rst_n``      clk      4 periods of ``clk``,     In cycle *r* + 3 after the
-                        while ``clk`` runs        first high sample at edge *r*
-``tref_rst_n`` tref_clk 4 periods of ``tref_clk`` ``tref_strobe`` first sampled
-                                                  at edge *f* + 2
-============== ======== ========================= ==============================
+============== ======== ========================= ======================== ==============================
+Reset          Clock    Minimum length            Registers cleared        First beat taken
+============== ======== ========================= ======================== ==============================
+``rst_n``      clk      4 periods of ``clk``,     The top's at edge        In cycle *r* + 3 after the
+                        while ``clk`` runs        *a* + 3, after the first first high sample at edge *r*
+                                                  low sample at edge *a*
+``tref_rst_n`` tref_clk 4 periods of ``tref_clk`` At edge *g*, the first   ``tref_strobe`` first sampled
+                                                  low sample, capture      at edge *f* + 2
+                                                  register included
+============== ======== ========================= ======================== ==============================
 
 The two resets are independent and may overlap in any order. The block is
 fully cleared once both have ended. A core reset leaves the codebook and
 delay-line memories undefined. The bench's reset tests (``core_reset``,
-``tref_reset`` and ``both_resets``) pass on the RTL and in gate simulation
+``tref_reset``, ``both_resets`` and ``power_up``) pass on the RTL and in gate simulation
 of the synthesized and final netlists (run record "Release 1.1, cdf7495").
 
 5 Supplies and power grid

@@ -446,15 +446,20 @@ A core reset alone leaves the timing reference domain running.
 --------------------------
 
 ``tref_rst_n`` is synchronized to ``tref_clk`` by two stages. It must be held
-low for at least 4 periods of ``tref_clk``. It clears the capture register,
-which falls, so a reset of the timing reference domain alone never makes a
-strobe event. If ``tref_rst_n`` is first sampled low at ``tref_clk`` edge *g*,
-the capture register is cleared at edge *g* + 2. After the reset, the capture register stays low until
-``tref_strobe`` has been sampled low once. If ``tref_rst_n`` is first sampled
-high at ``tref_clk`` edge *f*, ``tref_strobe`` is first sampled at edge
-*f* + 2, and the capture register follows it from the edge after the first low
-sample. A strobe that is high throughout the reset and after it is therefore
-ignored until it has fallen and risen again.
+low for at least 4 periods of ``tref_clk``. If ``tref_rst_n`` is first sampled
+low at ``tref_clk`` edge *g*, every register of the domain is cleared at edge
+*g*, whatever it held before, and stays clear while the reset lasts. The
+capture register falls, so a reset of the timing reference domain alone
+never makes a strobe event, and a strobe first sampled high at edge *g* or
+later is not captured. A strobe captured at edge *g* - 1 or earlier is
+passed to the core as usual.
+
+After the reset, the capture register stays low until ``tref_strobe`` has
+been sampled low once. If ``tref_rst_n`` is first sampled high at ``tref_clk``
+edge *f*, ``tref_strobe`` is first sampled at edge *f* + 2, and the capture
+register follows it from the edge after the first low sample. A strobe that
+is high throughout the reset and after it therefore makes no strobe event
+until it has fallen and risen again.
 
 9.3 Both resets
 ---------------

@@ -101,7 +101,7 @@ variation is modelled as a 5% derate, early and late, on cells and nets, and
 
 In ``shift`` mode ``scan_en`` is high and every clock runs at 100 MHz. Full
 scan uses the kit's scan flip-flops, which have no asynchronous reset, so every
-reset is synchronous after its synchronizer. Each partition has four chains.
+reset is synchronous. Each partition has four chains.
 The top has four chains on ``clk``, each passing through chain *i* of all
 eight partitions, and one chain on ``tref_clk``. No chain mixes clocks. Every
 clock gate is the kit's integrated clock gate behind a wrapper, with
@@ -111,7 +111,9 @@ its domain.
 The only signal that crosses from ``tref_clk`` to ``clk`` is the captured
 strobe level. It passes a three-stage synchronizer, and its timing is bounded
 by a maximum delay of one ``clk`` period instead of a false path, so that the
-crossing stays timed. The resets enter through their own synchronizers.
+crossing stays timed. The resets enter through their own synchronizers,
+and the timing reference reset also clears the strobe capture directly
+(section 7).
 
 4 Pipeline and latency
 ======================
@@ -236,6 +238,16 @@ edge is therefore seen by every register. The minimum length of 4 periods adds
 two periods to that, to cover a first synchronizer stage that resolves late
 and an edge lost at the start. The timing reference reset has the same
 minimum length of 4 ``tref_clk`` periods for the same reason.
+
+The timing reference reset clears the strobe capture's registers, its
+synchronizer stages among them, straight from the pin at the first
+``tref_clk`` edge that samples it low, and ends through the two stages. A
+register that waited for the synchronizer would act on its power-up value
+for two edges, and at power-up the capture register could then rise while
+the pin is already low. If the core reset has ended by then, the core takes
+that rise as a strobe event and commits with no slot strobe behind it. The
+pin's paths to these registers are bounded by one core period with no hold
+check, as are both resets' paths to their first stages.
 
 The subarray flags of the B stepping are set from the partitions, which
 leave the reset three cycles after the top. Section 12.3 shows how a reset

@@ -2,8 +2,8 @@
 # saturation_flag.patch : B stepping, sticky saturation flag per subarray
 # ============================================================================
 diff -ruN a/rtl/bf_status.sv b/rtl/bf_status.sv
---- a/rtl/bf_status.sv
-+++ b/rtl/bf_status.sv
+--- a/rtl/bf_status.sv	2026-12-27 12:01:01.510129095 +0000
++++ b/rtl/bf_status.sv	2026-12-27 12:01:01.512112604 +0000
 @@ -17,7 +17,8 @@
    input  logic [11:0] sample_count,
    input  logic [14:0] commit_status,
@@ -53,8 +53,8 @@ diff -ruN a/rtl/bf_status.sv b/rtl/bf_status.sv
  
    // ---------------------------------------------------------------- drop count
 diff -ruN a/rtl/bf_subarray.sv b/rtl/bf_subarray.sv
---- a/rtl/bf_subarray.sv
-+++ b/rtl/bf_subarray.sv
+--- a/rtl/bf_subarray.sv	2026-12-27 12:01:01.518666465 +0000
++++ b/rtl/bf_subarray.sv	2026-12-27 12:01:01.520451114 +0000
 @@ -39,10 +39,8 @@
    logic         valid_p10;
    logic [43:0]  y_p10;
@@ -86,8 +86,8 @@ diff -ruN a/rtl/bf_subarray.sv b/rtl/bf_subarray.sv
    bf_spare_flop u_spare_out_2 (.clk (clk), .d (1'b1), .q_n (spare_out[2]));
    bf_spare_flop u_spare_out_3 (.clk (clk), .d (1'b1), .q_n (spare_out[3]));
 diff -ruN a/rtl/treherne_bf.sv b/rtl/treherne_bf.sv
---- a/rtl/treherne_bf.sv
-+++ b/rtl/treherne_bf.sv
+--- a/rtl/treherne_bf.sv	2026-12-27 12:01:01.528015206 +0000
++++ b/rtl/treherne_bf.sv	2026-12-27 12:01:01.530335982 +0000
 @@ -45,7 +45,7 @@
    logic [11:0]       sample_count;
    logic [14:0]       commit_status;
@@ -117,9 +117,9 @@ diff -ruN a/rtl/treherne_bf.sv b/rtl/treherne_bf.sv
      .offset_write         (offset_write),
      .response_write       (response_write),
 diff -ruN a/scripts/four_state_tb.sv b/scripts/four_state_tb.sv
---- a/scripts/four_state_tb.sv
-+++ b/scripts/four_state_tb.sv
-@@ -142,6 +142,15 @@
+--- a/scripts/four_state_tb.sv	2026-12-27 12:01:01.539974108 +0000
++++ b/scripts/four_state_tb.sv	2026-12-27 12:01:01.542782175 +0000
+@@ -147,6 +147,15 @@
    end
  
    // --------------------------------------------------------------------------
@@ -135,7 +135,7 @@ diff -ruN a/scripts/four_state_tb.sv b/scripts/four_state_tb.sv
    // Responses: expected in packet order, taken when valid and ready meet
    // --------------------------------------------------------------------------
    localparam int RESPONSES = 256;
-@@ -316,6 +325,20 @@
+@@ -321,6 +330,20 @@
  
    // Entry written and scheduled in every subarray, then committed by the
    // first sample beat after a slot strobe.
@@ -156,7 +156,7 @@ diff -ruN a/scripts/four_state_tb.sv b/scripts/four_state_tb.sv
    task automatic commit_entry(input logic [7:0] index, input int delay);
      send_packet(OP_WRITE_ENTRY, 8'hFF, index, 16'h0, entry_with_delay(delay), 4'd0, 1'b1, 16'h0);
      idle(1);
-@@ -356,9 +379,10 @@
+@@ -365,9 +388,10 @@
          // First beat taken is the one on the pins in cycle r + 3 = 8
          repeat (3) @(posedge clk);
          @(negedge clk);
@@ -169,8 +169,8 @@ diff -ruN a/scripts/four_state_tb.sv b/scripts/four_state_tb.sv
 +        flags_check_on = 1'b1;
        end
      join
-     $display("resets released: rst_n in cycle %0d, tref_rst_n at %0t", RESET_PERIODS + 1, $time);
-@@ -409,6 +433,27 @@
+     $display("resets released: rst_n in cycle %0d, tref_rst_n at %0t, strobe %s",
+@@ -421,6 +445,27 @@
      read_reg(REG_DROP_COUNT,   1'b1, 16'h0000);
      idle(40);
  
@@ -199,8 +199,8 @@ diff -ruN a/scripts/four_state_tb.sv b/scripts/four_state_tb.sv
      if (response_count != expect_count)
        fail($sformatf("scenario: %0d responses for %0d packets", response_count, expect_count));
 diff -ruN a/tb/treherne_bf_tb.sv b/tb/treherne_bf_tb.sv
---- a/tb/treherne_bf_tb.sv
-+++ b/tb/treherne_bf_tb.sv
+--- a/tb/treherne_bf_tb.sv	2026-12-27 12:01:01.551675939 +0000
++++ b/tb/treherne_bf_tb.sv	2026-12-27 12:01:01.553785061 +0000
 @@ -110,7 +110,8 @@
    );
  
@@ -211,7 +211,7 @@ diff -ruN a/tb/treherne_bf_tb.sv b/tb/treherne_bf_tb.sv
    ) model (
      .clk          (clk),
      .rst_n        (rst_n),
-@@ -1513,6 +1514,174 @@
+@@ -1517,6 +1518,174 @@
      check_empty("saturation");
      if (saturated_high == 0 || saturated_low == 0)
        fail($sformatf("outputs reached 8191 %0d times and -8192 %0d times", saturated_high, saturated_low));
@@ -386,7 +386,7 @@ diff -ruN a/tb/treherne_bf_tb.sv b/tb/treherne_bf_tb.sv
    endtask
  
    // ==========================================================================
-@@ -1629,6 +1798,9 @@
+@@ -1633,6 +1802,9 @@
      ready_mode = READY_HIGH;
      quiet();
      check_empty("core reset");
@@ -396,9 +396,9 @@ diff -ruN a/tb/treherne_bf_tb.sv b/tb/treherne_bf_tb.sv
    endtask
  
    // ==========================================================================
-@@ -2117,6 +2289,8 @@
-       "status":      max_cycles = 9000;
+@@ -2194,6 +2366,8 @@
        "both_resets": max_cycles = 12000;
+       "power_up":    max_cycles = 12000;
        "commit_rule": max_cycles = 30000;
 +      "saturation":  max_cycles = 12000;
 +      "core_reset":  max_cycles = 12000;

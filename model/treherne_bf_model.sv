@@ -64,15 +64,19 @@ module treherne_bf_model #(
   logic       capture;
   logic       capture_armed;
 
+  // cleared from the first edge that samples the reset low
   always @(posedge tref_clk) begin
-    if (!tref_reset_pipe[1]) begin
+    if (!tref_rst_n || !tref_reset_pipe[1]) begin
       capture       <= 1'b0;
       capture_armed <= 1'b0;
     end else begin
       capture       <= tref_strobe & capture_armed;
       capture_armed <= capture_armed | ~tref_strobe;
     end
-    tref_reset_pipe <= {tref_reset_pipe[0], tref_rst_n};
+    if (!tref_rst_n)
+      tref_reset_pipe <= 2'b00;
+    else
+      tref_reset_pipe <= {tref_reset_pipe[0], 1'b1};
   end
 
   // --------------------------------------------------------------------------

@@ -13,17 +13,20 @@ module bf_strobe_capture (
   logic armed;
 
   // ---------------------------------------------------------------- reset synchronizer
+  // The pin clears the stages and both registers below from the first edge
+  // that samples it low, so that no register here acts on its power-up value
+  // while the reset lasts. The release still comes through both stages.
   bf_sync #(
     .STAGES      (2),
     .RESET_VALUE (1'b0)
   ) u_tref_rst_sync (
     .clk   (tref_clk),
-    .reset (1'b0),
-    .d     (tref_rst_n),
+    .reset (~tref_rst_n),
+    .d     (1'b1),
     .q     (tref_rst_n_sync)
   );
 
-  assign tref_reset = ~tref_rst_n_sync;
+  assign tref_reset = ~tref_rst_n | ~tref_rst_n_sync;
 
   // ---------------------------------------------------------------- arming
   // The capture register is held low after a reset until the strobe has been

@@ -29,10 +29,9 @@ version=$(iverilog -V 2>&1 | sed -n 's/^Icarus Verilog version \([0-9]*\)\..*/\1
 
 mkdir -p "$build"
 build=$(cd "$build" && pwd)
-log=$build/four_state.log
 compile_log=$build/compile.log
 image=$build/four_state.vvp
-rm -f "$log" "$compile_log" "$image"
+rm -f "$compile_log" "$image"
 
 # ---- design sources
 rtl_dir=$root/rtl
@@ -68,20 +67,35 @@ fi
 [ -f "$image" ] || die "iverilog wrote no $image"
 
 # ---- run
-status=0
-timeout 600 vvp -n "$image" > "$log" 2>&1 || status=$?
-cat "$log"
+# Two power-ups: the strobe low, and the strobe high through both resets
+# with tref_clk started 4651 ps late, so that its first edge (8.72 ns) comes
+# after the core reset has ended. The first that fails gives the verdict.
+declare -A plusargs=(
+  [strobe_low]=""
+  [strobe_high]="+strobe_high +tref_delay_ps=4651"
+)
+verdict="FOUR-STATE PASS"
+for scenario in strobe_low strobe_high; do
+  log=$build/four_state_$scenario.log
+  rm -f "$log"
+  status=0
+  timeout 600 vvp -n "$image" ${plusargs[$scenario]} > "$log" 2>&1 || status=$?
+  echo "four_state.sh: scenario $scenario"
+  cat "$log"
 
-last=$(tail -n 1 "$log")
-case "$last" in
-  "FOUR-STATE PASS")
-    [ "$status" -eq 0 ] || die "vvp exited with $status after FOUR-STATE PASS"
-    exit 0
-    ;;
-  "FOUR-STATE FAIL"*)
-    exit 1
-    ;;
-  *)
-    die "no FOUR-STATE verdict on the last line of $log (vvp exit status $status)"
-    ;;
-esac
+  last=$(tail -n 1 "$log")
+  case "$last" in
+    "FOUR-STATE PASS")
+      [ "$status" -eq 0 ] || die "vvp exited with $status after FOUR-STATE PASS in scenario $scenario"
+      ;;
+    "FOUR-STATE FAIL"*)
+      [ "$verdict" = "FOUR-STATE PASS" ] && verdict=$last
+      ;;
+    *)
+      die "no FOUR-STATE verdict on the last line of $log (vvp exit status $status)"
+      ;;
+  esac
+done
+
+echo "$verdict"
+[ "$verdict" = "FOUR-STATE PASS" ]

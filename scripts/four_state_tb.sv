@@ -77,8 +77,13 @@ module four_state_tb;
     forever #(CLK_HALF_PS) clk = ~clk;
   end
 
+  // +tref_delay_ps=N starts tref_clk N ps late
   initial begin
+    int tref_delay_ps;
     tref_clk = 1'b0;
+    if (!$value$plusargs("tref_delay_ps=%d", tref_delay_ps))
+      tref_delay_ps = 0;
+    #(tref_delay_ps);
     forever #(TREF_HALF_PS) tref_clk = ~tref_clk;
   end
 
@@ -324,11 +329,15 @@ module four_state_tb;
     slot_strobe();
   endtask
 
+  // +strobe_high holds the strobe high from power-up through both resets
+  logic strobe_high;
+
   initial begin
     // ---- Resets, inputs unknown until the block takes beats -----------------
+    strobe_high  = $test$plusargs("strobe_high");
     rst_n        = 1'b0;
     tref_rst_n   = 1'b0;
-    tref_strobe  = 1'b0;
+    tref_strobe  = strobe_high;
     scan_en      = 1'b0;
     scan_in      = '0;
     in_valid     = 1'bx;
@@ -361,10 +370,13 @@ module four_state_tb;
         status_ready = 1'b1;
       end
     join
-    $display("resets released: rst_n in cycle %0d, tref_rst_n at %0t", RESET_PERIODS + 1, $time);
+    $display("resets released: rst_n in cycle %0d, tref_rst_n at %0t, strobe %s",
+             RESET_PERIODS + 1, $time, strobe_high ? "high" : "low");
 
     // Let the timing reference reset synchronizer and the arming flag settle
     repeat (4) @(negedge tref_clk);
+    tref_strobe = 1'b0;
+    repeat (2) @(negedge tref_clk);
     idle(4);
 
     // ---- Registers right after reset -----------------------------------------

@@ -41,7 +41,8 @@ module treherne_bf_tb;
   typedef enum int {DATA_RANDOM, DATA_MODERATE, DATA_CONSTANT, DATA_EXTREME, DATA_ZERO} data_t;
   typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM} ready_t;
   typedef enum int {TEST_NONE, TEST_WORKLOAD, TEST_IDLE_RUNS, TEST_DELAYS, TEST_SCHEDULE, TEST_STATUS,
-                    TEST_SATURATION, TEST_CORE_RESET, TEST_TREF_RESET, TEST_BOTH_RESETS, TEST_RANDOM} test_t;
+                    TEST_SATURATION, TEST_CORE_RESET, TEST_TREF_RESET, TEST_BOTH_RESETS, TEST_POWER_UP,
+                    TEST_RANDOM} test_t;
 
   typedef enum int {ENTRY_NONE, ENTRY_GIVEN, ENTRY_REALISTIC, ENTRY_UNITY, ENTRY_EXTREME} entry_kind_t;
 
@@ -304,6 +305,8 @@ module treherne_bf_tb;
   int           window_count [SUBARRAYS];
   int           watch_from;
   int           first_output;
+  int           count_from;
+  int           samples_counted;
   int           saturated_high;
   int           saturated_low;
 
@@ -540,6 +543,8 @@ module treherne_bf_tb;
     if (beat.valid && !model.core_reset)
       for (int s = 0; s < SUBARRAYS; s++)
         sample_cycles[s].push_back(cycle_now);
+    if (beat.valid && count_from > 0 && cycle_now >= count_from)
+      samples_counted++;
 
     status_ready = next_ready(cycle_now);
     if (compare_on && dut_status_valid === 1'b1 && status_ready) begin
@@ -1648,7 +1653,7 @@ module treherne_bf_tb;
       capture_ps   = tref_rise_ps(j);
       capture_edge = clk_edge_after(capture_ps);
       assert_ps    = clk_rise_ps(capture_edge + offset) - clk_low_ps / 2;
-      captured     = (j <= tref_edge_after(clear_time(assert_ps)) + 1);
+      captured     = (j < tref_edge_after(clear_time(assert_ps)));
       fork
         begin
           while (tref_edges < j - 1)
@@ -1762,6 +1767,76 @@ module treherne_bf_tb;
   endtask
 
   // ==========================================================================
+  // Power-up with the strobe high
+  // ==========================================================================
+  // Both resets are asserted together with the strobe rising, and the core
+  // reset is released after its minimum length, before the timing reference
+  // reset has reached the capture register through its synchronizer. The
+  // first round starts from power-up. The timing reference flip-flops are
+  // first brought to the start state of interest (synchronizer output 1,
+  // armed 1, capture 0) through the pins, with tref_rst_n high and the
+  // strobe low for four tref_clk edges, since the bench also runs on
+  // netlists, whose register names differ. Each round asserts the resets k
+  // core cycles ahead of the next tref_clk edge, and the power-up round
+  // takes the k at which the core leaves its reset before that edge.
+  task automatic test_power_up();
+    longint g;
+    longint start_ps;
+    longint first_high;
+    int     a;
+    int     r;
+    int     k;
+    int     ahead [$];
+
+    ahead = '{8, 2, 3, 4, 5, 6, 7, 9, 10};
+    foreach (ahead[n]) begin
+      k = ahead[n];
+      // start state of the timing reference domain
+      tref_rst_n  = 1'b1;
+      tref_strobe = 1'b0;
+      g = tref_edges + 5;
+      a = int'(clk_edge_after(tref_rise_ps(g))) - k;
+      r = a + 4;
+      start_ps = clk_rise_ps(a) - clk_low_ps / 2;
+      data_mode = DATA_MODERATE;
+      stream(0.95);
+
+      // both resets, the strobe rising with the timing reference reset
+      count_from        = r + 3;
+      samples_counted = 0;
+      fork
+        core_reset_cycles(a, r);
+        begin
+          wait_until_ps(clear_time(start_ps));
+          tref_strobe = 1'b1;
+        end
+        tref_reset_at(start_ps, first_high);
+      join
+
+      // strobe still high after the reset, then low
+      while (tref_edges < first_high + 3)
+        @(negedge tref_clk);
+      tref_strobe = 1'b0;
+      repeat (2) @(negedge tref_clk);
+      wait_cycles(30);
+      quiet();
+      count_from = 0;
+      check_register(REG_COMMIT_STATUS, 16'h0000, $sformatf("COMMIT_STATUS, resets %0d cycles ahead", k));
+      check_register(REG_COMMIT_COUNT, 16'h0000, $sformatf("COMMIT_COUNT, resets %0d cycles ahead", k));
+      check_register(REG_SAMPLE_COUNT, 16'(samples_counted),
+                     $sformatf("SAMPLE_COUNT, resets %0d cycles ahead", k));
+
+      // the next strobe commits
+      stream(0.95);
+      strobe_now();
+      wait_cycles(30);
+      quiet();
+      check_register(REG_COMMIT_COUNT, 16'h0001, $sformatf("COMMIT_COUNT after the next strobe, round %0d", k));
+      check_empty($sformatf("power-up, round %0d", k));
+    end
+  endtask
+
+  // ==========================================================================
   // Random mix
   // ==========================================================================
   task automatic test_random();
@@ -1845,6 +1920,8 @@ module treherne_bf_tb;
     window_end       = -1000;
     watch_from       = 0;
     first_output     = 0;
+    count_from       = 0;
+    samples_counted  = 0;
     saturated_high   = 0;
     saturated_low    = 0;
     errors           = 0;
@@ -1870,10 +1947,13 @@ module treherne_bf_tb;
       "random":      max_cycles = 16000;
       "status":      max_cycles = 9000;
       "both_resets": max_cycles = 12000;
+      "power_up":    max_cycles = 12000;
       default:       max_cycles = 8000;
     endcase
 
-    setup();
+    // power_up makes its own resets
+    if (test_name != "power_up")
+      setup();
     case (test_name)
       "workload":    selected = TEST_WORKLOAD;
       "idle_runs":   selected = TEST_IDLE_RUNS;
@@ -1884,6 +1964,7 @@ module treherne_bf_tb;
       "core_reset":  selected = TEST_CORE_RESET;
       "tref_reset":  selected = TEST_TREF_RESET;
       "both_resets": selected = TEST_BOTH_RESETS;
+      "power_up":    selected = TEST_POWER_UP;
       "random":      selected = TEST_RANDOM;
       default: begin
         fail($sformatf("no test named %s", test_name));
@@ -1945,6 +2026,12 @@ module treherne_bf_tb;
   initial begin
     wait (selected == TEST_BOTH_RESETS);
     test_both_resets();
+    conclude();
+  end
+
+  initial begin
+    wait (selected == TEST_POWER_UP);
+    test_power_up();
     conclude();
   end
 
