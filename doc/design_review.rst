@@ -122,8 +122,8 @@ the test or run that covers them.
        window made a commit from a strobe seen during the reset.
      - Major
      - The synchronizer stages and the detector's previous value reset to 1.
-       A strobe that rises within three cycles of the end of the reset may
-       or may not be seen, and the interface specification says so.
+       A strobe that rises close to the end of the reset may or may not be
+       seen, and the interface specification (section 9.1) gives the window.
      - ``test=core_reset``, with the release swept over a strobe crossing
    * - 10
      - Spare flip-flops have no reset, so a sticky flag survives a core reset

@@ -184,7 +184,8 @@ that is the first beat with ``in_valid`` high in cycle *e* + 3 or later. The
 commit beat clears the pending commit. When the commit beat enters a
 subarray, the subarray copies its staged entry into its commit snapshot, and
 every subarray commits at the same sample. A subarray that was not scheduled
-commits its staged entry again, which changes nothing.
+commits its staged entry again, which keeps its weights and restarts a delay
+switch that is still pending (section 7.3).
 
 In the B stepping the commit beat is, of those sample beats, the first in
 whose ingress cycle SAMPLE_COUNT equals CP_OFFSET. Both are compared as they
@@ -403,10 +404,10 @@ and the B stepping reports it in ERROR_FLAGS (section 6.4).
 A sample on ``in_data`` in cycle *n* leaves on ``out_data`` in cycle *n* + 19
 in every subarray, with ``out_valid`` high, at every delay setting. Idle and
 packet beats between samples do not change this. Each subarray outputs one
-sample per sample beat, so the block carries 983.04 Msps with every eleventh
-to twelfth beat idle. In a cycle where ``out_valid[s]`` is low, subarray *s*
-repeats the sample it last sent with ``out_valid`` high, or zero after a
-reset.
+sample per sample beat, so the block carries 983.04 Msps with every
+thirteenth or fourteenth beat idle. In a cycle where ``out_valid[s]`` is low,
+subarray *s* repeats the sample it last sent with ``out_valid`` high, or zero
+from cycle *a* + 4 of a core reset on.
 
 9 Resets
 ========
@@ -429,16 +430,17 @@ A core reset clears the pipeline valids, the scheduler, the registers of
 section 6, the response FIFO, the staged entries, snapshots and active
 parameters, and the all-pass taps and states. It leaves the codebook and
 delay-line memories undefined. The synchronizer stages of the strobe and the
-edge detector are held at 1, so a strobe level that is high when the reset
-ends does not count as a strobe. A strobe whose capture register rises within
-three cycles of the end of the reset may or may not be seen. In simulation it
-is seen exactly when the first synchronizer stage samples the capture
-register low at least once after the reset.
+edge detector are held at 1 through edge *r* + 2, so a strobe level that is
+high when the reset ends does not count as a strobe. A strobe whose capture
+register rises within three cycles of edge *r* + 3 may or may not be seen. In
+simulation it is seen exactly when the first synchronizer stage samples the
+capture register low at edge *r* + 3 or later.
 
 In the B stepping the subarray flags are cleared like the rest of
 ERROR_FLAGS, and a saturation of a sample that was in flight when the reset
 started never sets a flag afterwards, so a READ_REG of ERROR_FLAGS in the
-first beat taken after the reset returns 0.
+first beat taken after the reset returns 0. A saturated sample that the reset
+keeps from the outputs may set its flag before the reset clears it.
 
 A core reset alone leaves the timing reference domain running.
 
@@ -458,14 +460,15 @@ After the reset, the capture register stays low until ``tref_strobe`` has
 been sampled low once. If ``tref_rst_n`` is first sampled high at ``tref_clk``
 edge *f*, ``tref_strobe`` is first sampled at edge *f* + 2, and the capture
 register follows it from the edge after the first low sample. A strobe that
-is high throughout the reset and after it therefore makes no strobe event
-until it has fallen and risen again.
+is high throughout the reset and after it therefore makes no further strobe
+event until it has fallen and risen again.
 
 9.3 Both resets
 ---------------
 
 The two resets are independent and may overlap in any order. The block is
-fully cleared once both have ended.
+fully cleared once both have ended. ``tref_clk`` may be absent, and the core
+then runs with no strobe event.
 
 10 Collisions and order
 =======================
@@ -504,9 +507,9 @@ Sample counter at 4095                     Stays at 4095, and in the B
                                            strobe event
 CP_OFFSET written below SAMPLE_COUNT while No commit until the next strobe
 a commit is pending (B stepping)           event, which sets COMMIT_OVERRUN
-CP_OFFSET written with 4095 while the      The next sample beat commits
-counter stands at 4095 and a commit is
-pending (B stepping)
+CP_OFFSET written with 4095 in cycle *n*   The first sample beat on the pins
+while the counter stands at 4095 and a     in cycle *n* + 2 or later commits
+commit is pending (B stepping)
 WRITE_REG of CP_OFFSET in cycle *n* and a  The sample is compared with the old
 sample in cycle *n* + 1 (B stepping)       offset
 Saturated sample in flight at a core reset No flag after the reset
@@ -523,4 +526,5 @@ bit 12 of COMMIT_STATUS moves the commit on a B part, so host software that
 serves both steppings keeps CP_OFFSET at 0 where the base's commit timing is
 wanted. It writes CP_OFFSET only while COMMIT_STATUS bit 13 is 0, because a
 write while a commit is pending can move that commit into the next slot
-(section 10).
+(section 10), or, when no slot reaches the offset, writes a smaller one,
+which commits after the next strobe event.
