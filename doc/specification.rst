@@ -808,13 +808,14 @@ cells and ports, and the base-layer XOR of the respin.
 14.1 Mutant survivors
 ---------------------
 
-The mutant check passes its bars at both levels, and nine mutants of its
-draw survive the testbench, five at the top and four in the partition. None
-of them can be caught by a test. Eight change no output after a core reset,
-which ``make mutant-proofs`` proves, and one shows only from a start that
-the mutant check never uses. The numbers below are those of the check's
-draw, which depends on the RTL text alone and is the same in every run of
-this RTL.
+The mutant check passes its bars at both levels. Six mutants of its draw
+survive the testbench, two at the top (2 and 20) and four in the partition.
+Three more at the top are set aside by the check's rules (9 and 92) or
+proved equivalent by the check itself (99). None of the nine can be caught
+by a test. Eight change no output after a core reset, which ``make
+mutant-proofs`` proves, and one shows only from a start that the mutant
+check never uses. The numbers below are those of the check's draw, which
+depends on the RTL text alone and is the same in every run of this RTL.
 
 Each proof reads the original RTL and a copy with the mutant applied as a
 patch (``tests/cases/mutant_*.patch``), each in the same harness. The
@@ -847,15 +848,15 @@ top 2         ``switch_due & ~reset`` stuck at 1   Proved by ``mutant_top_2``   
                                                                                       it, which changes only at a switch or a
                                                                                       reset, and so holds what the switch
                                                                                       loads.
-top 8         SE of the delay-line output gate     Proved by ``mutant_top_8`` and     The output register reloads in idle
+top 9         SE of the delay-line output gate     Proved by ``mutant_top_9`` and     The output register reloads in idle
               inverted                             ``mutant_allpass_idle_sample``     cycles, which changes ``sample_p6`` only
                                                                                       where ``valid_p6`` is low, and the
                                                                                       all-pass ignores such a sample.
 top 20        CLK of the ``spare_out[0]`` flop     Proved by ``mutant_top_20``        The input is tied high, so both flops
               inverted                                                                drive 0 once each clock edge has come.
-top 91        ``switch_p7 | reset``, reset stuck   Proved by ``mutant_top_91``        As top 2, for stage P8. The check sets
+top 92        ``switch_p7 | reset``, reset stuck   Proved by ``mutant_top_92``        As top 2, for stage P8. The check sets
               at 1                                                                    this mutant aside and draws another.
-top 98        ``rst_core`` stuck at 0 in the gate  Proved by ``mutant_top_98``        A slot is read only after a write since
+top 99        ``rst_core`` stuck at 0 in the gate  Proved by ``mutant_top_99``        A slot is read only after a write since
               enable of FIFO slot 12                                                  the reset, and the reset only loads it
               (bf_response_fifo.sv)                                                   with a word that is never read.
 partition 93  Reset inverted in the matrix sum     Proved by ``mutant_partition_93``, The sum registers load in every cycle
@@ -867,7 +868,7 @@ partition 99  ``~write_index[0]`` stuck at 1 in    Proved by ``mutant_partition_
               the pair register's gate enable                                         samples, but it is read only at an odd
               (bf_delay_line.sv)                                                      sample, when it holds the even sample
                                                                                       before it in both designs.
-partition 108 ``switch_p7`` stuck at 1             Proved by ``mutant_partition_108`` As top 91.
+partition 108 ``switch_p7`` stuck at 1             Proved by ``mutant_partition_108`` As top 92.
               (bf_allpass.sv)
 partition 12  CLK of the ``spare_out[0]`` flop     Open                               The flop never loads, so the port drives
               stuck at 0                                                              the inverse of its start. Every run of
@@ -882,7 +883,7 @@ partition 12  CLK of the ``spare_out[0]`` flop     Open                         
 ============= ==================================== ================================== ========================================
 
 Three cases check that the proofs can fail. Partition mutant 95 and top
-mutant 97, which the testbench catches, and an all-pass whose sample is
+mutant 98, which the testbench catches, and an all-pass whose sample is
 replaced in valid cycles too, each give a counterexample.
 
 14.2 B stepping
