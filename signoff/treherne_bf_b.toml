@@ -70,8 +70,19 @@ reason = "core reset port into its synchronizer on clk"
 [[crossing]]
 scheme = "reset"
 from   = ["tref_rst_n"]
-to     = ["u_strobe_capture.u_tref_rst_sync.stage"]
-reason = "timing reference reset port into its synchronizer on tref_clk"
+to     = ["u_strobe_capture.u_tref_rst_sync.stage", "u_strobe_capture.tref_rst_n_sync"]
+reason = "timing reference reset port into its synchronizer on tref_clk, which it also clears"
+
+# The pin clears the arming and capture registers at the first tref_clk
+# edge that samples it low, so that neither acts on its power-up value. An
+# edge that catches the pin changing can leave them unresolved, and the
+# next edge, with the pin still low through its minimum length, clears them
+# again. Their release comes from the synchronizer alone.
+[[crossing]]
+scheme = "other"
+from   = ["tref_rst_n"]
+to     = ["u_strobe_capture.armed", "capture"]
+reason = "synchronous clear from the timing reference reset pin, released through the two-stage synchronizer (test=power_up, test=tref_reset)"
 
 # ---------------------------------------------------------------- structure
 # Bits 15:14 of every response word are the reserved top bits of its result
