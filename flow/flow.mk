@@ -107,7 +107,8 @@ STAGES_treherne_bf = \
   5_2_route.odb:route_detail.tcl:5_1_grt.odb \
   5_3_eco.odb:eco_timing.tcl:5_2_route.odb \
   5_4_eco_slew.odb:eco_slew.tcl:5_3_eco.odb \
-  6_final.odb:final.tcl:5_4_eco_slew.odb
+  5_5_eco_ports.odb:eco_ports.tcl:5_4_eco_slew.odb \
+  6_final.odb:final.tcl:5_5_eco_ports.odb
 
 # Both scan stages read the shared flop swap.
 EXTRA_4_1_scan.odb_bf_subarray = $(FLOW_DIR)/scan_swap.tcl
@@ -117,10 +118,11 @@ EXTRA_4_1_scan.odb_treherne_bf = $(FLOW_DIR)/scan_swap.tcl
 # timing views of the partition.
 EXTRA_2_1_floorplan.odb_treherne_bf = $(PARTITION_VIEWS)
 $(foreach product,2_3_long_wires.odb 3_1_place_global.odb 3_2_spares.odb 3_3_place_resized.odb 3_place.odb 4_2_cts.odb \
-  5_1_grt.odb 5_2_route.odb 5_3_eco.odb 5_4_eco_slew.odb 6_final.odb,$(eval EXTRA_$(product)_treherne_bf = $(PARTITION_VIEWS)))
+  5_1_grt.odb 5_2_route.odb 5_3_eco.odb 5_4_eco_slew.odb 5_5_eco_ports.odb 6_final.odb,$(eval EXTRA_$(product)_treherne_bf = $(PARTITION_VIEWS)))
 EXTRA_4_1_scan.odb_treherne_bf += $(PARTITION_VIEWS)
 EXTRA_5_3_eco.odb_treherne_bf += $(FLOW_DIR)/route_eco.tcl
 EXTRA_5_4_eco_slew.odb_treherne_bf += $(FLOW_DIR)/route_eco.tcl
+EXTRA_5_5_eco_ports.odb_treherne_bf += $(FLOW_DIR)/route_eco.tcl
 
 # $(1) level
 define synth_rules
@@ -165,7 +167,7 @@ place-treherne_bf:     $(BUILD_ROOT)/treherne_bf/3_place.odb
 cts-treherne_bf:       $(BUILD_ROOT)/treherne_bf/4_2_cts.odb
 grt-treherne_bf:       $(BUILD_ROOT)/treherne_bf/5_1_grt.odb
 route-treherne_bf:     $(BUILD_ROOT)/treherne_bf/5_2_route.odb
-eco-treherne_bf:       $(BUILD_ROOT)/treherne_bf/5_4_eco_slew.odb
+eco-treherne_bf:       $(BUILD_ROOT)/treherne_bf/5_5_eco_ports.odb
 final-treherne_bf:     $(BUILD_ROOT)/treherne_bf/6_final.odb
 .PHONY: floorplan-bf_subarray place-bf_subarray scan-bf_subarray cts-bf_subarray grt-bf_subarray
 .PHONY: route-bf_subarray eco-bf_subarray abstract-bf_subarray final-bf_subarray floorplan-treherne_bf
