@@ -47,7 +47,6 @@
       "+test=core_reset",
       "+test=tref_reset",
       "+test=both_resets",
-      "+test=power_up",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -263,5 +263,6 @@ the test or run that covers them.
        capture register at the first ``tref_clk`` edge that samples it low,
        and the release still passes both stages (design specification,
        section 7).
-     - ``test=power_up``, which fails on the RTL without the fix, and the
-       four-state run with the strobe high and ``tref_clk`` started late
+     - The power-up rounds that open ``test=both_resets``, which fail on
+       the RTL without the fix, and the four-state run with the strobe high
+       and ``tref_clk`` started late

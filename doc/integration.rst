@@ -306,7 +306,7 @@ Reset          Clock    Minimum length            Registers cleared        First
 The two resets are independent and may overlap in any order. The block is
 fully cleared once both have ended. A core reset leaves the codebook and
 delay-line memories undefined. The bench's reset tests (``core_reset``,
-``tref_reset``, ``both_resets`` and ``power_up``) pass on the RTL and in gate simulation
+``tref_reset`` and ``both_resets``, which opens with power-ups) pass on the RTL and in gate simulation
 of the synthesized and final netlists (run record "Release 1.1, cdf7495").
 
 5 Supplies and power grid

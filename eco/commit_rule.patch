@@ -2,8 +2,8 @@
 # commit_rule.patch : B stepping, commit at the CP offset
 # ============================================================================
 diff -ruN a/designs/bf_subarray.json b/designs/bf_subarray.json
---- a/designs/bf_subarray.json	2026-12-27 12:01:01.464083316 +0000
-+++ b/designs/bf_subarray.json	2026-12-27 12:01:01.465868486 +0000
+--- a/designs/bf_subarray.json
++++ b/designs/bf_subarray.json
 @@ -38,7 +38,8 @@
        "+test=tref_reset",
        "+test=both_resets",
@@ -15,11 +15,11 @@ diff -ruN a/designs/bf_subarray.json b/designs/bf_subarray.json
    },
    "spec": "doc/specification.rst",
 diff -ruN a/designs/treherne_bf.json b/designs/treherne_bf.json
---- a/designs/treherne_bf.json	2026-12-27 12:01:01.471908626 +0000
-+++ b/designs/treherne_bf.json	2026-12-27 12:01:01.473371207 +0000
-@@ -49,7 +49,8 @@
+--- a/designs/treherne_bf.json
++++ b/designs/treherne_bf.json
+@@ -48,7 +48,8 @@
+       "+test=tref_reset",
        "+test=both_resets",
-       "+test=power_up",
        "+test=random +seed=1",
 -      "+test=random +seed=2"
 +      "+test=random +seed=2",
@@ -28,8 +28,8 @@ diff -ruN a/designs/treherne_bf.json b/designs/treherne_bf.json
    },
    "spec": "doc/specification.rst",
 diff -ruN a/rtl/bf_scheduler.sv b/rtl/bf_scheduler.sv
---- a/rtl/bf_scheduler.sv	2026-12-27 12:01:01.480706261 +0000
-+++ b/rtl/bf_scheduler.sv	2026-12-27 12:01:01.482657435 +0000
+--- a/rtl/bf_scheduler.sv
++++ b/rtl/bf_scheduler.sv
 @@ -23,6 +23,9 @@
    logic        strobe_previous;
    logic        strobe_event;
@@ -65,18 +65,19 @@ diff -ruN a/rtl/bf_scheduler.sv b/rtl/bf_scheduler.sv
    always_ff @(posedge clk) begin
      if (rst_core) begin
 diff -ruN a/tb/treherne_bf_tb.sv b/tb/treherne_bf_tb.sv
---- a/tb/treherne_bf_tb.sv	2026-12-27 12:01:01.489309114 +0000
-+++ b/tb/treherne_bf_tb.sv	2026-12-27 12:01:01.491121765 +0000
-@@ -42,7 +42,7 @@
+--- a/tb/treherne_bf_tb.sv
++++ b/tb/treherne_bf_tb.sv
+@@ -41,7 +41,8 @@
+   typedef enum int {DATA_RANDOM, DATA_MODERATE, DATA_CONSTANT, DATA_EXTREME, DATA_ZERO} data_t;
    typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM} ready_t;
    typedef enum int {TEST_NONE, TEST_WORKLOAD, TEST_IDLE_RUNS, TEST_DELAYS, TEST_SCHEDULE, TEST_STATUS,
-                     TEST_SATURATION, TEST_CORE_RESET, TEST_TREF_RESET, TEST_BOTH_RESETS, TEST_POWER_UP,
--                    TEST_RANDOM} test_t;
-+                    TEST_RANDOM, TEST_COMMIT_RULE} test_t;
+-                    TEST_SATURATION, TEST_CORE_RESET, TEST_TREF_RESET, TEST_BOTH_RESETS, TEST_RANDOM} test_t;
++                    TEST_SATURATION, TEST_CORE_RESET, TEST_TREF_RESET, TEST_BOTH_RESETS, TEST_RANDOM,
++                    TEST_COMMIT_RULE} test_t;
  
    typedef enum int {ENTRY_NONE, ENTRY_GIVEN, ENTRY_REALISTIC, ENTRY_UNITY, ENTRY_EXTREME} entry_kind_t;
  
-@@ -109,7 +109,9 @@
+@@ -108,7 +109,9 @@
      .scan_out     (scan_out)
    );
  
@@ -87,7 +88,7 @@ diff -ruN a/tb/treherne_bf_tb.sv b/tb/treherne_bf_tb.sv
      .clk          (clk),
      .rst_n        (rst_n),
      .tref_clk     (tref_clk),
-@@ -287,6 +289,7 @@
+@@ -286,6 +289,7 @@
    int           ready_percent;
    int           ready_high_cycle;
    logic [7:0]   directed_tag;
@@ -95,7 +96,7 @@ diff -ruN a/tb/treherne_bf_tb.sv b/tb/treherne_bf_tb.sv
  
    // --------------------------------------------------------------------------
    // Monitor state
-@@ -309,6 +312,8 @@
+@@ -308,6 +312,8 @@
    int           samples_counted;
    int           saturated_high;
    int           saturated_low;
@@ -104,7 +105,7 @@ diff -ruN a/tb/treherne_bf_tb.sv b/tb/treherne_bf_tb.sv
  
    // --------------------------------------------------------------------------
    // Beat generation
-@@ -527,6 +532,11 @@
+@@ -526,6 +532,11 @@
        first_output = cycle_now;
    endfunction
  
@@ -116,7 +117,7 @@ diff -ruN a/tb/treherne_bf_tb.sv b/tb/treherne_bf_tb.sv
    // --------------------------------------------------------------------------
    // Stimulus and monitor engine
    // --------------------------------------------------------------------------
-@@ -736,7 +746,7 @@
+@@ -735,7 +746,7 @@
                               $urandom_range(255));
        1: return packet(OP_SCHEDULE, background_tag(), 8'($urandom()), index, 16'h0);
        2: return packet(OP_READ_REG, background_tag(), 8'h0, 8'($urandom_range(5)), 16'h0);
@@ -125,7 +126,7 @@ diff -ruN a/tb/treherne_bf_tb.sv b/tb/treherne_bf_tb.sv
        4: return packet(4'($urandom_range(15, 5)), background_tag(), 8'($urandom()), 8'($urandom()), value);
        default: return packet($urandom_range(1) ? OP_READ_REG : OP_WRITE_REG, background_tag(), 8'h0,
                               8'($urandom()), value);
-@@ -1401,7 +1411,9 @@
+@@ -1400,7 +1411,9 @@
      check_register(REG_ERROR_FLAGS, FLAG_RESPONSE_DROPPED | FLAG_BAD_OPCODE, "ERROR_FLAGS kept by a dropped read");
      check_register(REG_ERROR_FLAGS, 16'h0000, "ERROR_FLAGS cleared after the drops");
  
@@ -136,7 +137,7 @@ diff -ruN a/tb/treherne_bf_tb.sv b/tb/treherne_bf_tb.sv
      traffic = QUIET;
      strobe_now();
      wait_pending();
-@@ -1639,6 +1651,8 @@
+@@ -1638,6 +1651,8 @@
  
      offsets = '{-22, -20, -18, -16, -14, -12, -10, -8, -6, -5, -4, -3, -2, -1, 0, 1, 2, 3, 4, 5, 6, 8, 10, 12};
  
@@ -145,7 +146,7 @@ diff -ruN a/tb/treherne_bf_tb.sv b/tb/treherne_bf_tb.sv
      write_pool(3);
      commit_entry(8'hFF, 8'd1);
      commits = 1;
-@@ -1890,6 +1904,235 @@
+@@ -1890,6 +1905,235 @@
      check_empty("random");
    endtask
  
@@ -381,7 +382,7 @@ diff -ruN a/tb/treherne_bf_tb.sv b/tb/treherne_bf_tb.sv
    // ==========================================================================
    // Run control
    // ==========================================================================
-@@ -1910,6 +2153,7 @@
+@@ -1910,6 +2154,7 @@
      idle_noise       = 1'b0;
      reserved_noise   = 1'b0;
      directed_tag     = 8'hF0;
@@ -389,7 +390,7 @@ diff -ruN a/tb/treherne_bf_tb.sv b/tb/treherne_bf_tb.sv
      compare_on       = 1'b0;
      reset_previous   = 1'b0;
      expect_zero      = '0;
-@@ -1924,6 +2168,7 @@
+@@ -1924,6 +2169,7 @@
      samples_counted  = 0;
      saturated_high   = 0;
      saturated_low    = 0;
@@ -397,23 +398,23 @@ diff -ruN a/tb/treherne_bf_tb.sv b/tb/treherne_bf_tb.sv
      errors           = 0;
      edges            = 0;
      tref_edges       = 0;
-@@ -1948,6 +2193,7 @@
+@@ -1947,6 +2193,7 @@
+       "random":      max_cycles = 16000;
        "status":      max_cycles = 9000;
-       "both_resets": max_cycles = 12000;
-       "power_up":    max_cycles = 12000;
+       "both_resets": max_cycles = 16000;
 +      "commit_rule": max_cycles = 30000;
        default:       max_cycles = 8000;
      endcase
  
-@@ -1966,6 +2212,7 @@
+@@ -1964,6 +2211,7 @@
+       "tref_reset":  selected = TEST_TREF_RESET;
        "both_resets": selected = TEST_BOTH_RESETS;
-       "power_up":    selected = TEST_POWER_UP;
        "random":      selected = TEST_RANDOM;
 +      "commit_rule": selected = TEST_COMMIT_RULE;
        default: begin
          fail($sformatf("no test named %s", test_name));
          conclude();
-@@ -2041,4 +2288,10 @@
+@@ -2034,4 +2282,10 @@
      conclude();
    end
  

@@ -2,8 +2,8 @@
 # saturation_flag.patch : B stepping, sticky saturation flag per subarray
 # ============================================================================
 diff -ruN a/rtl/bf_status.sv b/rtl/bf_status.sv
---- a/rtl/bf_status.sv	2026-12-27 12:01:01.510129095 +0000
-+++ b/rtl/bf_status.sv	2026-12-27 12:01:01.512112604 +0000
+--- a/rtl/bf_status.sv
++++ b/rtl/bf_status.sv
 @@ -17,7 +17,8 @@
    input  logic [11:0] sample_count,
    input  logic [14:0] commit_status,
@@ -53,8 +53,8 @@ diff -ruN a/rtl/bf_status.sv b/rtl/bf_status.sv
  
    // ---------------------------------------------------------------- drop count
 diff -ruN a/rtl/bf_subarray.sv b/rtl/bf_subarray.sv
---- a/rtl/bf_subarray.sv	2026-12-27 12:01:01.518666465 +0000
-+++ b/rtl/bf_subarray.sv	2026-12-27 12:01:01.520451114 +0000
+--- a/rtl/bf_subarray.sv
++++ b/rtl/bf_subarray.sv
 @@ -39,10 +39,8 @@
    logic         valid_p10;
    logic [43:0]  y_p10;
@@ -86,8 +86,8 @@ diff -ruN a/rtl/bf_subarray.sv b/rtl/bf_subarray.sv
    bf_spare_flop u_spare_out_2 (.clk (clk), .d (1'b1), .q_n (spare_out[2]));
    bf_spare_flop u_spare_out_3 (.clk (clk), .d (1'b1), .q_n (spare_out[3]));
 diff -ruN a/rtl/treherne_bf.sv b/rtl/treherne_bf.sv
---- a/rtl/treherne_bf.sv	2026-12-27 12:01:01.528015206 +0000
-+++ b/rtl/treherne_bf.sv	2026-12-27 12:01:01.530335982 +0000
+--- a/rtl/treherne_bf.sv
++++ b/rtl/treherne_bf.sv
 @@ -45,7 +45,7 @@
    logic [11:0]       sample_count;
    logic [14:0]       commit_status;
@@ -117,8 +117,8 @@ diff -ruN a/rtl/treherne_bf.sv b/rtl/treherne_bf.sv
      .offset_write         (offset_write),
      .response_write       (response_write),
 diff -ruN a/scripts/four_state_tb.sv b/scripts/four_state_tb.sv
---- a/scripts/four_state_tb.sv	2026-12-27 12:01:01.539974108 +0000
-+++ b/scripts/four_state_tb.sv	2026-12-27 12:01:01.542782175 +0000
+--- a/scripts/four_state_tb.sv
++++ b/scripts/four_state_tb.sv
 @@ -147,6 +147,15 @@
    end
  
@@ -199,8 +199,8 @@ diff -ruN a/scripts/four_state_tb.sv b/scripts/four_state_tb.sv
      if (response_count != expect_count)
        fail($sformatf("scenario: %0d responses for %0d packets", response_count, expect_count));
 diff -ruN a/tb/treherne_bf_tb.sv b/tb/treherne_bf_tb.sv
---- a/tb/treherne_bf_tb.sv	2026-12-27 12:01:01.551675939 +0000
-+++ b/tb/treherne_bf_tb.sv	2026-12-27 12:01:01.553785061 +0000
+--- a/tb/treherne_bf_tb.sv
++++ b/tb/treherne_bf_tb.sv
 @@ -110,7 +110,8 @@
    );
  
@@ -397,8 +397,8 @@ diff -ruN a/tb/treherne_bf_tb.sv b/tb/treherne_bf_tb.sv
  
    // ==========================================================================
 @@ -2194,6 +2366,8 @@
-       "both_resets": max_cycles = 12000;
-       "power_up":    max_cycles = 12000;
+       "status":      max_cycles = 9000;
+       "both_resets": max_cycles = 16000;
        "commit_rule": max_cycles = 30000;
 +      "saturation":  max_cycles = 12000;
 +      "core_reset":  max_cycles = 12000;

@@ -82,7 +82,7 @@ reason = "timing reference reset port into its synchronizer on tref_clk, which i
 scheme = "other"
 from   = ["tref_rst_n"]
 to     = ["u_strobe_capture.armed", "capture"]
-reason = "synchronous clear from the timing reference reset pin, released through the two-stage synchronizer (test=power_up, test=tref_reset)"
+reason = "synchronous clear from the timing reference reset pin, released through the two-stage synchronizer (test=both_resets, test=tref_reset)"
 
 # ---------------------------------------------------------------- structure
 # Bits 15:14 of every response word are the reserved top bits of its result

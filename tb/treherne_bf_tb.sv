@@ -41,8 +41,7 @@ module treherne_bf_tb;
   typedef enum int {DATA_RANDOM, DATA_MODERATE, DATA_CONSTANT, DATA_EXTREME, DATA_ZERO} data_t;
   typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM} ready_t;
   typedef enum int {TEST_NONE, TEST_WORKLOAD, TEST_IDLE_RUNS, TEST_DELAYS, TEST_SCHEDULE, TEST_STATUS,
-                    TEST_SATURATION, TEST_CORE_RESET, TEST_TREF_RESET, TEST_BOTH_RESETS, TEST_POWER_UP,
-                    TEST_RANDOM} test_t;
+                    TEST_SATURATION, TEST_CORE_RESET, TEST_TREF_RESET, TEST_BOTH_RESETS, TEST_RANDOM} test_t;
 
   typedef enum int {ENTRY_NONE, ENTRY_GIVEN, ENTRY_REALISTIC, ENTRY_UNITY, ENTRY_EXTREME} entry_kind_t;
 
@@ -1778,7 +1777,8 @@ module treherne_bf_tb;
   // strobe low for four tref_clk edges, since the bench also runs on
   // netlists, whose register names differ. Each round asserts the resets k
   // core cycles ahead of the next tref_clk edge, and the power-up round
-  // takes the k at which the core leaves its reset before that edge.
+  // takes the k at which the core leaves its reset before that edge. These
+  // rounds open the run test=both_resets.
   task automatic test_power_up();
     longint g;
     longint start_ps;
@@ -1946,13 +1946,12 @@ module treherne_bf_tb;
       "workload":    max_cycles = 16000;
       "random":      max_cycles = 16000;
       "status":      max_cycles = 9000;
-      "both_resets": max_cycles = 12000;
-      "power_up":    max_cycles = 12000;
+      "both_resets": max_cycles = 16000;
       default:       max_cycles = 8000;
     endcase
 
-    // power_up makes its own resets
-    if (test_name != "power_up")
+    // both_resets starts from power-up with resets of its own
+    if (test_name != "both_resets")
       setup();
     case (test_name)
       "workload":    selected = TEST_WORKLOAD;
@@ -1964,7 +1963,6 @@ module treherne_bf_tb;
       "core_reset":  selected = TEST_CORE_RESET;
       "tref_reset":  selected = TEST_TREF_RESET;
       "both_resets": selected = TEST_BOTH_RESETS;
-      "power_up":    selected = TEST_POWER_UP;
       "random":      selected = TEST_RANDOM;
       default: begin
         fail($sformatf("no test named %s", test_name));
@@ -2025,13 +2023,8 @@ module treherne_bf_tb;
 
   initial begin
     wait (selected == TEST_BOTH_RESETS);
-    test_both_resets();
-    conclude();
-  end
-
-  initial begin
-    wait (selected == TEST_POWER_UP);
     test_power_up();
+    test_both_resets();
     conclude();
   end
 

@@ -103,9 +103,11 @@ section 9 defines them.
 
 ## RTL freeze
 
-The RTL is frozen at commit 5c4fab4, the last commit that changed `rtl/`.
-Every later change to `rtl/` needs its reason from a report, a review row
-or a failing test.
+The RTL was frozen at commit 5c4fab4. One change has been made since, for
+design review row 21 and the failing power-up rounds of `test=both_resets`: the timing
+reference reset clears the strobe capture from its pin (93b4832). Every
+later change to `rtl/` needs its reason from a report, a review row or a
+failing test.
 
 ## Tools
 
