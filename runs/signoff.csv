@@ -35,33 +35,33 @@ treherne_bf,bench_cycles,10576
 treherne_bf,bench_latency_cycles,19
 treherne_bf,bench_latency_spread_cycles,0
 treherne_bf,bench_throughput_msps,983.12
-treherne_bf,cell_area_um2,2209.61
+treherne_bf,cell_area_um2,2186.24
 treherne_bf,core_area_um2,105340
 treherne_bf,die_area_um2,106833
-treherne_bf,excepted_endpoints,12
+treherne_bf,excepted_endpoints,24
 treherne_bf,exceptions,10
-treherne_bf,hold_slack_ns,0.009581
+treherne_bf,hold_slack_ns,0.010908
 treherne_bf,max_delays_ns,10.941
 treherne_bf,period_ns,0.941
-treherne_bf,power_mw,221.644
-treherne_bf,setup_slack_ns,0.038586
-treherne_bf,synth_cells,5582
+treherne_bf,power_mw,221.543
+treherne_bf,setup_slack_ns,0.077137
+treherne_bf,synth_cells,5604
 treherne_bf,timed_endpoints,14266
-treherne_bf,wire_length_um,226373
+treherne_bf,wire_length_um,225494
 treherne_bf_b,bench_cycles,10576
 treherne_bf_b,bench_latency_cycles,19
 treherne_bf_b,bench_latency_spread_cycles,0
 treherne_bf_b,bench_throughput_msps,983.12
-treherne_bf_b,cell_area_um2,2209.61
+treherne_bf_b,cell_area_um2,2186.24
 treherne_bf_b,core_area_um2,105340
 treherne_bf_b,die_area_um2,106833
-treherne_bf_b,excepted_endpoints,12
+treherne_bf_b,excepted_endpoints,24
 treherne_bf_b,exceptions,10
-treherne_bf_b,hold_slack_ns,0.009493
+treherne_bf_b,hold_slack_ns,0.010548
 treherne_bf_b,max_delays_ns,10.941
 treherne_bf_b,period_ns,0.941
-treherne_bf_b,power_mw,221.946
-treherne_bf_b,setup_slack_ns,0.038593
-treherne_bf_b,synth_cells,5598
+treherne_bf_b,power_mw,221.844
+treherne_bf_b,setup_slack_ns,0.074157
+treherne_bf_b,synth_cells,5609
 treherne_bf_b,timed_endpoints,14282
-treherne_bf_b,wire_length_um,227094
+treherne_bf_b,wire_length_um,226135
