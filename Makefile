@@ -124,22 +124,34 @@ SIGNOFF_PARALLEL ?= 3
 # RELEASE=1 runs the command with the release bars at every level.
 SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release)
 
-signoff-bf_subarray: final-bf_subarray gds-bf_subarray views-bf_subarray abstract-bf_subarray
-	$(SIGNOFF) run signoff/bf_subarray.toml -j $(JOBS) $(SIGNOFF_FLAGS)
+# A top's levels and power checks read its partition's report, so the top's
+# run waits for the partition's to end, whatever its verdict. The partition's
+# step then fails or passes as its run did.
+signoff-run-bf_subarray: final-bf_subarray gds-bf_subarray views-bf_subarray abstract-bf_subarray
+	@mkdir -p build/signoff
+	$(SIGNOFF) run signoff/bf_subarray.toml -j $(JOBS) $(SIGNOFF_FLAGS) && status=0 || status=$$?; \
+	 echo $$status > build/signoff/bf_subarray.status
 
-signoff-treherne_bf: final-treherne_bf gds-treherne_bf
+signoff-bf_subarray: signoff-run-bf_subarray
+	@exit $$(cat build/signoff/bf_subarray.status)
+
+signoff-treherne_bf: final-treherne_bf gds-treherne_bf signoff-run-bf_subarray
 	$(SIGNOFF) run signoff/treherne_bf.toml -j $(JOBS) $(SIGNOFF_FLAGS)
 
-# B stepping on the base just built. The B top reads the B partition's
-# report, which is written while the base top is still in its flow.
-signoff-bf_subarray_b: respin-bf_subarray respin-synth
-	$(SIGNOFF) run signoff/bf_subarray_b.toml -j $(JOBS) $(SIGNOFF_FLAGS)
+# B stepping on the base just built
+signoff-run-bf_subarray_b: respin-bf_subarray respin-synth
+	@mkdir -p build/signoff
+	$(SIGNOFF) run signoff/bf_subarray_b.toml -j $(JOBS) $(SIGNOFF_FLAGS) && status=0 || status=$$?; \
+	 echo $$status > build/signoff/bf_subarray_b.status
 
-signoff-treherne_bf_b: respin-treherne_bf respin-synth
+signoff-bf_subarray_b: signoff-run-bf_subarray_b
+	@exit $$(cat build/signoff/bf_subarray_b.status)
+
+signoff-treherne_bf_b: respin-treherne_bf respin-synth signoff-run-bf_subarray_b
 	$(SIGNOFF) run signoff/treherne_bf_b.toml -j $(JOBS) $(SIGNOFF_FLAGS)
 
 # The commit rule alone: its top against the RTL with that patch only
-signoff-treherne_bf_commit_rule: respin-commit_rule respin-synth
+signoff-treherne_bf_commit_rule: respin-commit_rule respin-synth signoff-run-bf_subarray
 	$(SIGNOFF) run signoff/treherne_bf_b.toml -j $(JOBS) -D stage=_commit_rule \
 	  -D source=build/respin/commit_rule/src -D top=build/respin/commit_rule/treherne_bf \
 	  -D partition=build/bf_subarray -D partition_run=build/signoff/bf_subarray \
@@ -153,6 +165,7 @@ signoff:
 	 echo "make signoff: every step passed"
 
 .PHONY: signoff-bf_subarray signoff-treherne_bf signoff-bf_subarray_b signoff-treherne_bf_b signoff-treherne_bf_commit_rule
+.PHONY: signoff-run-bf_subarray signoff-run-bf_subarray_b
 
 # ---------------------------------------------------------------- top views
 # Abstract and timing views of a routed top, as the partition's are made.
