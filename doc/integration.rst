@@ -28,11 +28,12 @@ one pin list and one set of constraints (section 8).
 1.1 Sign-off state
 ------------------
 
-Release 1.1 was built from commit cdf7495 by one ``make signoff`` with
-the release bars, starting from an empty build folder. It built both levels
-of the base revision and of the B stepping and ran the sign-off command and
-every project check on each (run record "Release 1.1, cdf7495"). The
-results are as follows:
+The timing reference reset clears the strobe capture from its pin (design
+review, row 21), so the top was laid out again, and the B stepping was built
+again on it. The sign-off run is ``make signoff`` with the release bars at
+commit 1e729ec, with the top's sign-off run again once the partition's had
+ended (run record "Power-up strobe commit and new base, 93b4832 to
+a154b0c"). The results are as follows:
 
 - The partition and the top each gave SIGNOFF PASS, with 29 and 30
   checks, and every project check of both levels passed, the flat timing
@@ -41,23 +42,22 @@ results are as follows:
   which is listed as a fault of the command and is not allowed under the
   release bars (section 8.3). The B stepping is not signed off.
 
-The partition's databases and timing views have the same checksums as
-those of release 1.0, and the top's as those of an earlier build of the
-same scripts, so both levels repeat from a clean checkout (run record
-"Release 1.1, cdf7495"). The partition is routed at 52.1% of its core
-against the specification's 52%, and the top plans its long wires before
-placement (design specification, sections 8.1 and 8.5).
+The partition is that of release 1.1, with the same figures. No release
+from a clean clone has been made of this revision. The partition is routed
+at 52.1% of its core against the specification's 52%, and the top plans
+its long wires before placement (design specification, sections 8.1 and
+8.5).
 
-The figures in this guide come from the release run unless they name
-another. The run wrote the partition's views and the top's GDS, netlist
-and SPEF. The hand-off folders are built from the release databases by
-``make handoff`` after the run (section 7.2).
+The figures in this guide come from that run unless they name another.
+The hand-off folders are built from its databases by ``make handoff``
+after the run (section 7.2).
 
 1.2 Outline
 -----------
 
-The outlines of the release databases are given in the following table,
-beside the specification's limits (run record "Release 1.1, cdf7495").
+The outlines of the final databases are given in the following table, beside
+the specification's limits (run record "Power-up strobe commit and new base,
+93b4832 to a154b0c").
 
 ================ ================= ============= =============
 Level            Size (um)         Area (um2)    Limit (um2)
@@ -68,7 +68,7 @@ Level            Size (um)         Area (um2)    Limit (um2)
 
 The top routes signals on M2 to M7 and carries power on M7 to M9, and the
 partition routes M2 to M6 (design specification, section 8.3). No net of
-the release databases lies above those layers.
+the final databases lies above those layers.
 
 2 Pins
 ======
@@ -78,9 +78,10 @@ the release databases lies above those layers.
 
 The top has 477 pins, 475 for signals and one for each supply net. They
 stand in groups along the die edges, as listed in the following table from
-the final database of run record "Release 1.1, cdf7495". Positions are
-given along the edge from its low end (the south end of a side edge, the
-west end of the south edge), and a negative end counts from the high end.
+the final database of run record "Power-up strobe commit and new base,
+93b4832 to a154b0c". Positions are given along the edge from its low end
+(the south end of a side edge, the west end of the south edge), and a
+negative end counts from the high end.
 
 ============== ====== ============== ====== ==================================
 Group          Edge   Stretch (um)   Layer  Ports
@@ -116,9 +117,9 @@ specification, section 2.1.
 -------------
 
 The partition's pins matter to the integrator only for reading the top's
-netlist and its flat timing. Its 245 pins are listed in the following
-table, in the partition's own orientation (R0), where the spine edge is
-the south edge (run record "Release 1.1, cdf7495").
+netlist and its flat timing. Its 245 pins are listed in the following table,
+in the partition's own orientation (R0), where the spine edge is the south
+edge (run record "Power-up strobe commit and new base, 93b4832 to a154b0c").
 
 ============== ====== ====== ===============================================
 Group          Edge   Layer  Ports
@@ -175,11 +176,12 @@ about 500 ps after uncertainty and setup (design specification, section
 Both resets are asynchronous at their pins. Their paths to the first
 synchronizer stage, and those of ``tref_rst_n`` to the capture and arming
 registers and its second stage, which it clears directly, are bounded by one
-core period (941 ps) with no hold check. The captured strobe level, the only signal from ``tref_clk`` to
-``clk``, is bounded the same way into its three-stage synchronizer. In the
-flat timing at SS these paths take 24.1 ps from ``rst_n``, 21.8 ps from
-``tref_rst_n`` and 115.5 ps from the capture register (run record
-"Release 1.1, cdf7495").
+core period (941 ps) with no hold check. The captured strobe level, the only
+signal from ``tref_clk`` to ``clk``, is bounded the same way into its
+three-stage synchronizer. In the flat timing at SS the longest of these
+paths take 123.6 ps from the capture register and 86.0 ps from
+``tref_rst_n`` (to the arming register), against 941 ps (run record
+"Power-up strobe commit and new base, 93b4832 to a154b0c").
 
 3.2 Clock arrival
 -----------------
@@ -189,22 +191,22 @@ registers. The channelizer and the DAC interface build their trees to
 595 ps at SS, and the chip balances the three trees without offsets, so
 that mean arrival must itself be close to 595 ps. Every sink of ``clk``
 is therefore placed between 495 and 595 ps at SS (design specification,
-section 9). The release's tree gives the figures in the following table,
-from the project's flat timing and, for the port registers, from the
-sign-off command's clock check (run record "Release 1.1, cdf7495"). Every
-figure meets its limit.
+section 9). The tree gives the figures in the following table, from the
+project's flat timing and, for the port registers, from the sign-off
+command's clock check (run record "Power-up strobe commit and new base,
+93b4832 to a154b0c"). Every figure meets its limit.
 
 =================================== =============================== =============
 Figure                              Measured                        Limit
 =================================== =============================== =============
-Insertion delay, block (SS)         584.5 ps                        595 ps
-Sinks of ``clk``                    21,123, from 508.2 to 584.5 ps, 495 to 595 ps
+Insertion delay, block (SS)         581.6 ps                        595 ps
+Sinks of ``clk``                    21,123, from 502.3 to 581.6 ps, 495 to 595 ps
                                     none outside the band
-Skew, block (SS)                    76.3 ps                         100 ps
-Mean arrival, every sink (SS)       555.2 ps
-Mean arrival, 492 port registers    545.3 ps
+Skew, block (SS)                    79.3 ps                         100 ps
+Mean arrival, every sink (SS)       552.5 ps
+Mean arrival, the top's registers   543.6 ps
 (SS)
-Skew, 492 port registers (SS)       36.7 ps                         47.05 ps
+Skew, 492 port registers (SS)       40.9 ps                         47.05 ps
 Insertion delay, partition (SS)     266.5 ps                        350 ps
 Skew, partition (SS)                54.4 ps                         80 ps
 =================================== =============================== =============
@@ -212,10 +214,11 @@ Skew, partition (SS)                54.4 ps                         80 ps
 Insertion and skew are nominal arrivals from the extracted parasitics,
 without the on-chip variation derates. The timer's own clock skew report
 also counts the clock gates' pins, the derates and the 28 ps uncertainty,
-and reads 186.2 ps at SS inside the partition and 204.8 ps across the
-block (run record "Release 1.1, cdf7495").
+and reads 186.2 ps at SS inside the partition and 201.7 ps across the
+block (run record "Power-up strobe commit and new base, 93b4832 to
+a154b0c").
 
-The port registers see the clock at a mean of 545.3 ps, earlier than the
+The top's registers see the clock at a mean of 543.6 ps, earlier than the
 neighbours' 595 ps, so the sign-off command's port slacks, which count from
 their mean arrival, do not carry over to the chip as they stand. The flat
 timing of section 3.3 times the ports against the neighbours' 595 ps and
@@ -230,24 +233,27 @@ timing views. The project's flat timing also reads the whole block flat,
 with every partition copy from its netlist and SPEF, and times the ports
 against an outside clock whose latency is 595 ps at SS. The neighbours'
 latency at FF is not given, so it is scaled as this tree scales, by the
-ratio of the mean arrival over every sink of ``clk`` at FF (329.3 ps) to
-that at SS (555.2 ps), which gives 352.9 ps. The worst slacks of both are
-given in the following table (run record "Release 1.1, cdf7495").
+ratio of the mean arrival over every sink of ``clk`` at FF (327.1 ps) to
+that at SS (552.5 ps), which gives 352.3 ps. The worst slacks of both are
+given in the following table (run record "Power-up strobe commit and new
+base, 93b4832 to a154b0c").
 
 =========== ============= ============= ============= =============
 Corner      Sign-off      Sign-off      Flat setup    Flat hold
             setup (ps)    hold (ps)     (ps)          (ps)
 =========== ============= ============= ============= =============
-SS          +38.6         +34.1         +38.6         +30.0
-FF          +273.9        +9.6          +270.4        +6.7
+SS          +77.1         +28.9         +71.7         +28.9
+FF          +261.0        +10.9         +256.9        +9.2
 =========== ============= ============= ============= =============
 
 At the ports the tightest path of the same flat timing is the hold of
-``out_data[199]``, +6.7 ps at FF, and the worst output hold at SS is
-+30.0 ps on the same pin. The worst output setup is +244.0 ps at SS
-(``out_valid[3]``), and the worst input setup is +270.4 ps at FF
-(``status_ready``). The flat timing does not cover TT, where the sign-off
-command gives +212.1 ps of setup and +21.7 ps of hold.
+``out_data[176]``, +9.2 ps at FF, and the worst output hold at SS is
++36.2 ps (``out_valid[0]``). The worst output setup is +247.5 ps at SS
+(``status_valid``), and the worst input setup is +71.7 ps at SS and
++256.9 ps at FF (``status_ready``). The flow repairs the output ports' hold
+against the neighbours' clock in a routed ECO stage of its own (design
+specification, section 11). The flat timing does not cover TT, where the
+sign-off command gives +200.7 ps of setup and +19.9 ps of hold.
 
 The partition's ports take 45% of the core period (423 ps) on every port
 in ``func`` mode, and the top takes the rest, so no integrator budget
@@ -280,10 +286,11 @@ On-chip variation is a 5% derate, early and late, on cells and nets, and
 In ``func`` mode ``scan_en`` is held low. In ``shift`` mode it is held high
 and both clocks run at 100 MHz. The top has five scan chains: chains 0 to 3
 on ``clk``, each through chain *i* of all eight partitions and then the
-top's own segment, and chain 4 on ``tref_clk``. The release's top holds
-5,274 to 5,283 flip-flops on each ``clk`` chain and 4 on the ``tref_clk``
-chain, and a pattern shifts through every chain without error (run record
-"Release 1.1, cdf7495"). No chain mixes clocks.
+top's own segment, and chain 4 on ``tref_clk``. The top holds 5,274 to
+5,283 flip-flops on each ``clk`` chain and 4 on the ``tref_clk`` chain,
+and a pattern shifts through every chain without error (run record
+"Power-up strobe commit and new base, 93b4832 to a154b0c"). No chain
+mixes clocks.
 
 4.3 Resets
 ----------
@@ -306,8 +313,9 @@ Reset          Clock    Minimum length            Registers cleared        First
 The two resets are independent and may overlap in any order. The block is
 fully cleared once both have ended. A core reset leaves the codebook and
 delay-line memories undefined. The bench's reset tests (``core_reset``,
-``tref_reset`` and ``both_resets``, which opens with power-ups) pass on the RTL and in gate simulation
-of the synthesized and final netlists (run record "Release 1.1, cdf7495").
+``tref_reset``, and ``both_resets``, which opens with power-ups) pass on
+the RTL and in gate simulation of the synthesized and final netlists (run
+record "Power-up strobe commit and new base, 93b4832 to a154b0c").
 
 5 Supplies and power grid
 =========================
@@ -318,7 +326,8 @@ of the synthesized and final netlists (run record "Release 1.1, cdf7495").
 The block has one supply, ``VDD``, and one ground, ``VSS``. The corners
 are 0.63 V at SS, 0.70 V at TT and 0.77 V at FF. Power pins are the M9
 straps of the top, which span the die, 21 of ``VDD`` and 22 of ``VSS``
-(run record "Release 1.1, cdf7495").
+(run record "Power-up strobe commit and new base, 93b4832 to
+a154b0c").
 
 5.2 Straps
 ----------
@@ -340,8 +349,8 @@ Partition  M6     0.288        5.4          Straps and supply pins
 ========== ====== ============ ============ ====================================
 
 The M5 straps that cross the spine must reach the outermost rail of their
-net on both sides. In the release's top all 85 of each rail do (run
-record "Release 1.1, cdf7495").
+net on both sides. In the top all 85 of each rail do (run record
+"Power-up strobe commit and new base, 93b4832 to a154b0c").
 
 5.3 Static IR drop
 ------------------
@@ -349,16 +358,16 @@ record "Release 1.1, cdf7495").
 The static drop limit of 3% of the supply per rail is shared as 2% in the
 top and 1% in the partition, because the drops of the two levels add
 (design specification, section 10). The measured drops are given in the
-following table (run record "Release 1.1, cdf7495"). Positions are in um,
-in the frame of the level.
+following table (run record "Power-up strobe commit and new base, 93b4832
+to a154b0c"). Positions are in um, in the frame of the level.
 
 =========== ====== ===================== ======== ==============================
 Level       Rail   Drop                  Share    Worst point
 =========== ====== ===================== ======== ==============================
 Top         VDD    0.932% (6.52 mV)      2%       ``u_subarray_0``, at
                                                   (72.2, 175.9)
-Top         VSS    0.837% (5.86 mV)      2%       ``hold5192`` in the spine,
-                                                  at (206.0, 116.6)
+Top         VSS    0.839% (5.87 mV)      2%       ``long_wire_buffer_1134`` in
+                                                  the spine, at (206.2, 116.6)
 Partition   VDD    0.833% (5.83 mV)      1%       Delay-line SRAM, at
                                                   (5.3, 51.4)
 Partition   VSS    0.765% (5.35 mV)      1%       Delay-line SRAM, at
@@ -375,15 +384,16 @@ estimates, because the SRAMs' power is.
 
 Power comes from the sign-off command's workload run of the bench (test
 ``workload``, 9,963 ns), at TT in ``func`` mode, as given in the following
-table (run record "Release 1.1, cdf7495").
+table (run record "Power-up strobe commit and new base, 93b4832 to
+a154b0c").
 
 =============================== ============
 Item                            Power (mW)
 =============================== ============
 Partition, each                 25.67
 Of which SRAMs                  13.85
-Top's own cells                 16.30
-Block, top and eight            221.64
+Top's own cells                 16.20
+Block, top and eight            221.54
 partitions
 =============================== ============
 
@@ -451,21 +461,21 @@ The SDC files read the sign-off command's clock-arrival procedures
 7.2 State of the views
 ----------------------
 
-The release run wrote the partition's GDS, abstract, three timing views,
-netlist and SPEF, and the top's GDS, netlist and SPEF (run record "Release
-1.1, cdf7495"). The partition's abstract and timing views have the same
-checksums as those of release 1.0. The abstract is 98.584 x 102.600 um
-with 245 pins, and one pin stub (``spare_in[2]``) was moved into its pin.
-The top's sign-off found no difference between that abstract and the one
-the top's layout was made with, nor between the timing views and the
-abstract, and timed every partition copy from the timing views.
+The sign-off run wrote the partition's GDS, abstract, three timing views,
+netlist and SPEF, and the top's GDS, netlist and SPEF (run record "Power-up
+strobe commit and new base, 93b4832 to a154b0c"). The partition's abstract
+is 98.584 x 102.600 um with 245 pins, and one pin stub (``spare_in[2]``) was
+moved into its pin. The top's sign-off found no difference between that
+abstract and the one the top's layout was made with, nor between the timing
+views and the abstract, and timed every partition copy from the timing
+views.
 
 The top's abstract and timing views of both revisions were written by
-``make handoff`` from the release databases after the run, into
-``build/handoff/base`` and ``build/handoff/b`` of the release's own clone,
-22 files each with their checksums. Their contents were not examined
-beyond the file list, so no figure of the top's abstract or timing models
-is given. The top's views are not read by the sign-off command.
+``make handoff`` from the run's databases after the run, into
+``build/handoff/base`` and ``build/handoff/b``, 22 files each with their
+checksums. Their contents were not examined beyond the file list, so no
+figure of the top's abstract or timing models is given. The top's views
+are not read by the sign-off command.
 
 8 B stepping
 ============
@@ -503,7 +513,7 @@ Each stage takes spares by cluster and master, rewires them on M2 and
 above, routes the touched nets alone and writes the database, DEF, netlist
 and SPEF. The B GDS, abstracts and timing views are then made by the same
 commands as the base's. The spares taken are given in the following table
-(run record "Release 1.1, cdf7495").
+(run record "Power-up strobe commit and new base, 93b4832 to a154b0c").
 
 =================== ========= ============ ==================
 Change              Level     Spares taken Limit
@@ -516,9 +526,10 @@ Saturation flag     Top       28           28
 8.3 State of the B stepping
 ---------------------------
 
-The B stepping was built in the release run on the release's base
-databases, by the respin targets at both levels (run record "Release 1.1,
-cdf7495", section 4). The results are given in the following table.
+The B stepping was built on the new base by the respin targets at both
+levels, with the patches of ``eco/`` made again on that base (run record
+"Power-up strobe commit and new base, 93b4832 to a154b0c"). The results are
+given in the following table.
 
 =============================== ===================================================
 Check                           Result
@@ -531,13 +542,14 @@ Equivalence                     B partition and commit-rule top against the RTL
                                 with its patch, resynthesized: pass. B top:
                                 pass (6 of 6 items)
 B partition timing (sign-off)   Setup +75.5 ps at SS, hold +10.0 ps at FF
-B top flat timing               Setup +38.6 ps and hold +30.0 ps at SS, hold
-                                +6.7 ps at FF, no slew or capacitance miss,
-                                flag nets at most 220.7 ps of slew at SS
+B top flat timing               Setup +72.0 ps and hold +30.2 ps at SS, hold
+                                +9.2 ps at FF, no slew or capacitance miss,
+                                80 ECO nets timed, at most 204.7 ps of slew at
+                                SS
 B partition sign-off            SIGNOFF FAIL, 29 checks pass and frozen fails
                                 on its M1 item (5 changes)
 B top sign-off                  SIGNOFF FAIL, 29 checks pass; frozen fails on
-                                its M1 item (117 changes), and levels on the B
+                                its M1 item (111 changes), and levels on the B
                                 partition's verdict
 =============================== ===================================================
 
@@ -547,20 +559,15 @@ unchanged. That item is listed as a fault of the command, with the XOR in
 its place, but the release bars allow no such item, so the frozen check
 fails and neither B level is signed off.
 
-The B top keeps the clock tree of the release's base top, and with it the
-insertion figures of section 3.2. The respin's flat timing of the B top
-does not check insertion. The saturation flag at the top takes the
-partitions' reset through a spare buffer of the spine beside partition
-4's reset pin, because wired from the middle of the die to the status unit
-its slew was 617 ps at SS. The flag nets run about 165 um at double
-spacing, so that no two of them lie on neighbouring tracks.
-
-The B top of the release was routed by the ECO route of cdf7495, whose
-wires varied between builds with the same inputs. Commit d907e35 makes
-that route repeat exactly. Its B top, built on the same base, passes every
-respin check with the same timing figures (run record "B top ECO route in
-net-name order, d907e35"), and the views in the B hand-off folder are
-those of the release.
+The B top keeps the clock tree of the base top, and with it the insertion
+figures of section 3.2. The respin's flat timing of the B top does not
+check insertion. The saturation flag at the top takes the partitions'
+reset through a spare buffer of the spine beside partition 4's reset pin,
+because wired from the middle of the die to the status unit its slew was
+617 ps at SS. The flag nets run at double spacing, so that no two of them
+lie on neighbouring tracks. The ECO route makes its keep-outs in net-name
+order and repeats exactly with the same inputs (run record "B top ECO
+route in net-name order, d907e35").
 
 9 Known limits
 ==============
@@ -568,13 +575,13 @@ those of the release.
 9.1 Clock insertion at the top
 ------------------------------
 
-The release meets the specification's insertion limit at the top with
-10.5 ps in hand. In the flat timing at SS the latest sink of ``clk``
-(``u_subarray_4/data_p0[106]``) is at 584.5 ps and the earliest
-(``out_data[92]``) at 508.2 ps, a skew of 76.3 ps (run record "Release
-1.1, cdf7495"). The latest sinks are the partitions' latest registers,
-266.5 ps inside the partition, so the arrival at the partitions' clock
-pins decides them.
+The top meets the specification's insertion limit with 13.4 ps in hand. In
+the flat timing at SS the latest sink of ``clk``
+(``u_subarray_4/data_p0[106]``) is at 581.6 ps and the earliest
+(``out_data[160]``) at 502.3 ps, a skew of 79.3 ps (run record "Power-up
+strobe commit and new base, 93b4832 to a154b0c"). The latest sinks are the
+partitions' latest registers, 266.5 ps inside the partition, so the arrival
+at the partitions' clock pins decides them.
 
 Release 1.0 missed the limit at 599.1 ps. The trunk to the partitions'
 clock pins is an H-tree of BUFx12 cells, placed by script, whose wires the
@@ -584,8 +591,9 @@ pins by 18.6 ps (run record "Release 1.0, 5d69afd", section 3). Commit
 84253a4 puts a repeater halfway along each of the two trunk wires from the
 spine's middle to the halves, and sets the last common delay buffer's size
 so that the median comes nearest its target (run record "Top clock trunk
-repeaters, 84253a4"). The trunk's wires are still routed freely, and the
-partition columns receive the clock up to 12.5 ps apart.
+repeaters, 84253a4"). The trunk's wires are still routed freely. In
+release 1.1 the partition columns received the clock up to 12.5 ps apart,
+and the spread was not measured again on the new top.
 
 9.2 SRAM views
 --------------
@@ -600,13 +608,13 @@ are empty, so DRC and LVS take each SRAM as the pins of its abstract.
 
 The DRC deck ran on 36 of the partition's 110 windows and on 226 of the
 top's 1,128 windows, and the other windows were not checked (run record
-"Release 1.1, cdf7495"). Markers in rules that the kit's stock blocks also
-break are not judged, 13,093 in 13 rules in the partition and 201,448 in 16
-rules at the top. The kit has no antenna rules, so the antenna check was
-not applicable at either level. The kit has no LVS deck, so LVS traced
-metal and vias to the cells' pins and extracted no device. At the top it
-traced the partitions to their pins only, and their insides rest on the
-partition's own LVS.
+"Power-up strobe commit and new base, 93b4832 to a154b0c"). Markers in rules
+that the kit's stock blocks also break are not judged, 13,093 in 13 rules in
+the partition and 200,617 in 16 rules at the top. The kit has no antenna
+rules, so the antenna check was not applicable at either level. The kit has
+no LVS deck, so LVS traced metal and vias to the cells' pins and extracted
+no device. At the top it traced the partitions to their pins only, and their
+insides rest on the partition's own LVS.
 
 9.4 Power grid
 --------------
@@ -618,12 +626,13 @@ dynamic drop was computed.
 9.5 Mutant survivor
 -------------------
 
-The sign-off of run record "Release 1.1, cdf7495" left eight mutant
-survivors (top 2, 8, 20 and 98, partition 12, 93, 99 and 108) and set top
-mutant 91 aside by rule. These are the nine answered in run record "Mutant
-survivors answered", and the RTL and bench have not changed since. Eight
-were proved unseen at the ports and one stays open, partition mutant 12, a
-spare flip-flop whose clock is held at 0. The mutant check starts every run
-from all ones, where that flip-flop drives the same 0 as the design, and a
-test cannot choose the start. The proofs cover functional mode after a
-reset only.
+The sign-off of run record "Power-up strobe commit and new base, 93b4832 to
+a154b0c" left six mutant survivors (top 2 and 20, partition 12, 93, 99 and
+108) and set top mutants 9, 92 and 99 aside by rule. The fix of the strobe
+capture moved the top's draw by one from mutant 6 on, so these are the nine
+answered in run record "Mutant survivors answered" under their new numbers
+(design specification, section 14.1). Eight were proved unseen at the ports
+and one stays open, partition mutant 12, a spare flip-flop whose clock is
+held at 0. The mutant check starts every run from all ones, where that
+flip-flop drives the same 0 as the design, and a test cannot choose the
+start. The proofs cover functional mode after a reset only.

@@ -574,6 +574,16 @@ Every ingress and status input goes straight into a register, and every
 output comes straight from one, so each budget leaves the port path about
 500 ps after uncertainty and setup.
 
+The neighbours' trees reach their registers at 595 ps at SS, later than
+this block's mean, so an output register early in the tree needs more hold
+delay than the budgets ask for. After the last routed repair a further ECO
+stage of the top lowers the output ports' minimum delay by the neighbours'
+lead over the SDC's reference register, repairs hold against it with 2 ps
+of margin, and routes the new buffers. At FF it takes the neighbours'
+latency as 595 ps scaled by the ratio of the top's mean arrivals at FF and
+SS. The project's flat timing then times every port against the
+neighbours' clock.
+
 12 Respin readiness and the B stepping
 ======================================
 
@@ -810,9 +820,9 @@ cells and ports, and the base-layer XOR of the respin.
 
 The mutant check passes its bars at both levels. Six mutants of its draw
 survive the testbench, two at the top (2 and 20) and four in the partition.
-Three more at the top are set aside by the check's rules (9 and 92) or
-proved equivalent by the check itself (99). None of the nine can be caught
-by a test. Eight change no output after a core reset, which ``make
+Three more at the top are set aside by the check, 9 and 92 by its rules
+and 99 by its rules or as proved equivalent, depending on the run. None of
+the nine can be caught by a test. Eight change no output after a core reset, which ``make
 mutant-proofs`` proves, and one shows only from a start that the mutant
 check never uses. The numbers below are those of the check's draw, which
 depends on the RTL text alone and is the same in every run of this RTL.
