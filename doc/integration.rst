@@ -31,9 +31,10 @@ one pin list and one set of constraints (section 8).
 The timing reference reset clears the strobe capture from its pin (design
 review, row 21), so the top was laid out again, and the B stepping was built
 again on it. The sign-off run is ``make signoff`` with the release bars at
-commit 1e729ec, with the top's sign-off run again once the partition's had
-ended (run record "Power-up strobe commit and new base, 93b4832 to
-a154b0c"). The results are as follows:
+commit ecc9fd2, on databases that make had built from the same committed
+files, and an earlier run at 1e729ec gave the same figures (run record
+"Power-up strobe commit and new base, 93b4832 to a154b0c"). The results
+are as follows:
 
 - The partition and the top each gave SIGNOFF PASS, with 29 and 30
   checks, and every project check of both levels passed, the flat timing

@@ -22,13 +22,15 @@ foreach corner $stage_corners {
 # Neighbours' clock at the output ports
 # ----------------------------------------------------------------------------
 # The SDC times the ports from the mean arrival of this block's registers,
-# while the neighbours' trees reach their registers at 595 ps at SS, and
-# at FF at 595 ps scaled as this tree scales, as flat timing takes them. An output register early in
-# the tree then meets hold here and misses it there (out_data[199], clocked
-# at 502 ps at SS, -12.6 ps at FF in flat timing). The output ports' minimum delay
-# is therefore lowered by the neighbours' lead over the mean, first at FF,
-# where it binds, and the hold repair runs against it. SS is checked
-# afterwards and repaired at its own, larger lead only if it still misses.
+# while the neighbours' trees reach their registers at 595 ps at SS, and at
+# FF at 595 ps scaled as this tree scales, as flat timing takes them. An
+# output register early in the tree then meets hold here and misses it
+# there (out_data[199], clocked at 502 ps at SS, -12.6 ps at FF in flat
+# timing). The output ports' minimum delay is therefore lowered by the
+# neighbours' lead over the SDC's reference register, first at FF, where it
+# binds, and the hold repair runs against it. SS is checked afterwards and
+# repaired at its own, larger lead only if it still misses.
+
 # The SDC's reference register, chosen when it was read
 set chosen [array names ::clock_arrival::chosen clk,*]
 if {[llength $chosen] != 1} {

@@ -152,6 +152,10 @@ flat timing asks::
     eco: output hold at the slow lead, worst 36.2 ps at slow
     eco: after the route, output hold at the neighbours' clock 3.5 ps at fast, 36.2 ps at slow
 
+The stage's opening comment was rewritten after the sign-off runs. Run
+again with it on the same input, the stage gave a database with the same
+checksum, and a SPEF that differs in its date line alone.
+
 Flat timing then passed::
 
     PASS hold worst slack 28.9 ps at slow
@@ -199,7 +203,16 @@ databases once the partition's run had ended::
     SIGNOFF PASS treherne_bf: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Commit a154b0c makes each top's run wait for its partition's in ``make
-signoff``; it has not yet run in a whole ``make signoff``.
+signoff``. The whole ``make signoff RELEASE=1 THREADS=8 JOBS=7 CPUS=0-12``
+then ran again at ecc9fd2, on the same databases, in 2,499 s. Every step
+passed but the two B sign-offs, and every figure was that of the first
+run::
+
+    SIGNOFF PASS bf_subarray: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL bf_subarray_b (not signed off): 29 passed; failed: frozen; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS treherne_bf: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF FAIL treherne_bf_b (not signed off): 29 passed; failed: frozen, levels; not applicable: antenna, rebuilt, faults
+    make signoff: 2499 s
 
 The B levels fail on the frozen check's M1 item, the ``tool:`` rows of
 ``signoff/pending``, with 5 changes at the B partition, 111 at the B top
@@ -214,7 +227,7 @@ The main figures before and after are given in the table below. Before is
 release 1.1 (cdf7495); the partition did not change.
 
 ================================== ======================== ========================
-Figure                             Release 1.1              1e729ec
+Figure                             Release 1.1              1e729ec, ecc9fd2
 ================================== ======================== ========================
 Top setup, SS (sign-off)           +38.6 ps                 +77.1 ps
 Top hold, FF (sign-off)            +9.6 ps                  +10.9 ps
@@ -242,7 +255,6 @@ bench check, on the 13 runs of section 1.
 ==========
 
 - No release from a clean clone has been made of this revision.
-- ``make signoff`` has not run whole with a154b0c.
 - The four-state check does not see the fault (section 3).
 - The crossings check takes the direct clear of the arming and capture
   registers on its reason and prints it as not verified.

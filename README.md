@@ -15,7 +15,7 @@ outlines, the broadcast stages and spine repeaters in the spine, ingress,
 status and the response FIFO in the west strip, the output pipes and their
 repeaters spread along the north and south strips to the east strip.
 Drawn by `make picture-treherne_bf` from the final database of the top of
-the sign-off run of 1e729ec (runs/power_up_strobe.rst);
+the sign-off runs of 1e729ec and ecc9fd2 (runs/power_up_strobe.rst);
 `runs/bf_subarray_final.png` shows the partition, whose layout is that of
 release 1.1.
 
@@ -24,11 +24,11 @@ The timing reference reset now clears the strobe capture from its pin
 (design review row 21), so the top was laid out again, with a new routed
 ECO stage for the output ports' hold, and the B stepping was built again on
 it. The sign-off run is `make signoff RELEASE=1 THREADS=8 JOBS=7
-CPUS=0-12` at commit 1e729ec, on a build folder that was empty at the
-start of that work and whose stages make had built from the same committed
-files. Its top sign-off started beside the partition's and read no
-partition report, so it was run again by hand with the same command once
-the partition's had ended; commit a154b0c makes make wait for it
+CPUS=0-12` at commit ecc9fd2 (2,499 s), on a build folder that was empty
+at the start of that work and whose stages make had built from the same
+committed files. Every step but the two B sign-offs passed. A first run at
+1e729ec gave the same figures, but its top sign-off had started beside the
+partition's and found no partition report, which a154b0c mends
 (runs/power_up_strobe.rst).
 
 - The partition and the top each give **SIGNOFF PASS** under the release
@@ -57,38 +57,38 @@ is declared below.
 
 ## Targets and results
 
-The figures in the following table come from the sign-off run of 1e729ec
+The figures in the following table come from the sign-off run of ecc9fd2
 (runs/power_up_strobe.rst) unless a row names another run. Bench figures
 come from the sign-off command's bench, coverage and mutant checks of that
 run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS (release bars) | **SIGNOFF PASS**, 29 checks | 1e729ec |
+| Sign-off, partition | SIGNOFF PASS (release bars) | **SIGNOFF PASS**, 29 checks | ecc9fd2 |
 | Partition die area | at most 10,300 um2 | 10,114.7 um2 (98.58 x 102.60 um) | same |
 | Partition utilization (routed) | 52%, within 1 point | 52.1% | same, `make check-routed-bf_subarray` |
 | Setup and hold, partition (sign-off, SPEF) | at least 0 | +77.4 ps at SS, +9.4 ps at FF | same |
 | Partition insertion and skew (nominal, SS) | at most 350 ps, 80 ps | 266.5 ps, 54.4 ps | same, `make flat-timing-bf_subarray` |
-| Static IR drop, partition | 1% per rail | 0.83% VDD, 0.76% VSS (estimate) | 1e729ec |
-| Spare cells, partition | at least 2% | 532 of 20,190 cells after scan (2.63%), 19 clusters, 8 spare ports | 1e729ec, `make check-spares-bf_subarray` |
+| Static IR drop, partition | 1% per rail | 0.83% VDD, 0.76% VSS (estimate) | ecc9fd2 |
+| Spare cells, partition | at least 2% | 532 of 20,190 cells after scan (2.63%), 19 clusters, 8 spare ports | ecc9fd2, `make check-spares-bf_subarray` |
 | SLVT share | at most 32% | 0.3% of 23,949 partition cells, 0.6% of 16,310 top cells | same, `make check-routed-*` |
 | Latency at zero delay | at most 22 cycles, equal in all subarrays | 19 cycles, spread 0 | same, bench test=workload |
 | Throughput | at least 983.04 Msps | 983.12 Msps | same |
 | Coverage and mutants (top) | 90% lines and branches; 85% all, 70% control | 100% lines, 99.0% branches; 93%, 100% | same |
 | Block die area | at most 108,500 um2 | 106,833 um2 (462.24 x 231.12 um, 2.000) | same |
 | Channels | at most 12 um | 11.6 um columns, 11.9 um spine | runs/treherne_bf_outline.rst (ad11ea2) |
-| Top setup and hold, sign-off (SPEF, partitions by their views) | at least 0 | +77.1 ps at SS, +10.9 ps at FF | 1e729ec, top run again at a154b0c |
-| Flat timing of the whole block | at least 0 | setup +71.7 ps, hold +28.9 ps at SS; setup +256.9 ps, hold +9.2 ps at FF | 1e729ec, `make flat-timing-treherne_bf` |
+| Top setup and hold, sign-off (SPEF, partitions by their views) | at least 0 | +77.1 ps at SS, +10.9 ps at FF | ecc9fd2 |
+| Flat timing of the whole block | at least 0 | setup +71.7 ps, hold +28.9 ps at SS; setup +256.9 ps, hold +9.2 ps at FF | ecc9fd2, `make flat-timing-treherne_bf` |
 | Block insertion and skew (nominal, SS) | at most 595 ps, 100 ps | 581.6 ps, 79.3 ps; 0 of 21,123 sinks outside 495 to 595 ps | same |
-| Port skew at SS (sign-off) | at most 47.05 ps | 40.9 ps, mean clock arrival at the top's own registers 543.6 ps | same, top run again at a154b0c |
+| Port skew at SS (sign-off) | at most 47.05 ps | 40.9 ps, mean clock arrival at the top's own registers 543.6 ps | same |
 | Static IR drop, top | 2% per rail | 0.93% VDD, 0.84% VSS (estimate) | same |
 | Power, workload at TT | | 221.5 mW, 205.4 mW of it in the eight partitions at 25.67 mW each (estimate) | same |
-| Spine straps | every M5 strap joined to both outer rails | 85 of 85 on each rail | 1e729ec, `make check-straps-treherne_bf` |
+| Spine straps | every M5 strap joined to both outer rails | 85 of 85 on each rail | ecc9fd2, `make check-straps-treherne_bf` |
 | Spare cells, top | at least 2% | 2.31% (376 of 16,310 cells), 6 clusters, 64 spare ports | same, `make check-spares-treherne_bf` |
 | Scan | four chains a partition, chains through every partition, own chain on tref_clk | partition 4 chains, top 5 chains, 0 errors | same, `make scan-shift-*` |
 | Block cells (estimate about 214,000 placed; specification section 13: about 206,000 routed) | | 207,902 routed (8 x 23,949 + 16,310) | same |
-| Sign-off, top | SIGNOFF PASS (release bars) | **SIGNOFF PASS**, 30 checks | 1e729ec, top run again at a154b0c |
-| B stepping, base-layer XOR | every layer through M1 identical | 20 of 20 layers identical at the B partition, the commit-rule top and the B top | 1e729ec, `make respin-xor` |
+| Sign-off, top | SIGNOFF PASS (release bars) | **SIGNOFF PASS**, 30 checks | ecc9fd2 |
+| B stepping, base-layer XOR | every layer through M1 identical | 20 of 20 layers identical at the B partition, the commit-rule top and the B top | ecc9fd2, `make respin-xor` |
 | B stepping, gates per change | at most 30 spare gates | commit rule 16, saturation flag 2 + 28 | same, `make respin-checks` |
 | B stepping, cells and clock tree | no cell added or moved, tree unchanged | 0 added, removed, resized or moved at each stage; 322 partition and 586 top clock nets unchanged | same |
 | Commit rule alone, equivalence | proven against its patched RTL | equiv PASS; frozen open on the `tool:` item (51 M1 changes) | same |
