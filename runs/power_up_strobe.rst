@@ -247,8 +247,8 @@ Commit-rule top M1 changes         62                       51
 The sign-off command's DRC at the top ran on 226 of the die's 1,128
 windows, as it notes.
 
-The CI script (``.ci/run``) passed on a clean clone of 8c78257 with an
-empty ``HOME``, in 1,818 s. On 3dd4ee7 it had failed at the B stepping's
+The CI script (``.ci/run``) passed on clean clones with an empty ``HOME``,
+of 8c78257 in 1,818 s and of 4e353c3 in 1,343 s. On 3dd4ee7 it had failed at the B stepping's
 bench check, on the 13 runs of section 1.
 
 7 Not done
